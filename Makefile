@@ -1,0 +1,37 @@
+# Illkirch-MTT build and sign-off
+SHELL := /bin/bash
+export TMPDIR := /tmp
+THREADS ?= 8
+SIGNOFF ?= signoff
+
+.PHONY: all test bench lock model signoff ci-signoff early check-floorplan clean
+
+all: final
+
+# what CI runs on every landing
+test: ci-signoff ci-flow early check-floorplan
+
+ci-signoff:
+	$(SIGNOFF) run signoff/mtt.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+
+bench:
+	$(SIGNOFF) run signoff/mtt.toml --only design,bench -j $(THREADS) --out build/signoff/bench
+
+lock:
+	$(SIGNOFF) lock
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+include flow/flow.mk
+
+early: build/mtt/3_place.odb
+	$(SIGNOFF) run signoff/mtt.toml --early build/mtt/3_place.odb -j $(THREADS)
+
+# full rebuild from a clean checkout, then the whole sign-off and our own checks
+signoff: final
+	$(SIGNOFF) run signoff/mtt.toml -j $(THREADS)
+
+clean:
+	rm -rf build/*

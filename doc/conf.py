@@ -1,0 +1,3 @@
+project = "Illkirch-MTT"
+root_doc = "index"
+exclude_patterns = ["_build"]

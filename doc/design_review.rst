@@ -1,0 +1,143 @@
+Design review
+=============
+
+Each row is a fault that a review of the architecture showed with a concrete
+case, and the change that closed it. Rows R1 to R10 come from the review of
+the first plan, and rows S1 to S5 from the review of the architecture after
+those fixes. The Specification chapter describes the design as fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Both ports stream page-aligned buffers into the same bank. With a
+       7-cycle hit and a 3-cycle refill the loser of each arbitration
+       returned at cycle 11 or later, and fell further behind with every
+       request.
+     - serious
+     - Hit pipeline of 5 cycles, priority alternating at each shared macro,
+       and fills, probes and ring writes taking their cycle by a registered
+       drop of ``req_ready``.
+     - ``latency`` run (same-bank streams, simultaneous refills, fills and
+       ring writes during hits), ``workload`` run
+   * - R2
+     - An entry fetching pages P to P + 7 was compared with P alone, so an
+       invalidation of P + 5 let the old P + 5 be written. Beats already in
+       the fill stations were written after the purge, and a short
+       generation wrapped after 64 invalidations.
+     - serious
+     - Compare with the whole group and the region being allocated, check
+       the stale mark and a 16-bit leaf generation at the bank write, purge
+       only after the fill stations are empty, no generation in bank
+       entries.
+     - pipeline model of the Protocol chapter, ``race`` run
+   * - R3
+     - Every entry held a fault, a miss to a present page stalled its port,
+       and an invalidation waited for that miss while the resumes that would
+       free an entry queued behind the invalidation.
+     - serious
+     - A miss with no free entry or leaf is answered RETRY at once, and
+       resumes are decoded while an invalidation runs.
+     - deadlock check of the message model, ``held`` run
+   * - R4
+     - Hits never touch the leaf table, and a leaf under a steady stream
+       aged out. Its region still mapped to it, and after reuse by another
+       protection domain the old requester hit the new owner's pages.
+     - serious
+     - A used array set by hits, and reclaim by leaf index in both context
+       caches, the slot cache, the banks and the tracker.
+     - ``sweep`` run
+   * - R5
+     - A read outstanding at a core reset came back after the clearing sweep
+       and filled the new entry that reused its ID. A write cut off after
+       its AW paired the next event's data with the old address.
+     - serious
+     - Outstanding counts and the open write reset only with both resets,
+       and R and B beats are discarded until the counts reach zero.
+     - ``reset_core`` run
+   * - R6
+     - A trunk past the centre and a tree back to the northwest sinks gave
+       about 480 um of clock wire and 390 ps of insertion delay, and
+       unbalanced gates gave 84 ps of skew.
+     - serious
+     - Trunk of about 200 um to the centre on large buffers, clock gates
+       beside their registers.
+     - clock-tree run, clock-tree script (insertion and skew at SS and FF)
+   * - R7
+     - The key table and the leaf table in one west column left 9 um for
+       4,000 cells. The fill bus and the crossbar were about 50 um longer
+       than planned.
+     - minor
+     - The key table moved to the south row under the AXI master, and the
+       lengths were restated.
+     - placement, floorplan check, bus plan remeasured after placement
+   * - R8
+     - A 63-bit response does not fit the 46-bit reorder-buffer macro, and a
+       completion cannot search a macro for its waiting slots.
+     - minor
+     - PFN and status in the macro, tag, offset and tracker index in
+       flip-flops, head completion ahead of hits.
+     - trial synthesis count, ``basics`` and ``random`` runs
+   * - R9
+     - At about 580 cells an entry the tracker is some 24,000 cells, and the
+       block about 55,000 before scan.
+     - minor
+     - ``TRACKER_ENTRIES`` is set within 16 to 48 after trial synthesis.
+     - per-unit count of the trial synthesis in the run record
+   * - R10
+     - Two misses to one page from both ports in one cycle took two entries
+       and posted two events.
+     - minor
+     - The two incoming misses compare with each other as well as with the
+       entries.
+     - ``basics`` run (one entry, one fetch, one event)
+   * - S1
+     - A fifth region in a full slot-cache set evicted a way, which lost the
+       only link from its region to its leaf. The leaf could then never be
+       reclaimed, and the free leaves ran out.
+     - serious
+     - The miss is answered RETRY, and the victim way's leaf is reclaimed by
+       the purge-by-leaf path. Every leaf is named by one way or is free.
+     - ``slotfull`` run, message model
+   * - S2
+     - An invalidation overlapped an older miss. Its re-fetch was marked
+       stale again while the invalidation ran, and the completion waited for
+       that miss's response, so neither finished.
+     - serious
+     - Only reads issued before the invalidation reached the tracker are
+       stale. Later reads answer their requests, and their fill is dropped
+       while the invalidation is active.
+     - ``invalmiss`` run, both protocol models
+   * - S3
+     - A reset asserted asynchronously but sampled synchronously elsewhere
+       could clear part of a register in the cycle of a configuration
+       write, and the half-written value outlived a core reset alone.
+     - serious
+     - Two-flop synchronizers for assertion and release, synchronous reset
+       on every other flip-flop, clocks running during reset.
+     - ``reset_core`` and ``reset_ring`` runs (mid-traffic, access in the
+       first cycle after reset), four-state reset simulation
+   * - S4
+     - A core reset alone cleared an AR, AW or W transfer that was offered
+       but not accepted, which breaks the AXI handshake and lets the host
+       answer a transfer the master no longer counts.
+     - serious
+     - The AXI output registers and counts reset only with both resets,
+       offered transfers stay offered, and zero strobes go only on W beats
+       not yet offered.
+     - ``reset_core`` run with the host holding its ready signals low
+   * - S5
+     - The bound exempted any hit behind an older outstanding request.
+       Responses keep request order, so in a stream nearly every hit was
+       exempt and the bound checked almost nothing.
+     - serious
+     - Of the hits behind older requests, only those behind a translation
+       miss are exempt. A context miss is predicted at the pins, which
+       leaves a port at most one refill. The budget is 5 + 2 + 1 + 1 + 1.
+     - ``latency`` and ``workload`` runs

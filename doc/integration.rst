@@ -1,0 +1,193 @@
+Integration notes
+=================
+
+Illkirch-MTT is delivered as one flat hard block. It sits between the NIC's
+two DMA engines on its east edge, the host interface on its north edge, the
+command processor on its west edge and the register ring on its south edge.
+Its core is planned at 272.16 x 136.08 um, and the LEF gives the exact outline
+once the first synthesis has set it. Nothing may be routed over the block,
+because it uses every metal layer up to M9.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the routed database of one clean build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - view
+     - contents
+     - note
+   * - GDS
+     - layout of the block with the ASAP7 standard cells merged
+     - The installed kit has no layout for the ``fakeram`` and
+       ``fakeregfile`` macros. The 18 memories appear as references that
+       the chip's layout must supply.
+   * - LEF
+     - outline, signal pins, supply pins on M9, obstructions
+     - abstract for chip placement and routing
+   * - Liberty
+     - timing model of the block, one file per corner (SS, TT, FF)
+     - arcs through the memories are estimates, because they rest on
+       typical-only SRAM models with a 10% derate
+   * - netlist
+     - routed Verilog netlist with the scan chains
+     - for chip simulation, equivalence and timing
+   * - SPEF
+     - extracted parasitics, one file per corner
+     - for flat chip timing
+   * - SDC
+     - constraints of the two modes, ``func`` and ``shift``
+     - clocks, port budgets, the one crossing exception and its reason
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - edge
+     - signals
+     - neighbour
+   * - north
+     - ``axi_*`` (708 pins)
+     - host interface, across the NIC
+   * - east
+     - ``rx_req_*``, ``rx_rsp_*`` in the north half, ``tx_req_*``,
+       ``tx_rsp_*`` in the south half (364 pins)
+     - receive-side and transmit-side DMA engines, adjacent
+   * - west
+     - ``cmd_*`` (139 pins)
+     - command processor
+   * - south
+     - ``ring_*``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (89 pins)
+     - register ring, reset and test control
+   * - southwest corner
+     - ``core_clk``
+     - end of the NIC's clock spine
+
+The port budgets assume that the neighbours are close. A DMA engine has
+400 ps of the 1,000 ps cycle outside the block, the host interface 550 ps, the
+command processor 450 ps and the ring 2.0 ns of its 5.0 ns. Inside the block
+every port signal is registered beside its pin.
+
+Clocks
+------
+
+``core_clk`` (1.0 GHz) must enter at the southwest corner pin. Inside, a trunk
+and a tree reach the registers with an insertion delay of at most 350 ps,
+and the Liberty model carries the measured figure. The port budgets count
+from the mean clock arrival at the block's registers. The chip's clock must
+therefore reach the ``core_clk`` pin earlier than the neighbours' registers by
+that insertion delay. ``ring_clk`` (200 MHz) is asynchronous to ``core_clk``
+and needs no phase relation to it. No port uses a divided clock. In the
+shift mode both clocks run at 100 MHz.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and
+released asynchronously, in any order. The block synchronizes each one, for
+assertion as well as release, in every domain that uses it. Both clocks must
+therefore run while either reset is low, for at least four cycles of each
+clock. A reset with a stopped clock is not seen.
+
+Both resets low together reset everything, including the registers and key
+contexts, and must be used at power-up. A core reset alone keeps the
+configuration and finishes every AXI transfer the block has started. A ring
+reset alone touches only the ring node. The Interface chapter (section
+Resets) gives the full effect of each.
+
+The AXI master forgets its outstanding transfers only in a reset of both
+domains, and it holds ``axi_rready`` and ``axi_bready`` low during it. The
+host interface must therefore be reset with the block, or must have no
+transfer of the block outstanding, whenever both resets are asserted.
+
+AXI master
+----------
+
+The master reads host tables and writes fault events. The host interface
+must meet these assumptions.
+
+* Reads are single 32-byte beats (``arlen`` 0) or two-beat incrementing
+  bursts of 32-byte beats (``arlen`` 1), aligned to their size. ``arid`` is
+  the tracker entry, so up to ``TRACKER_ENTRIES`` reads can be outstanding,
+  at most one for each ID.
+* Reads with different IDs may complete in any order, but the two beats of
+  one burst must arrive back to back, without beats of another ID between
+  them, because the block collects a burst in a single fill station.
+* Writes are single 32-byte beats with the default size, burst and ID, one
+  at a time. AW and W are offered independently, as AXI4 allows.
+* A read must return the data of every host write that completed before the
+  read was issued. The driver changes its tables before it sends an
+  invalidation, and the block relies on seeing the change.
+* A write response means the event is visible to the driver, because the
+  block counts ``event_head`` up on it.
+* A transfer offered by the block stays offered until it is accepted, even
+  across a core reset alone, and the host interface must keep accepting.
+* Upper address bits 63 to 52 are always zero. A read response other than
+  OKAY is reported to the requester as BUS_ERROR, and a write response other
+  than OKAY is ignored.
+
+Power
+-----
+
+The supplies are VDD and VSS. The block pins are the M9 stripes of the
+block's mesh, over their full length. The chip grid must connect to every
+stripe, because the block's figures assume each stripe is held at the supply
+along its length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - macro
+     - count
+     - estimate each
+     - total
+   * - ``fakeram_256x64``
+     - 14
+     - 1.5 mW
+     - 21.0 mW
+   * - ``fakeregfile_32x46``
+     - 2
+     - 1.5 mW
+     - 3.0 mW
+   * - ``fakeram_256x128``
+     - 2
+     - 3.0 mW
+     - 6.0 mW
+   * - all macros
+     - 18
+     -
+     - 30.0 mW
+
+The estimates are at full rate. The cells' power is measured from the
+testbench's sustained workload and is given with the results.
+
+The block's own static drop is at most 2% per rail, 14 mV at 0.70 V, measured
+from its M9 pins. The chip grid's drop up to those pins adds to it, and the
+chip must budget its own grid to the chip's total limit less the block's 2%.
+
+What the integrator provides
+----------------------------
+
+* ``core_clk`` at 1.0 GHz at the southwest corner pin, balanced against the
+  neighbours' registers as described under `Clocks`_, and ``ring_clk`` at
+  200 MHz.
+* Clocks that run through every reset, and both resets asserted together at
+  power-up.
+* DMA engines, host interface, command processor and ring neighbours placed
+  so that their side of each port fits its budget.
+* A host interface that meets the assumptions under `AXI master`_, reset
+  with the block.
+* VDD and VSS connected to every M9 stripe, with the chip grid's drop inside
+  the chip's share.
+* The layout of the 18 memory macros for the final GDS.
+* ``scan_en`` and ``test_mode`` low in functional operation, and the nine
+  scan chains (eight on ``core_clk``, one on ``ring_clk``) connected to the
+  chip's scan controller.
