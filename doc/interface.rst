@@ -502,6 +502,13 @@ while its requests hit and ``rsp_ready`` is high, so two hits per cycle when
 the ports address different banks. A port may drop ``req_ready`` for a cycle
 to let a fill, a purge probe or a ring write use a macro.
 
+After an older translation miss has been answered, the hits queued behind it
+leave one a cycle. To keep later hits within the bound, a port accepts a
+request only while at most 8 older responses of that port are inside the
+block, unless one of them is a translation miss still waiting to leave, in
+which case up to 32 are accepted (the request is then exempt). So
+``req_ready`` stays low while such a backlog drains.
+
 Registers
 ---------
 
@@ -638,7 +645,9 @@ least four cycles). Both resets low together reset everything.
        slot cache, translation banks, leaf contexts, tracker and reorder
        buffers are emptied. The registers and key contexts are kept. The AXI
        master keeps offered transfers unchanged until they are accepted,
-       discards R and B beats of transfers issued before the reset, offers
+       discards R and B beats of transfers issued before the reset (an event
+       write completed so is not counted in ``event_head``, and the next
+       event is written to the same place), offers
        the data beat of an accepted write address with ``wstrb`` zero if it
        had not yet been offered, and starts no new transfer before every
        earlier one has finished

@@ -1,0 +1,257 @@
+// AXI4 master. Table reads go out with the tracker entry as ID, and their beats
+// are registered at the pins for the tracker and the fill path. Fault events are
+// single-beat writes into the driver's queue, one at a time, and event_head counts
+// at the write response. The channel registers and the outstanding counts survive
+// a core reset alone, after which beats and write responses are dropped, and no
+// new transfer starts, until every earlier transfer has finished.
+module mtt_axi
+  import mtt_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  core_reset,
+  input  logic                  full_reset,
+
+  // read address and data
+  output logic                  axi_arvalid,
+  input  logic                  axi_arready,
+  output logic [5:0]            axi_arid,
+  output logic [63:0]           axi_araddr,
+  output logic [7:0]            axi_arlen,
+  input  logic                  axi_rvalid,
+  output logic                  axi_rready,
+  input  logic [5:0]            axi_rid,
+  input  logic [255:0]          axi_rdata,
+  input  logic [1:0]            axi_rresp,
+  input  logic                  axi_rlast,
+
+  // write address, data and response
+  output logic                  axi_awvalid,
+  input  logic                  axi_awready,
+  output logic [63:0]           axi_awaddr,
+  output logic                  axi_wvalid,
+  input  logic                  axi_wready,
+  output logic [255:0]          axi_wdata,
+  output logic [31:0]           axi_wstrb,
+  output logic                  axi_wlast,
+  input  logic                  axi_bvalid,
+  output logic                  axi_bready,
+  input  logic [1:0]            axi_bresp,
+
+  // tracker reads and beats
+  input  logic                  read_valid,
+  output logic                  read_ready,
+  input  logic [ENTRY_BITS-1:0] read_entry,
+  input  logic [51:0]           read_address,
+  input  logic                  read_group,
+  output logic                  beat_valid,
+  output logic [5:0]            beat_id,
+  output logic [255:0]          beat_data,
+  output logic                  beat_error,
+  output logic                  beat_last,
+
+  // fault events, event_head is inserted here
+  input  logic                  event_valid,
+  output logic                  event_ready,
+  input  logic [255:0]          event_body,
+  input  logic [51:5]           event_base,
+  input  logic [4:0]            event_log2,
+  input  logic [31:0]           event_head,
+  input  logic [31:0]           event_tail,
+  output logic                  event_posted
+);
+
+  // outstanding transfers
+  logic       read_drain;
+  logic       write_drain;
+  logic [6:0] read_count;
+  logic [1:0] write_count;
+  logic       ar_accepted;
+  logic       r_finished;
+  logic       aw_accepted;
+  logic       b_accepted;
+
+  assign ar_accepted = axi_arvalid & axi_arready;
+  assign r_finished  = axi_rvalid & axi_rready & axi_rlast;
+  assign aw_accepted = axi_awvalid & axi_awready;
+  assign b_accepted  = axi_bvalid & axi_bready;
+
+  always_ff @(posedge clk)
+    if (full_reset) begin
+      read_count  <= '0;
+      write_count <= '0;
+    end else begin
+      read_count  <= read_count + 7'(ar_accepted) - 7'(r_finished);
+      write_count <= write_count + 2'(aw_accepted) - 2'(b_accepted);
+    end
+
+  // A core reset alone leaves the transfers it interrupted on the bus, so the
+  // master drains them before it trusts a beat or a response again.
+  always_ff @(posedge clk)
+    if (full_reset) begin
+      read_drain  <= 1'b0;
+      write_drain <= 1'b0;
+    end else begin
+      if (core_reset)
+        read_drain <= 1'b1;
+      else if ((read_count == 7'd0) & ~axi_arvalid)
+        read_drain <= 1'b0;
+      if (core_reset)
+        write_drain <= 1'b1;
+      else if ((write_count == 2'd0) & ~axi_awvalid & ~axi_wvalid)
+        write_drain <= 1'b0;
+    end
+
+  // read address, with a skid register so that a read can be taken every cycle
+  logic        read_load;
+  logic        ar_free;
+  logic        skid_valid;
+  logic [5:0]  skid_id;
+  logic [51:0] skid_address;
+  logic        skid_group;
+
+  assign read_ready = ~skid_valid & ~read_drain & ~core_reset;
+  assign read_load  = read_valid & read_ready;
+  assign ar_free    = ~axi_arvalid | axi_arready;
+
+  always_ff @(posedge clk)
+    if (full_reset)
+      axi_arvalid <= 1'b0;
+    else if (ar_free)
+      axi_arvalid <= skid_valid | read_load;
+
+  always_ff @(posedge clk)
+    if (full_reset) begin
+      axi_arid   <= '0;
+      axi_araddr <= '0;
+      axi_arlen  <= '0;
+    end else if (ar_free & skid_valid) begin
+      axi_arid   <= skid_id;
+      axi_araddr <= {12'd0, skid_address};
+      axi_arlen  <= {7'd0, skid_group};
+    end else if (ar_free & read_load) begin
+      axi_arid   <= 6'(read_entry);
+      axi_araddr <= {12'd0, read_address};
+      axi_arlen  <= {7'd0, read_group};
+    end
+
+  // A read that has not been offered yet is forgotten by a core reset.
+  always_ff @(posedge clk)
+    if (core_reset)
+      skid_valid <= 1'b0;
+    else if (ar_free)
+      skid_valid <= skid_valid & read_load;
+    else if (read_load)
+      skid_valid <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (read_load & (skid_valid | ~ar_free)) begin
+      skid_id      <= 6'(read_entry);
+      skid_address <= read_address;
+      skid_group   <= read_group;
+    end
+
+  // read data, registered at the pins
+  always_ff @(posedge clk)
+    if (full_reset)
+      axi_rready <= 1'b0;
+    else
+      axi_rready <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (core_reset)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= axi_rvalid & axi_rready & ~read_drain;
+
+  always_ff @(posedge clk)
+    if (axi_rvalid) begin
+      beat_id    <= axi_rid;
+      beat_data  <= axi_rdata;
+      beat_error <= axi_rresp != 2'b00;
+      beat_last  <= axi_rlast;
+    end
+
+  // event queue room and address
+  logic [31:0] queue_mask;
+  logic [31:0] unread;
+  logic        queue_open;
+  logic        event_busy;
+  logic [1:0]  posted_settle;
+  logic        event_load;
+  logic [46:0] event_slot;
+
+  always_comb
+    for (int b = 0; b < 32; b++)
+      queue_mask[b] = 5'(b) < event_log2;
+
+  assign unread = event_head - event_tail;
+
+  always_ff @(posedge clk)
+    if (full_reset)
+      queue_open <= 1'b0;
+    else
+      queue_open <= (unread & ~queue_mask) == 32'd0;
+
+  assign event_ready = ~event_busy & queue_open & ~write_drain & ~core_reset;
+  assign event_load  = event_valid & event_ready;
+  assign event_slot  = event_base + 47'(event_head & queue_mask);
+
+  // The next event waits until event_head has counted the last one and the
+  // queue check has seen the new count.
+  always_ff @(posedge clk)
+    if (full_reset) begin
+      event_busy    <= 1'b0;
+      posted_settle <= '0;
+    end else begin
+      posted_settle <= {posted_settle[0], b_accepted};
+      if (event_load)
+        event_busy <= 1'b1;
+      else if (posted_settle[1])
+        event_busy <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (full_reset)
+      event_posted <= 1'b0;
+    else
+      event_posted <= b_accepted & ~write_drain;
+
+  // write address and data, offered together
+  always_ff @(posedge clk)
+    if (full_reset) begin
+      axi_awvalid <= 1'b0;
+      axi_wvalid  <= 1'b0;
+    end else begin
+      if (event_load)
+        axi_awvalid <= 1'b1;
+      else if (axi_awready)
+        axi_awvalid <= 1'b0;
+      if (event_load)
+        axi_wvalid <= 1'b1;
+      else if (axi_wready)
+        axi_wvalid <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (full_reset) begin
+      axi_awaddr <= '0;
+      axi_wdata  <= '0;
+    end else if (event_load) begin
+      axi_awaddr <= {12'd0, event_slot, 5'd0};
+      axi_wdata  <= {event_body[255:160], event_head, event_body[127:0]};
+    end
+
+  assign axi_wstrb = '1;
+  assign axi_wlast = 1'b1;
+
+  always_ff @(posedge clk)
+    if (full_reset)
+      axi_bready <= 1'b0;
+    else
+      axi_bready <= 1'b1;
+
+  logic unused_response;
+
+  assign unused_response = ^{axi_bresp, event_body[159:128]};
+
+endmodule

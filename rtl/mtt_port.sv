@@ -1,0 +1,482 @@
+// Request port. The request at the pins is looked up in the context cache and
+// scheduled for a bank or a table refill in the cycle before it is registered,
+// so req_ready falls for exactly the cycles in which its stage 1 is held by a
+// lost arbitration or a refill. Bank results come back three cycles after
+// stage 1 and leave in request order through the reorder buffer, which the
+// tracker's answers and completions fill for misses.
+module mtt_port
+  import mtt_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         clearing,
+
+  // request and response pins
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [23:0]  req_key,
+  input  logic [63:0]  req_va,
+  input  logic [15:0]  req_len,
+  input  logic [2:0]   req_access,
+  input  logic [7:0]   req_tag,
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [51:0]  rsp_pa,
+  output logic [2:0]   rsp_status,
+  output logic [7:0]   rsp_tag,
+
+  // bank slot for the next cycle
+  output logic         bank_want,
+  output logic [2:0]   bank_want_bank,
+  output logic         bank_want_urgent,
+  input  logic         bank_grant,
+  input  logic         hold,
+
+  // stage-1 bank access, muxed by the crossbar's registered grant
+  output logic [7:0]   bank_index,
+  output logic [15:0]  bank_tag,
+
+  // bank result, three cycles after stage 1
+  input  logic         return_hit,
+  input  logic [39:0]  return_pfn,
+  input  logic         return_writable,
+
+  // context refill, scheduled a cycle ahead, result a cycle after stage 1
+  output logic         refill_want,
+  input  logic         refill_grant,
+  output logic [8:0]   refill_key_index,
+  output logic [17:0]  refill_region,
+  input  logic         refill_valid,
+  input  key_check_t   refill_context,
+  input  logic         refill_slot_hit,
+  input  logic [8:0]   refill_leaf,
+
+  // context cache drops
+  input  logic         key_drop_valid,
+  input  logic [8:0]   key_drop_index,
+  input  logic         leaf_drop_valid,
+  input  logic [8:0]   leaf_drop_index,
+
+  // invalidation ranges and the drain of older responses
+  input  range_t [1:0] inval_range,
+  input  logic         drain_mark,
+  output logic         drain_done,
+
+  // used array
+  output logic         used_valid,
+  output logic [8:0]   used_leaf,
+
+  // miss path
+  output logic         miss_valid,
+  output miss_t        miss,
+  input  logic         answer_valid,
+  input  answer_t      answer,
+  input  logic         completion_valid,
+  input  completion_t  completion,
+  output logic         completion_ready
+);
+
+  localparam int WAY_BITS = $clog2(CONTEXT_ENTRIES);
+
+  function automatic logic killed(input logic [8:0] leaf);
+    killed = leaf_drop_valid & (leaf == leaf_drop_index);
+  endfunction
+
+  function automatic logic page_writes(input logic [2:0] access);
+    page_writes = (access == 3'd1) | (access == 3'd3) | (access == 3'd4);
+  endfunction
+
+  // context cache
+  logic [CONTEXT_ENTRIES-1:0]       context_valid;
+  logic [CONTEXT_ENTRIES-1:0]       context_leaf_valid;
+  logic [CONTEXT_ENTRIES-1:0][8:0]  context_key_index;
+  logic [CONTEXT_ENTRIES-1:0][17:0] context_region;
+  logic [CONTEXT_ENTRIES-1:0][8:0]  context_leaf;
+  key_check_t [CONTEXT_ENTRIES-1:0] context_fields;
+  logic [WAY_BITS-1:0]              context_victim;
+  logic [CONTEXT_ENTRIES-1:0]       drop;
+
+  always_comb
+    for (int w = 0; w < CONTEXT_ENTRIES; w++)
+      drop[w] = (key_drop_valid & (context_key_index[w] == key_drop_index))
+                | (context_leaf_valid[w] & killed(context_leaf[w]));
+
+  // lookup from the pins
+  logic [CONTEXT_ENTRIES-1:0] pin_match;
+  logic [CONTEXT_ENTRIES-1:0] pin_hit;
+  logic                       pin_context_hit;
+  logic                       pin_reuse;
+  logic [WAY_BITS-1:0]        pin_way;
+
+  always_comb begin
+    pin_way = context_victim;
+    for (int w = 0; w < CONTEXT_ENTRIES; w++) begin
+      pin_match[w] = context_valid[w] & (context_key_index[w] == req_key[8:0]) & (context_region[w] == req_va[47:30]);
+      pin_hit[w]   = pin_match[w] & context_leaf_valid[w] & ~drop[w];
+      if (pin_match[w])
+        pin_way = WAY_BITS'(w);
+    end
+  end
+
+  assign pin_context_hit = |pin_hit;
+  assign pin_reuse       = |pin_match;
+
+  // stage-1 occupant
+  typedef enum logic [1:0] {
+    EMPTY,
+    LOOKUP,
+    REFILL,
+    FETCH
+  } stage_t;
+
+  stage_t              s1_state;
+  logic                s1_bank_granted;
+  logic                s1_table_granted;
+  logic [1:0]          s1_losses;
+  logic [WAY_BITS-1:0] s1_way;
+  logic                s1_reuse;
+  logic [ROB_BITS-1:0] s1_rob_index;
+  logic [23:0]         s1_key;
+  logic [47:0]         s1_va;
+  logic                s1_va_high;
+  logic [15:0]         s1_len;
+  logic [2:0]          s1_access;
+
+  logic accept;
+  logic s1_leaves;
+  logic s1_stays;
+
+  assign accept    = req_valid & req_ready;
+  assign s1_leaves = (s1_state == LOOKUP) & s1_bank_granted;
+  assign s1_stays  = (s1_state != EMPTY) & ~s1_leaves;
+
+  // wants for the next cycle
+  always_comb begin
+    bank_want        = 1'b0;
+    bank_want_bank   = s1_va[14:12];
+    bank_want_urgent = 1'b0;
+    refill_want      = 1'b0;
+    if (accept) begin
+      bank_want      = pin_context_hit;
+      bank_want_bank = req_va[14:12];
+      refill_want    = ~pin_context_hit;
+    end else if ((s1_state == LOOKUP) & ~s1_bank_granted) begin
+      bank_want        = 1'b1;
+      bank_want_urgent = s1_losses != 2'd0;
+    end else if ((s1_state == REFILL) & ~s1_table_granted)
+      refill_want = 1'b1;
+    else if (s1_state == FETCH)
+      bank_want = 1'b1;
+  end
+
+  // Ready is registered, so it is high only if the occupant of the next cycle
+  // will leave stage 1 after that one cycle.
+  logic               free_next;
+  logic               ready_next;
+  logic               ready_register;
+  logic [ROB_BITS:0]  occupancy;
+  logic               miss_inside;
+  logic [ROB_BITS:0]  occupancy_next;
+  logic               rob_bubble;
+  logic [ROB_BITS-1:0] alloc_index;
+
+  always_comb begin
+    if (accept)
+      free_next = pin_context_hit & bank_grant;
+    else if (s1_stays)
+      free_next = bank_want & bank_grant;
+    else
+      free_next = 1'b1;
+    occupancy_next = occupancy + (ROB_BITS + 1)'(accept);
+    ready_next     = free_next & ~hold & ~clearing & ~rob_bubble
+                     & ((occupancy_next <= (ROB_BITS + 1)'(ROB_AHEAD_LIMIT))
+                        | (miss_inside & (occupancy_next < (ROB_BITS + 1)'(ROB_DEPTH))));
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      ready_register <= 1'b0;
+    else
+      ready_register <= ready_next;
+
+  assign req_ready = ready_register & ~rst;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      s1_state         <= EMPTY;
+      s1_bank_granted  <= 1'b0;
+      s1_table_granted <= 1'b0;
+    end else begin
+      s1_bank_granted  <= bank_grant;
+      s1_table_granted <= refill_grant;
+      if (accept & pin_context_hit)
+        s1_state <= LOOKUP;
+      else if (accept)
+        s1_state <= REFILL;
+      else
+        case (s1_state)
+          LOOKUP:
+            if (s1_bank_granted)
+              s1_state <= EMPTY;
+          REFILL:
+            if (s1_table_granted)
+              s1_state <= FETCH;
+          FETCH:
+            s1_state <= LOOKUP;
+          default:
+            s1_state <= EMPTY;
+        endcase
+    end
+
+  always_ff @(posedge clk)
+    if (accept | (s1_state == FETCH))
+      s1_losses <= '0;
+    else if ((s1_state == LOOKUP) & ~s1_bank_granted & (s1_losses != 2'd2))
+      s1_losses <= s1_losses + 2'd1;
+
+  always_ff @(posedge clk)
+    if (accept) begin
+      s1_way       <= pin_way;
+      s1_reuse     <= pin_reuse;
+      s1_rob_index <= alloc_index;
+      s1_key       <= req_key;
+      s1_va        <= req_va[47:0];
+      s1_va_high   <= |req_va[63:48];
+      s1_len       <= req_len;
+      s1_access    <= req_access;
+    end
+
+  // refill
+  assign refill_key_index = s1_key[8:0];
+  assign refill_region    = s1_va[47:30];
+
+  logic refill_write;
+  logic refill_keep;
+
+  assign refill_write = (s1_state == FETCH) & refill_valid;
+  assign refill_keep  = ~(key_drop_valid & (key_drop_index == s1_key[8:0]));
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      context_valid      <= '0;
+      context_leaf_valid <= '0;
+      context_victim     <= '0;
+    end else begin
+      for (int w = 0; w < CONTEXT_ENTRIES; w++)
+        if (drop[w]) begin
+          context_valid[w]      <= 1'b0;
+          context_leaf_valid[w] <= 1'b0;
+        end
+      if (refill_write) begin
+        context_valid[s1_way]      <= refill_keep;
+        context_leaf_valid[s1_way] <= refill_slot_hit & ~killed(refill_leaf);
+        if (~s1_reuse)
+          context_victim <= context_victim + 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (refill_write) begin
+      context_key_index[s1_way]        <= s1_key[8:0];
+      context_region[s1_way]           <= s1_va[47:30];
+      context_leaf[s1_way]             <= refill_leaf;
+      context_fields[s1_way]           <= refill_context;
+    end
+
+  // stage-1 bank access and checks from the context fields
+  key_check_t  fields;
+  logic [8:0]  s1_leaf;
+  logic        s1_leaf_valid;
+  logic [16:0] span;
+  logic        key_ok;
+  logic        bounds_ok;
+  logic        access_ok;
+  logic [7:0]  rights_by_access;
+
+  assign fields           = context_fields[s1_way];
+  assign s1_leaf          = context_leaf[s1_way];
+  assign s1_leaf_valid    = context_leaf_valid[s1_way] & ~killed(s1_leaf);
+  assign bank_index       = s1_va[22:15];
+  assign bank_tag         = {s1_leaf, s1_va[29:23]};
+  assign span             = {5'd0, s1_va[11:0]} + {1'b0, s1_len};
+  assign rights_by_access = {3'd0, fields.rights};
+  assign key_ok           = fields.valid & (fields.key_tag == s1_key[23:9]);
+  assign bounds_ok        = ~s1_va_high & (s1_va[47:21] >= fields.base) & (s1_va[47:21] <= fields.limit) & (span <= 17'd4096);
+  assign access_ok        = rights_by_access[s1_access];
+
+  // stage 2 status
+  logic                s2_valid;
+  logic [ROB_BITS-1:0] s2_rob_index;
+  logic [23:0]         s2_key;
+  logic [35:0]         s2_page;
+  logic                s2_writes;
+  logic                s2_leaf_valid;
+  logic [8:0]          s2_leaf;
+  logic                s2_key_ok;
+  logic                s2_bounds_ok;
+  logic                s2_access_ok;
+
+  always_ff @(posedge clk)
+    if (rst)
+      s2_valid <= 1'b0;
+    else
+      s2_valid <= s1_leaves;
+
+  always_ff @(posedge clk)
+    if (s1_leaves) begin
+      s2_rob_index  <= s1_rob_index;
+      s2_key        <= s1_key;
+      s2_page       <= s1_va[47:12];
+      s2_writes     <= page_writes(s1_access);
+      s2_leaf_valid <= s1_leaf_valid;
+      s2_leaf       <= s1_leaf;
+      s2_key_ok     <= key_ok;
+      s2_bounds_ok  <= bounds_ok;
+      s2_access_ok  <= access_ok;
+    end
+
+  logic [2:0] s2_status;
+
+  always_comb
+    if (~s2_key_ok)
+      s2_status = STATUS_KEY_ERROR;
+    else if (~s2_bounds_ok)
+      s2_status = STATUS_BOUNDS_ERROR;
+    else if (~s2_access_ok)
+      s2_status = STATUS_ACCESS_ERROR;
+    else
+      s2_status = STATUS_OK;
+
+  // stages 3 and 4 wait for the bank
+  logic                s3_valid;
+  logic [ROB_BITS-1:0] s3_rob_index;
+  logic [23:0]         s3_key;
+  logic [35:0]         s3_page;
+  logic                s3_writes;
+  logic                s3_leaf_valid;
+  logic [8:0]          s3_leaf;
+  logic [2:0]          s3_status;
+  logic                s4_valid;
+  logic [ROB_BITS-1:0] s4_rob_index;
+  logic [23:0]         s4_key;
+  logic [35:0]         s4_page;
+  logic                s4_writes;
+  logic                s4_leaf_valid;
+  logic [8:0]          s4_leaf;
+  logic [2:0]          s4_status;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    s3_rob_index  <= s2_rob_index;
+    s3_key        <= s2_key;
+    s3_page       <= s2_page;
+    s3_writes     <= s2_writes;
+    s3_leaf_valid <= s2_leaf_valid & ~killed(s2_leaf);
+    s3_leaf       <= s2_leaf;
+    s3_status     <= s2_status;
+    s4_rob_index  <= s3_rob_index;
+    s4_key        <= s3_key;
+    s4_page       <= s3_page;
+    s4_writes     <= s3_writes;
+    s4_leaf_valid <= s3_leaf_valid & ~killed(s3_leaf);
+    s4_leaf       <= s3_leaf;
+    s4_status     <= s3_status;
+  end
+
+  // invalidation ranges, compared in the return cycle
+  range_t [1:0] range_copy;
+  logic         s4_forced;
+
+  always_ff @(posedge clk)
+    if (rst)
+      range_copy <= '0;
+    else
+      range_copy <= inval_range;
+
+  always_comb begin
+    s4_forced = 1'b0;
+    for (int r = 0; r < 2; r++)
+      if (range_copy[r].valid & (range_copy[r].key_index == s4_key[8:0])
+          & (s4_page >= range_copy[r].first) & (s4_page <= range_copy[r].last))
+        s4_forced = 1'b1;
+  end
+
+  // result
+  logic       s4_hit;
+  logic       s4_miss;
+  logic [2:0] s4_final;
+
+  assign s4_hit = (s4_status == STATUS_OK) & ~s4_forced & s4_leaf_valid & return_hit;
+
+  always_comb begin
+    s4_miss  = (s4_status == STATUS_OK) & ~s4_hit;
+    s4_final = s4_status;
+    if (s4_hit & s4_writes & ~return_writable)
+      s4_final = STATUS_ACCESS_ERROR;
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      used_valid <= 1'b0;
+    else
+      used_valid <= s4_valid & s4_hit;
+
+  always_ff @(posedge clk)
+    used_leaf <= s4_leaf;
+
+  always_ff @(posedge clk)
+    if (rst)
+      miss_valid <= 1'b0;
+    else
+      miss_valid <= s4_valid & s4_miss;
+
+  always_ff @(posedge clk)
+    if (s4_valid & s4_miss) begin
+      miss.rob_index  <= s4_rob_index;
+      miss.key        <= s4_key;
+      miss.page       <= s4_page;
+      miss.writes     <= s4_writes;
+      miss.leaf_valid <= s4_leaf_valid & ~killed(s4_leaf);
+      miss.leaf       <= s4_leaf;
+    end
+
+  // reorder buffer
+  mtt_rob rob (
+    .clk              (clk),
+    .rst              (rst),
+    .alloc_valid      (accept),
+    .alloc_tag        (req_tag),
+    .alloc_offset     (req_va[11:0]),
+    .alloc_writes     (page_writes(req_access)),
+    .alloc_index      (alloc_index),
+    .occupancy        (occupancy),
+    .miss_inside      (miss_inside),
+    .result_valid     (s4_valid),
+    .result_index     (s4_rob_index),
+    .result_miss      (s4_miss),
+    .result_status    (s4_final),
+    .result_pfn       (return_pfn),
+    .answer_valid     (answer_valid),
+    .answer           (answer),
+    .completion_valid (completion_valid),
+    .completion       (completion),
+    .completion_ready (completion_ready),
+    .bubble           (rob_bubble),
+    .rsp_valid        (rsp_valid),
+    .rsp_ready        (rsp_ready),
+    .rsp_pa           (rsp_pa),
+    .rsp_status       (rsp_status),
+    .rsp_tag          (rsp_tag),
+    .drain_mark       (drain_mark),
+    .drain_done       (drain_done)
+  );
+
+endmodule

@@ -1,0 +1,303 @@
+// Bank crossbar. Port slots are granted one cycle ahead of stage 1. A request
+// that has lost twice beats a fill, a fill beats the other requests, and the
+// two ports alternate at each bank. The first beat of a PTE group is held
+// until the second, which writes all eight banks in one slot. A purge probe
+// takes a cycle in which no port or fill uses a bank. The crossbar holds the
+// stations in front of the banks and returns each port's result three cycles
+// after its stage 1.
+module mtt_xbar
+  import mtt_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  // port scheduling, one cycle ahead of stage 1
+  input  logic [1:0]          want,
+  input  logic [1:0][2:0]     want_bank,
+  input  logic [1:0]          want_urgent,
+  output logic [1:0]          grant,
+  output logic                hold,
+
+  // stage-1 access of each port
+  input  logic [1:0][7:0]     port_index,
+  input  logic [1:0][15:0]    port_tag,
+
+  // result of each port
+  output logic [1:0]          return_hit,
+  output logic [1:0][39:0]    return_pfn,
+  output logic [1:0]          return_writable,
+
+  // fills from the AXI input register and the tracker's fill station
+  input  logic                beat_arrived,
+  input  logic                beat_last,
+  input  logic                fill_valid,
+  input  fill_t               fill,
+  input  range_t [1:0]        inval_range,
+
+  // purge probes
+  input  logic                probe_hold,
+  input  logic                probe_valid,
+  input  logic                probe_write,
+  input  logic [7:0]          probe_index,
+  input  logic [7:0]          probe_mask,
+  input  logic [8:0]          probe_leaf,
+  output logic                probe_ready,
+  output logic                probe_result_valid,
+  output logic [7:0]          probe_match,
+  output logic [7:0]          probe_entry_valid,
+  output logic [7:0][8:0]     probe_entry_leaf,
+  output logic [7:0][6:0]     probe_entry_va_high,
+  output logic                fill_busy,
+
+  // clearing sweep
+  input  logic                clear_active,
+  input  logic [7:0]          clear_index,
+
+  // translation banks
+  output logic [7:0]          bank_valid,
+  output logic [7:0]          bank_write,
+  output logic [7:0][7:0]     bank_index,
+  output logic [7:0][63:0]    bank_wdata,
+  output logic [7:0][15:0]    bank_tag,
+  input  logic [7:0]          bank_hit,
+  input  logic [7:0]          bank_entry_valid,
+  input  logic [7:0][8:0]     bank_leaf,
+  input  logic [7:0][6:0]     bank_va_high,
+  input  logic [7:0][39:0]    bank_pfn,
+  input  logic [7:0]          bank_writable
+);
+
+  // The last beat of a burst in the AXI input register takes the slot after
+  // next, so the ports must not accept in the next cycle. A probe asks for the
+  // same gap.
+  assign hold = (beat_arrived & beat_last) | probe_hold;
+
+  // first beat of a group, held for the second
+  logic [255:0]      fill_data;
+  bank_entry_t [3:0] beat_entry;
+  logic [3:0]        beat_present;
+  logic              held_valid;
+  logic [32:0]       held_group;
+  bank_entry_t [3:0] held_entry;
+  logic [3:0]        held_present;
+  logic              held_match;
+
+  assign fill_data  = fill.data;
+  assign held_match = held_valid & (held_group == fill.group);
+
+  always_comb
+    for (int w = 0; w < 4; w++) begin
+      beat_entry[w]   = {fill_data[w * 64 + 12 +: 40], fill_data[w * 64 + 1], fill.group[14:8], fill.leaf, 1'b1};
+      beat_present[w] = fill_data[w * 64];
+    end
+
+  always_ff @(posedge clk)
+    if (rst)
+      held_valid <= 1'b0;
+    else if (fill_valid)
+      held_valid <= ~fill.high;
+
+  always_ff @(posedge clk)
+    if (fill_valid & ~fill.high) begin
+      held_group   <= fill.group;
+      held_entry   <= beat_entry;
+      held_present <= beat_present;
+    end
+
+  // requests for the next slot
+  logic [1:0][7:0] request;
+  logic [1:0][7:0] urgent;
+  logic [7:0]      fill_claim;
+
+  always_comb
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      request[0][b]  = want[0] & (want_bank[0] == 3'(b));
+      request[1][b]  = want[1] & (want_bank[1] == 3'(b));
+      urgent[0][b]   = request[0][b] & want_urgent[0];
+      urgent[1][b]   = request[1][b] & want_urgent[1];
+      fill_claim[b]  = fill_valid & fill.high & ((b >= 4) ? beat_present[b % 4] : held_match & held_present[b % 4]);
+    end
+
+  // arbitration at each bank
+  // The loser of a tie at a bank wins the next tie there, so a request loses
+  // at most once to the other port.
+  logic [7:0]      tie_winner;
+  logic [1:0][7:0] port_win;
+  logic [7:0]      fill_win;
+  logic [7:0]      tie;
+
+  always_comb
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      fill_win[b] = fill_claim[b] & ~urgent[0][b] & ~urgent[1][b];
+      tie[b]      = 1'b0;
+      if (urgent[0][b] & urgent[1][b])
+        tie[b] = 1'b1;
+      else if (~urgent[0][b] & ~urgent[1][b] & ~fill_claim[b])
+        tie[b] = request[0][b] & request[1][b];
+      if (tie[b]) begin
+        port_win[0][b] = ~tie_winner[b];
+        port_win[1][b] = tie_winner[b];
+      end else begin
+        port_win[0][b] = urgent[0][b] | (request[0][b] & ~fill_claim[b] & ~urgent[1][b]);
+        port_win[1][b] = urgent[1][b] | (request[1][b] & ~fill_claim[b] & ~urgent[0][b]);
+      end
+    end
+
+  assign grant[0] = |port_win[0];
+  assign grant[1] = |port_win[1];
+
+  always_ff @(posedge clk)
+    if (rst)
+      tie_winner <= '0;
+    else
+      for (int b = 0; b < BANK_COUNT; b++)
+        if (tie[b])
+          tie_winner[b] <= ~tie_winner[b];
+
+  // fills that overlap an active or waiting invalidation are dropped
+  range_t [1:0] range_copy;
+  logic         fill_overlap;
+
+  always_ff @(posedge clk)
+    if (rst)
+      range_copy <= '0;
+    else
+      range_copy <= inval_range;
+
+  always_comb begin
+    fill_overlap = 1'b0;
+    for (int r = 0; r < 2; r++)
+      if (range_copy[r].valid & (range_copy[r].key_index == fill.key_index)
+          & (fill.group >= range_copy[r].first[35:3]) & (fill.group <= range_copy[r].last[35:3]))
+        fill_overlap = 1'b1;
+  end
+
+  // slot owners
+  logic [1:0]      granted;
+  logic [1:0][2:0] granted_bank;
+  logic [7:0]      fill_write;
+  bank_entry_t [3:0] fill_entry;
+  logic [7:0]      fill_index;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      granted    <= '0;
+      fill_write <= '0;
+    end else begin
+      granted    <= grant;
+      fill_write <= fill_overlap ? 8'd0 : fill_win;
+    end
+
+  always_ff @(posedge clk) begin
+    granted_bank[0] <= want_bank[0];
+    granted_bank[1] <= want_bank[1];
+  end
+
+  always_ff @(posedge clk)
+    if (|fill_win) begin
+      fill_index <= fill.group[7:0];
+      fill_entry <= beat_entry;
+    end
+
+  // a probe takes a slot that nobody owns
+  logic probe_go;
+
+  assign probe_go    = probe_valid & ~clear_active & ~|granted & ~|fill_write;
+  assign probe_ready = probe_go;
+
+  // bank stations
+  always_ff @(posedge clk)
+    if (rst) begin
+      bank_valid <= '0;
+      bank_write <= '0;
+    end else
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        if (clear_active) begin
+          bank_valid[b] <= 1'b1;
+          bank_write[b] <= 1'b1;
+        end else if (probe_go) begin
+          bank_valid[b] <= ~probe_write | probe_mask[b];
+          bank_write[b] <= probe_write;
+        end else if (fill_write[b]) begin
+          bank_valid[b] <= 1'b1;
+          bank_write[b] <= 1'b1;
+        end else begin
+          bank_valid[b] <= (granted[0] & (granted_bank[0] == 3'(b))) | (granted[1] & (granted_bank[1] == 3'(b)));
+          bank_write[b] <= 1'b0;
+        end
+      end
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      if (clear_active)
+        bank_index[b] <= clear_index;
+      else if (probe_go)
+        bank_index[b] <= probe_index;
+      else if (fill_write[b])
+        bank_index[b] <= fill_index;
+      else if (granted[1] & (granted_bank[1] == 3'(b))) begin
+        bank_index[b] <= port_index[1];
+        bank_tag[b]   <= port_tag[1];
+      end else begin
+        bank_index[b] <= port_index[0];
+        bank_tag[b]   <= port_tag[0];
+      end
+    end
+
+  // fills still on their way to a bank
+  logic fill_station_write;
+
+  always_ff @(posedge clk)
+    if (rst)
+      fill_station_write <= 1'b0;
+    else
+      fill_station_write <= |fill_write;
+
+  assign fill_busy = fill_valid | (|fill_write) | fill_station_write;
+
+  // The held entries stay put through the fill's slot, because the next first
+  // beat can reach them only at its end.
+  always_ff @(posedge clk)
+    for (int b = 0; b < BANK_COUNT; b++)
+      if (clear_active | probe_go)
+        bank_wdata[b] <= '0;
+      else if (fill_write[b])
+        bank_wdata[b] <= {6'd0, (b >= 4) ? fill_entry[b % 4] : held_entry[b % 4]};
+
+  // return path, three cycles after the slot
+  logic [2:0][1:0]      return_pending;
+  logic [2:0][1:0][2:0] return_bank;
+  logic [2:0]           probe_pending;
+  logic [2:0][8:0]      probe_pending_leaf;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      return_pending <= '0;
+      probe_pending  <= '0;
+    end else begin
+      return_pending <= {return_pending[1:0], granted};
+      probe_pending  <= {probe_pending[1:0], probe_go & ~probe_write};
+    end
+
+  always_ff @(posedge clk) begin
+    return_bank        <= {return_bank[1:0], granted_bank};
+    probe_pending_leaf <= {probe_pending_leaf[1:0], probe_leaf};
+  end
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      return_hit[p]      = return_pending[2][p] & bank_hit[return_bank[2][p]];
+      return_pfn[p]      = bank_pfn[return_bank[2][p]];
+      return_writable[p] = bank_writable[return_bank[2][p]];
+    end
+
+  assign probe_result_valid  = probe_pending[2];
+  assign probe_entry_valid   = bank_entry_valid;
+  assign probe_entry_leaf    = bank_leaf;
+  assign probe_entry_va_high = bank_va_high;
+
+  always_comb
+    for (int b = 0; b < BANK_COUNT; b++)
+      probe_match[b] = bank_entry_valid[b] & (bank_leaf[b] == probe_pending_leaf[2]);
+
+endmodule
