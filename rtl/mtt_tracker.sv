@@ -262,6 +262,8 @@ module mtt_tracker
   end
 
   // merge compare of both station misses against every entry
+  // Only a valid station merges, because it keeps its last miss, and not one that
+  // a held fault answers, because the entry would flag it as a waiter in its event.
   logic [1:0][COUNT-1:0] region_match;
   logic [1:0][COUNT-1:0] page_match;
   logic [1:0][COUNT-1:0] merge_vector;
@@ -278,9 +280,9 @@ module mtt_tracker
         region_match[p][i] = busy[i] & (key_index[i] == station_key[p]) & (page[i][35:18] == station_page[p][35:18]);
         page_match[p][i]   = region_match[p][i] & (page[i][17:0] == station_page[p][17:0]);
       end
-      merge_vector[p] = page_match[p] & mergeable;
-      merge_hit[p]    = |merge_vector[p];
       fault_hit[p]    = |(page_match[p] & hold & ~hold_region) | |(region_match[p] & hold & hold_region);
+      merge_vector[p] = page_match[p] & mergeable & {COUNT{station_valid[p] & ~fault_hit[p]}};
+      merge_hit[p]    = |merge_vector[p];
       leader_hit[p]   = |(region_match[p] & leader & ~leader_leaving);
       covered[p]      = covers_region(range_copy[0], station_key[p], station_page[p][35:18])
                         | covers_region(range_copy[1], station_key[p], station_page[p][35:18]);
@@ -1111,12 +1113,14 @@ module mtt_tracker
         completion[p].writable <= complete_writable;
       end
 
-  // An entry is not reused while a completion naming it waits at a port, because
-  // that completion would also cover the next waiter of the same index.
+  // An entry is not reused from the cycle its completion is loaded until that
+  // completion has left the port, because it would also cover the next waiter of
+  // the same index.
   always_comb
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < COUNT; i++)
-        in_flight[p][i] = completion_valid[p] & (completion[p].entry == ENTRY_BITS'(i));
+        in_flight[p][i] = (completion_valid[p] & (completion[p].entry == ENTRY_BITS'(i)))
+                          | (complete_pick[i] & complete_load[p]);
 
   // entry updates
   state_t [COUNT-1:0]     state_next;
