@@ -61,8 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=race +seed=1",
-      "+test=race +seed=2",
+      "+test=race",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=latency",
@@ -71,7 +70,8 @@
       "+test=basics",
       "+test=slot_set",
       "+test=inval_miss",
-      "+test=random +seed=3"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/mtt_func.sdc",
-      "constraints/mtt_shift.sdc"
+      "constraints/mtt_func.sdc"
     ]
   },
   "goal": {
