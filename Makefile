@@ -4,12 +4,12 @@ export TMPDIR := /tmp
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all test bench lock model signoff ci-signoff early check-floorplan clean
+.PHONY: all test bench lock model signoff ci-signoff early clean
 
 all: final
 
 # what CI runs on every landing
-test: ci-signoff ci-flow early check-floorplan
+test: ci-signoff ci-flow early
 
 ci-signoff:
 	$(SIGNOFF) run signoff/mtt.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
@@ -26,8 +26,9 @@ model:
 
 include flow/flow.mk
 
-early: build/mtt/3_place.odb
-	$(SIGNOFF) run signoff/mtt.toml --early build/mtt/3_place.odb -j $(THREADS)
+# constraints and taps on the placed design
+early: build/mtt/3_1_global.odb
+	$(SIGNOFF) run signoff/mtt.toml --early build/mtt/3_1_global.odb -j $(THREADS) --out build/signoff/early
 
 # full rebuild from a clean checkout, then the whole sign-off and our own checks
 signoff: final

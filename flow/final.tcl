@@ -1,0 +1,26 @@
+# Illkirch-MTT final views: extraction, timing at both corners, netlist and DEF for the GDS
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage $build/5_route.odb
+
+# parasitics
+# One set of extraction rules serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach scene {ss ff} {
+  read_spef -corner $scene $build/6_final.spef
+}
+
+# reports
+report_stage 6_final
+report_clock_latency -scenes ss > $reports/6_final.latency.rpt
+report_clock_skew -setup -scenes ss > $reports/6_final.skew.rpt
+report_clock_skew -hold -scenes ff >> $reports/6_final.skew.rpt
+puts [exec cat $reports/6_final.skew.rpt]
+
+# views
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v

@@ -1,0 +1,105 @@
+# Illkirch-MTT physical design flow, from RTL to GDS
+
+MTT_BUILD ?= build/mtt
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_THREADS := 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+
+STAMPS := $(MTT_BUILD)/stamps
+LIBS := $(MTT_BUILD)/lib
+LOGS := $(MTT_BUILD)/logs
+REPORTS := $(MTT_BUILD)/reports
+
+export MTT_BUILD
+export MTT_LIBS := $(LIBS)
+export MTT_REPORTS := $(REPORTS)
+export MTT_PLATFORM := $(PLATFORM_DIR)
+
+.PHONY: synth floorplan place cts route final ci-flow check-floorplan FORCE
+
+synth: $(MTT_BUILD)/1_synth.v
+floorplan: $(MTT_BUILD)/2_floorplan.odb
+place: $(MTT_BUILD)/3_place.odb $(MTT_BUILD)/3_place.png
+cts: $(MTT_BUILD)/4_cts.odb
+route: $(MTT_BUILD)/5_route.odb
+final: $(MTT_BUILD)/6_final.gds
+
+# Content stamps: a stage runs again when a hash of its inputs changes, never for a newer date.
+# The inputs are prerequisites too, so that an earlier stage is brought up to date first.
+# $(call stamp,NAME,FILES,SETTINGS)
+define stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+LIB_SOURCES := $(wildcard $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2[12]*.lib*))) \
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_32x46,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+LIB_FILES := $(patsubst %.gz,%,$(addprefix $(LIBS)/,$(notdir $(LIB_SOURCES))))
+
+FLOW_TCL := flow/setup.tcl
+SDC := constraints/mtt_func.sdc constraints/mtt_shift.sdc
+
+$(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES),$(RTL_FILES)))
+$(eval $(call stamp,floorplan,$(MTT_BUILD)/1_synth.v $(FLOW_TCL) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SDC)))
+$(eval $(call stamp,global,$(MTT_BUILD)/2_floorplan.odb $(FLOW_TCL) flow/global_place.tcl flow/scan.tcl $(SDC)))
+$(eval $(call stamp,place,$(MTT_BUILD)/3_1_global.odb $(FLOW_TCL) flow/place.tcl $(SDC)))
+$(eval $(call stamp,cts,$(MTT_BUILD)/3_place.odb $(FLOW_TCL) flow/cts.tcl $(SDC)))
+$(eval $(call stamp,route,$(MTT_BUILD)/4_cts.odb $(FLOW_TCL) flow/route.tcl $(SDC)))
+$(eval $(call stamp,final,$(MTT_BUILD)/5_route.odb $(FLOW_TCL) flow/final.tcl flow/gds.py $(SDC)))
+
+# run-time copy of the kit's Liberty, unpacked for ABC
+$(LIBS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+$(LIBS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(MTT_BUILD)/1_synth.v: $(STAMPS)/synth.sum | $(LIB_FILES)
+	@mkdir -p $(LOGS) $(REPORTS)
+	MTT_RTL="$(RTL_FILES)" MTT_OUT=$@ $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
+	  || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+$(MTT_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum | $(LIB_FILES)
+	$(OPENROAD_RUN) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+
+$(MTT_BUILD)/3_1_global.odb: $(STAMPS)/global.sum | $(LIB_FILES)
+	$(OPENROAD_RUN) flow/global_place.tcl > $(LOGS)/3_1_global.log 2>&1 || { tail -20 $(LOGS)/3_1_global.log; exit 1; }
+
+$(MTT_BUILD)/3_place.odb: $(STAMPS)/place.sum | $(LIB_FILES)
+	$(OPENROAD_RUN) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; exit 1; }
+
+# picture of the placement; the GUI needs no display under the offscreen platform
+$(MTT_BUILD)/3_place.png: $(MTT_BUILD)/3_place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen MTT_IMAGE_ODB=$< MTT_IMAGE_PNG=$@ $(OPENROAD) -gui -no_init -threads $(FLOW_THREADS) \
+	  flow/image.tcl > $(LOGS)/3_place_image.log 2>&1 && test -s $@ || { tail -5 $(LOGS)/3_place_image.log; exit 1; }
+
+$(MTT_BUILD)/4_cts.odb: $(STAMPS)/cts.sum | $(LIB_FILES)
+	$(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
+
+$(MTT_BUILD)/5_route.odb: $(STAMPS)/route.sum | $(LIB_FILES)
+	$(OPENROAD_RUN) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+
+$(MTT_BUILD)/6_final.odb: $(STAMPS)/final.sum | $(LIB_FILES)
+	$(OPENROAD_RUN) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
+
+$(MTT_BUILD)/6_final.gds: $(MTT_BUILD)/6_final.odb
+	$(KLAYOUT) -zz -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd build=$(MTT_BUILD) > $(LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+
+# CI: synthesis through global placement, which stops on unconstrained endpoints, unmatched
+# constraints, illegal macros and unconnected supplies; then the floorplan and scan targets
+ci-flow: check-floorplan
+
+CHECK_ODB ?= $(MTT_BUILD)/3_1_global.odb
+check-floorplan: $(CHECK_ODB)
+	MTT_CHECK_ODB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|PASS|CHECK)" $(LOGS)/check_floorplan.log; exit $$status

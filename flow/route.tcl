@@ -1,0 +1,35 @@
+# Illkirch-MTT routing: global route with repair, detailed route and fill
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage $build/4_cts.odb
+
+# layers
+# Signals take M2 to M7 (M1 holds the cell pins) and clocks M4 to M7. M8 and M9 carry only
+# the power mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# global route, then repair on its parasitics
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_route.congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 20 -max_passes 5
+repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+report_stage 5_global_route
+
+# detailed route
+detailed_route -output_drc $reports/5_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 1
+
+# fill
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+write_db $build/5_route.odb
