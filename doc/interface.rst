@@ -646,8 +646,7 @@ least four cycles). Both resets low together reset everything.
        buffers are emptied. The registers and key contexts are kept. The AXI
        master keeps offered transfers unchanged until they are accepted,
        discards R and B beats of transfers issued before the reset (an event
-       write completed so is not counted in ``event_head``, and the next
-       event is written to the same place), offers
+       write completed so is still counted in ``event_head``), offers
        the data beat of an accepted write address with ``wstrb`` zero if it
        had not yet been offered, and starts no new transfer before every
        earlier one has finished

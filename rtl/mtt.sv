@@ -113,6 +113,54 @@ module mtt (
 
   assign core_full_reset = core_reset & core_ring_reset;
 
+  // reset copies
+  // Each of these units takes its reset from a register of its own, one cycle
+  // after the synchronizer, so that the synchronizer drives a few loads. The
+  // ports and the command port still drop their handshakes on the synchronizer
+  // output. The AXI master and the configuration stay on the synchronizer,
+  // because their transfers must follow it exactly, and the tracker registers
+  // its own copy.
+  // keep: synthesis would otherwise merge the equal copies into one register.
+  logic [1:0]            port_reset;
+  logic                  xbar_reset;
+  logic [BANK_COUNT-1:0] bank_reset;
+  logic                  key_table_reset;
+  logic                  slot_cache_reset;
+  logic                  leaf_table_reset;
+  logic                  inval_reset;
+
+  for (genvar p = 0; p < 2; p++) begin : port_reset_copy
+    (* keep *)
+    always_ff @(posedge core_clk)
+      port_reset[p] <= core_reset;
+  end
+
+  for (genvar b = 0; b < BANK_COUNT; b++) begin : bank_reset_copy
+    (* keep *)
+    always_ff @(posedge core_clk)
+      bank_reset[b] <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    xbar_reset <= core_reset;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    key_table_reset <= core_reset;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    slot_cache_reset <= core_reset;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    leaf_table_reset <= core_reset;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    inval_reset <= core_reset;
+
   // scan chains are stitched after placement
   assign scan_out = '0;
 
@@ -202,6 +250,7 @@ module mtt (
   logic [1:0]         return_writable;
   logic [1:0]         refill_want;
   logic [1:0]         refill_grant;
+  logic [1:0]         refill_active;
   logic [1:0][8:0]    refill_key_index;
   logic [1:0][17:0]   refill_region;
   logic [1:0]         refill_valid;
@@ -230,7 +279,8 @@ module mtt (
   // request ports
   mtt_port rx_port (
     .clk              (core_clk),
-    .rst              (core_reset),
+    .rst              (port_reset[0]),
+    .core_reset       (core_reset),
     .clearing         (clear_active),
     .req_valid        (rx_req_valid),
     .req_ready        (rx_req_ready),
@@ -256,6 +306,7 @@ module mtt (
     .return_writable  (return_writable[0]),
     .refill_want      (refill_want[0]),
     .refill_grant     (refill_grant[0]),
+    .refill_active    (refill_active[0]),
     .refill_key_index (refill_key_index[0]),
     .refill_region    (refill_region[0]),
     .refill_valid     (refill_valid[0]),
@@ -282,7 +333,8 @@ module mtt (
 
   mtt_port tx_port (
     .clk              (core_clk),
-    .rst              (core_reset),
+    .rst              (port_reset[1]),
+    .core_reset       (core_reset),
     .clearing         (clear_active),
     .req_valid        (tx_req_valid),
     .req_ready        (tx_req_ready),
@@ -308,6 +360,7 @@ module mtt (
     .return_writable  (return_writable[1]),
     .refill_want      (refill_want[1]),
     .refill_grant     (refill_grant[1]),
+    .refill_active    (refill_active[1]),
     .refill_key_index (refill_key_index[1]),
     .refill_region    (refill_region[1]),
     .refill_valid     (refill_valid[1]),
@@ -358,7 +411,8 @@ module mtt (
   logic [7:0][7:0]     bank_index;
   logic [7:0][63:0]    bank_wdata;
   logic [7:0][15:0]    bank_tag;
-  logic [7:0]          bank_hit;
+  logic [7:0][1:0]     bank_owner;
+  logic [7:0][1:0]     bank_hit;
   logic [7:0]          bank_entry_valid;
   logic [7:0][8:0]     bank_leaf;
   logic [7:0][6:0]     bank_va_high;
@@ -367,7 +421,7 @@ module mtt (
 
   mtt_xbar xbar (
     .clk                (core_clk),
-    .rst                (core_reset),
+    .rst                (xbar_reset),
     .want               (bank_want),
     .want_bank          (bank_want_bank),
     .want_urgent        (bank_want_urgent),
@@ -403,6 +457,7 @@ module mtt (
     .bank_index         (bank_index),
     .bank_wdata         (bank_wdata),
     .bank_tag           (bank_tag),
+    .bank_owner         (bank_owner),
     .bank_hit           (bank_hit),
     .bank_entry_valid   (bank_entry_valid),
     .bank_leaf          (bank_leaf),
@@ -414,12 +469,13 @@ module mtt (
   for (genvar b = 0; b < BANK_COUNT; b++) begin : translation
     mtt_tc_bank bank (
       .clk               (core_clk),
-      .rst               (core_reset),
+      .rst               (bank_reset[b]),
       .access_valid      (bank_valid[b]),
       .access_write      (bank_write[b]),
       .access_index      (bank_index[b]),
       .access_wdata      (bank_wdata[b]),
       .access_tag        (bank_tag[b]),
+      .access_owner      (bank_owner[b]),
       .result_hit         (bank_hit[b]),
       .result_entry_valid (bank_entry_valid[b]),
       .result_leaf        (bank_leaf[b]),
@@ -462,7 +518,7 @@ module mtt (
 
   mtt_key_table key_table (
     .clk                (core_clk),
-    .rst                (core_reset),
+    .rst                (key_table_reset),
     .full_reset         (core_full_reset),
     .clear_active       (clear_active),
     .clear_index        (clear_index),
@@ -485,9 +541,10 @@ module mtt (
 
   mtt_slot_cache slot_cache (
     .clk                (core_clk),
-    .rst                (core_reset),
+    .rst                (slot_cache_reset),
     .refill_want        (refill_want),
     .refill_grant       (refill_grant),
+    .refill_active      (refill_active),
     .refill_key_index   (refill_key_index),
     .refill_region      (refill_region),
     .key_read           (refill_read),
@@ -495,6 +552,8 @@ module mtt (
     .refill_valid       (refill_valid),
     .refill_hit         (refill_slot_hit),
     .refill_leaf        (refill_leaf),
+    .leaf_drop_valid    (leaf_kill_valid),
+    .leaf_drop_index    (leaf_kill),
     .track_valid        (slot_valid),
     .track_op           (slot_op),
     .track_key_index    (slot_key_index),
@@ -553,7 +612,7 @@ module mtt (
 
   mtt_leaf_table leaf_table (
     .clk                (core_clk),
-    .rst                (core_reset),
+    .rst                (leaf_table_reset),
     .alloc_available    (leaf_available),
     .alloc_leaf         (leaf_offered),
     .alloc_take         (leaf_take),
@@ -725,11 +784,17 @@ module mtt (
   );
 
   // invalidation engine and command port
+  logic command_valid;
+  logic command_ready;
+
+  assign command_valid = cmd_valid & ~core_reset;
+  assign cmd_ready     = command_ready & ~core_reset;
+
   mtt_inval inval (
     .clk                (core_clk),
-    .rst                (core_reset),
-    .cmd_valid          (cmd_valid),
-    .cmd_ready          (cmd_ready),
+    .rst                (inval_reset),
+    .cmd_valid          (command_valid),
+    .cmd_ready          (command_ready),
     .cmd_data           (cmd_data),
     .cmd_done_valid     (cmd_done_valid),
     .cmd_done_tag       (cmd_done_tag),

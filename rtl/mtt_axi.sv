@@ -71,9 +71,16 @@ module mtt_axi
   logic       b_accepted;
 
   assign ar_accepted = axi_arvalid & axi_arready;
-  assign r_finished  = axi_rvalid & axi_rready & axi_rlast;
   assign aw_accepted = axi_awvalid & axi_awready;
   assign b_accepted  = axi_bvalid & axi_bready;
+
+  // The end of a burst is counted a cycle late, which keeps the pins off the
+  // counter and only lengthens a drain.
+  always_ff @(posedge clk)
+    if (full_reset)
+      r_finished <= 1'b0;
+    else
+      r_finished <= axi_rvalid & axi_rready & axi_rlast;
 
   always_ff @(posedge clk)
     if (full_reset) begin
@@ -172,19 +179,34 @@ module mtt_axi
     end
 
   // event queue room and address
+  // Both come from registered configuration in stages of 16-bit arithmetic,
+  // because a 32-bit carry chain does not fit in one cycle. They follow event_head
+  // up to three cycles late, which the settle time after each write response covers.
+  // The mask follows event_log2 a cycle late.
   logic [31:0] queue_mask;
+  logic [16:0] unread_low;
+  logic [15:0] unread_high;
   logic [31:0] unread;
   logic        queue_open;
-  logic        event_busy;
-  logic [1:0]  posted_settle;
-  logic        event_load;
+  logic [16:0] slot_low;
+  logic [16:0] slot_middle;
+  logic        slot_carry;
+  logic        slot_carry_high;
   logic [46:0] event_slot;
+  logic        event_busy;
+  logic [3:0]  posted_settle;
+  logic        event_load;
 
-  always_comb
+  always_ff @(posedge clk)
     for (int b = 0; b < 32; b++)
-      queue_mask[b] = 5'(b) < event_log2;
+      queue_mask[b] <= 5'(b) < event_log2;
 
-  assign unread = event_head - event_tail;
+  always_ff @(posedge clk) begin
+    unread_low  <= {1'b0, event_head[15:0]} - {1'b0, event_tail[15:0]};
+    unread_high <= event_head[31:16] - event_tail[31:16];
+  end
+
+  assign unread = {unread_high - 16'(unread_low[16]), unread_low[15:0]};
 
   always_ff @(posedge clk)
     if (full_reset)
@@ -192,29 +214,43 @@ module mtt_axi
     else
       queue_open <= (unread & ~queue_mask) == 32'd0;
 
+  always_ff @(posedge clk) begin
+    slot_low    <= {1'b0, event_base[20:5]} + {1'b0, event_head[15:0] & queue_mask[15:0]};
+    slot_middle <= {1'b0, event_base[36:21]} + {1'b0, event_head[31:16] & queue_mask[31:16]};
+  end
+
+  assign slot_carry = slot_middle[16] | (slot_low[16] & (slot_middle[15:0] == 16'hFFFF));
+
+  always_ff @(posedge clk) begin
+    slot_carry_high   <= slot_carry;
+    event_slot[46:32] <= event_base[51:37] + 15'(slot_carry_high);
+    event_slot[31:0]  <= {slot_middle[15:0] + 16'(slot_low[16]), slot_low[15:0]};
+  end
+
   assign event_ready = ~event_busy & queue_open & ~write_drain & ~core_reset;
   assign event_load  = event_valid & event_ready;
-  assign event_slot  = event_base + 47'(event_head & queue_mask);
 
   // The next event waits until event_head has counted the last one and the
-  // queue check has seen the new count.
+  // queue check and the address have seen the new count.
   always_ff @(posedge clk)
     if (full_reset) begin
       event_busy    <= 1'b0;
       posted_settle <= '0;
     end else begin
-      posted_settle <= {posted_settle[0], b_accepted};
+      posted_settle <= {posted_settle[2:0], b_accepted};
       if (event_load)
         event_busy <= 1'b1;
-      else if (posted_settle[1])
+      else if (posted_settle[3])
         event_busy <= 1'b0;
     end
 
+  // Every event write counts, also one whose response is drained after a core
+  // reset alone, because its data is already in the queue.
   always_ff @(posedge clk)
     if (full_reset)
       event_posted <= 1'b0;
     else
-      event_posted <= b_accepted & ~write_drain;
+      event_posted <= b_accepted;
 
   // write address and data, offered together
   always_ff @(posedge clk)

@@ -217,7 +217,7 @@ module mtt_inval
   logic            inval_finished;
 
   assign engine_idle   = (phase == IDLE) & ~clear_active;
-  assign engine_takes  = engine_idle & command_waits;
+  assign engine_takes  = engine_idle & command_waits & ~command_new;
   assign reclaim_takes = engine_idle & ~command_waits & reclaim_valid;
   assign sweep_takes   = engine_idle & ~command_waits & ~reclaim_valid & sweep_reclaim;
   assign reclaim_ready = reclaim_takes;
@@ -252,11 +252,24 @@ module mtt_inval
   end
 
   // sizes of the incoming invalidation
-  logic [32:0] group_span;
+  // They are registered in the cycle after acceptance, which is why the engine
+  // never takes a command in that cycle. The group span is kept in two halves
+  // with the borrow between them, to avoid a 33-bit carry chain.
+  logic [16:0] span_low;
+  logic [16:0] span_high;
   logic [17:0] region_span;
+  logic        command_short;
+  logic        command_by_region;
 
-  assign group_span  = command_last[35:3] - command_first[35:3];
-  assign region_span = command_last[35:18] - command_first[35:18];
+  assign region_span   = command_last[35:18] - command_first[35:18];
+  assign command_short = (span_high == {16'd0, span_low[16]}) & (span_low[15:0] < 16'(PROBE_GROUP_LIMIT));
+
+  always_ff @(posedge clk)
+    if (command_new) begin
+      span_low          <= {1'b0, command_last[18:3]} - {1'b0, command_first[18:3]};
+      span_high         <= command_last[35:19] - command_first[35:19];
+      command_by_region <= region_span < 18'd256;
+    end
 
   // ranges as every station sees them: [0] is purging, [1] waits in the command register
   always_ff @(posedge clk)
@@ -367,14 +380,14 @@ module mtt_inval
   always_ff @(posedge clk) begin
     if (engine_takes) begin
       job_inval     <= 1'b1;
-      job_short     <= group_span < 33'(PROBE_GROUP_LIMIT);
-      job_by_region <= region_span < 18'd256;
+      job_short     <= command_short;
+      job_by_region <= command_by_region;
       job_tag       <= command_tag;
       job_key       <= command_key;
       job_first     <= command_first;
       job_last      <= command_last;
-      cursor        <= (region_span < 18'd256) ? command_first[35:18] : 18'd0;
-      cursor_last   <= (region_span < 18'd256) ? command_last[35:18] : 18'd255;
+      cursor        <= command_by_region ? command_first[35:18] : 18'd0;
+      cursor_last   <= command_by_region ? command_last[35:18] : 18'd255;
       step          <= 1'b0;
       list_valid    <= '0;
     end else if (reclaim_takes | sweep_takes) begin
@@ -423,7 +436,9 @@ module mtt_inval
     // the read cursor moves on when a read is taken or a group without a leaf is skipped
     if ((phase == PROBE) & reads_left & (request_take & read_next | group_skip)) begin
       if (job_short) begin
-        group      <= group + 33'd1;
+        group[15:0] <= group[15:0] + 16'd1;
+        if (group[15:0] == 16'hFFFF)
+          group[32:16] <= group[32:16] + 17'd1;
         reads_left <= ~last_group;
       end else if (last_index) begin
         reads_left <= 1'b0;
@@ -585,16 +600,26 @@ module mtt_inval
           used[l] <= 1'b0;
 
   // sweep timer
+  // The count runs from 1, and its upper half steps on a flag registered the cycle
+  // before the lower half wraps, so that no 32-bit carry chain sits in one cycle.
+  logic period_wrap;
+
   always_ff @(posedge clk)
     if (rst | (sweep_period == 32'd0)) begin
-      period_count <= '0;
+      period_count <= 32'd1;
+      period_wrap  <= 1'b0;
       pass_request <= 1'b0;
     end else begin
-      if (period_count >= sweep_period - 32'd1) begin
-        period_count <= '0;
+      if (period_count >= sweep_period) begin
+        period_count <= 32'd1;
+        period_wrap  <= 1'b0;
         pass_request <= 1'b1;
-      end else
-        period_count <= period_count + 32'd1;
+      end else begin
+        period_count[15:0] <= period_count[15:0] + 16'd1;
+        period_wrap        <= period_count[15:0] == 16'hFFFE;
+        if (period_wrap)
+          period_count[31:16] <= period_count[31:16] + 16'd1;
+      end
       if (~pass_active & pass_request & ~clear_active)
         pass_request <= 1'b0;
     end

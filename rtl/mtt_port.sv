@@ -1,14 +1,16 @@
-// Request port. The request at the pins is looked up in the context cache and
-// scheduled for a bank or a table refill in the cycle before it is registered,
-// so req_ready falls for exactly the cycles in which its stage 1 is held by a
-// lost arbitration or a refill. Bank results come back three cycles after
-// stage 1 and leave in request order through the reorder buffer, which the
-// tracker's answers and completions fill for misses.
+// Request port. The request at the pins is compared with the context cache
+// ways and asks for both a bank slot and a table slot in the cycle before it is
+// registered. Stage 1 then uses the slot its context hit or miss needs, and
+// req_ready is low in exactly the cycles in which stage 1 stays held by a lost
+// arbitration or a refill. Bank results come back three cycles after stage 1
+// and leave in request order through the reorder buffer, which the tracker's
+// answers and completions fill for misses.
 module mtt_port
   import mtt_pkg::*;
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         core_reset,
   input  logic         clearing,
 
   // request and response pins
@@ -44,6 +46,7 @@ module mtt_port
   // context refill, scheduled a cycle ahead, result a cycle after stage 1
   output logic         refill_want,
   input  logic         refill_grant,
+  output logic         refill_active,
   output logic [8:0]   refill_key_index,
   output logic [17:0]  refill_region,
   input  logic         refill_valid,
@@ -102,9 +105,10 @@ module mtt_port
                 | (context_leaf_valid[w] & killed(context_leaf[w]));
 
   // lookup from the pins
+  // Only the way compare runs from the pins. Stage 1 finishes the hit from
+  // the registered match and the context flags, which a drop in the cycle of
+  // acceptance has already cleared.
   logic [CONTEXT_ENTRIES-1:0] pin_match;
-  logic [CONTEXT_ENTRIES-1:0] pin_hit;
-  logic                       pin_context_hit;
   logic                       pin_reuse;
   logic [WAY_BITS-1:0]        pin_way;
 
@@ -112,18 +116,19 @@ module mtt_port
     pin_way = context_victim;
     for (int w = 0; w < CONTEXT_ENTRIES; w++) begin
       pin_match[w] = context_valid[w] & (context_key_index[w] == req_key[8:0]) & (context_region[w] == req_va[47:30]);
-      pin_hit[w]   = pin_match[w] & context_leaf_valid[w] & ~drop[w];
       if (pin_match[w])
         pin_way = WAY_BITS'(w);
     end
   end
 
-  assign pin_context_hit = |pin_hit;
-  assign pin_reuse       = |pin_match;
+  assign pin_reuse = |pin_match;
 
   // stage-1 occupant
-  typedef enum logic [1:0] {
+  // CHECK is the cycle after acceptance, which acts as LOOKUP on a context
+  // hit and as REFILL otherwise.
+  typedef enum logic [2:0] {
     EMPTY,
+    CHECK,
     LOOKUP,
     REFILL,
     FETCH
@@ -134,6 +139,10 @@ module mtt_port
   logic                s1_table_granted;
   logic [1:0]          s1_losses;
   logic [WAY_BITS-1:0] s1_way;
+  logic [CONTEXT_ENTRIES-1:0] s1_match;
+  logic                s1_hit;
+  logic                s1_lookup;
+  logic                s1_refill;
   logic                s1_reuse;
   logic [ROB_BITS-1:0] s1_rob_index;
   logic [23:0]         s1_key;
@@ -144,54 +153,56 @@ module mtt_port
 
   logic accept;
   logic s1_leaves;
-  logic s1_stays;
 
   assign accept    = req_valid & req_ready;
-  assign s1_leaves = (s1_state == LOOKUP) & s1_bank_granted;
-  assign s1_stays  = (s1_state != EMPTY) & ~s1_leaves;
+  assign s1_hit    = |(s1_match & context_valid & context_leaf_valid);
+  assign s1_lookup = (s1_state == LOOKUP) | ((s1_state == CHECK) & s1_hit);
+  assign s1_refill = (s1_state == REFILL) | ((s1_state == CHECK) & ~s1_hit);
+  assign s1_leaves = s1_lookup & s1_bank_granted;
 
   // wants for the next cycle
+  // A request at the pins asks for both a bank slot and a table slot, so that
+  // neither arbitration waits for the context lookup. Stage 1 uses the one
+  // that its hit or miss needs, and the other goes unused.
   always_comb begin
     bank_want        = 1'b0;
-    bank_want_bank   = s1_va[14:12];
     bank_want_urgent = 1'b0;
     refill_want      = 1'b0;
     if (accept) begin
-      bank_want      = pin_context_hit;
-      bank_want_bank = req_va[14:12];
-      refill_want    = ~pin_context_hit;
-    end else if ((s1_state == LOOKUP) & ~s1_bank_granted) begin
+      bank_want   = 1'b1;
+      refill_want = 1'b1;
+    end else if (s1_lookup & ~s1_bank_granted) begin
       bank_want        = 1'b1;
       bank_want_urgent = s1_losses != 2'd0;
-    end else if ((s1_state == REFILL) & ~s1_table_granted)
+    end else if (s1_refill & ~s1_table_granted)
       refill_want = 1'b1;
     else if (s1_state == FETCH)
       bank_want = 1'b1;
   end
 
-  // Ready is registered, so it is high only if the occupant of the next cycle
-  // will leave stage 1 after that one cycle.
-  logic               free_next;
+  assign refill_active = s1_refill;
+
+  // Stage 1 wants no slot while ready is high, so the bank follows ready and
+  // not the request valid.
+  assign bank_want_bank = req_ready ? req_va[14:12] : s1_va[14:12];
+
+  // Ready is high when stage 1 empties in this cycle and the registered
+  // conditions allow a request, so no path runs from the request pins to it.
+  logic               room_now;
+  logic               room_after;
   logic               ready_next;
   logic               ready_register;
+  logic               s1_free;
   logic [ROB_BITS:0]  occupancy;
   logic               miss_inside;
-  logic [ROB_BITS:0]  occupancy_next;
   logic               rob_bubble;
   logic [ROB_BITS-1:0] alloc_index;
 
-  always_comb begin
-    if (accept)
-      free_next = pin_context_hit & bank_grant;
-    else if (s1_stays)
-      free_next = bank_want & bank_grant;
-    else
-      free_next = 1'b1;
-    occupancy_next = occupancy + (ROB_BITS + 1)'(accept);
-    ready_next     = free_next & ~hold & ~clearing & ~rob_bubble
-                     & ((occupancy_next <= (ROB_BITS + 1)'(ROB_AHEAD_LIMIT))
-                        | (miss_inside & (occupancy_next < (ROB_BITS + 1)'(ROB_DEPTH))));
-  end
+  assign room_now   = (occupancy <= (ROB_BITS + 1)'(ROB_AHEAD_LIMIT))
+                      | (miss_inside & (occupancy < (ROB_BITS + 1)'(ROB_DEPTH)));
+  assign room_after = (occupancy < (ROB_BITS + 1)'(ROB_AHEAD_LIMIT))
+                      | (miss_inside & (occupancy < (ROB_BITS + 1)'(ROB_DEPTH - 1)));
+  assign ready_next = ~hold & ~clearing & ~rob_bubble & (accept ? room_after : room_now);
 
   always_ff @(posedge clk)
     if (rst)
@@ -199,7 +210,8 @@ module mtt_port
     else
       ready_register <= ready_next;
 
-  assign req_ready = ready_register & ~rst;
+  assign s1_free   = (s1_state == EMPTY) | s1_leaves;
+  assign req_ready = ready_register & s1_free & ~core_reset;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -209,12 +221,15 @@ module mtt_port
     end else begin
       s1_bank_granted  <= bank_grant;
       s1_table_granted <= refill_grant;
-      if (accept & pin_context_hit)
-        s1_state <= LOOKUP;
-      else if (accept)
-        s1_state <= REFILL;
+      if (accept)
+        s1_state <= CHECK;
       else
         case (s1_state)
+          CHECK:
+            if (s1_hit)
+              s1_state <= s1_bank_granted ? EMPTY : LOOKUP;
+            else
+              s1_state <= s1_table_granted ? FETCH : REFILL;
           LOOKUP:
             if (s1_bank_granted)
               s1_state <= EMPTY;
@@ -231,12 +246,13 @@ module mtt_port
   always_ff @(posedge clk)
     if (accept | (s1_state == FETCH))
       s1_losses <= '0;
-    else if ((s1_state == LOOKUP) & ~s1_bank_granted & (s1_losses != 2'd2))
+    else if (s1_lookup & ~s1_bank_granted & (s1_losses != 2'd2))
       s1_losses <= s1_losses + 2'd1;
 
   always_ff @(posedge clk)
     if (accept) begin
       s1_way       <= pin_way;
+      s1_match     <= pin_match;
       s1_reuse     <= pin_reuse;
       s1_rob_index <= alloc_index;
       s1_key       <= req_key;
@@ -269,7 +285,7 @@ module mtt_port
         end
       if (refill_write) begin
         context_valid[s1_way]      <= refill_keep;
-        context_leaf_valid[s1_way] <= refill_slot_hit & ~killed(refill_leaf);
+        context_leaf_valid[s1_way] <= refill_slot_hit;
         if (~s1_reuse)
           context_victim <= context_victim + 1'b1;
       end
@@ -289,7 +305,7 @@ module mtt_port
   logic        s1_leaf_valid;
   logic [16:0] span;
   logic        key_ok;
-  logic        bounds_ok;
+  logic        span_ok;
   logic        access_ok;
   logic [7:0]  rights_by_access;
 
@@ -301,7 +317,7 @@ module mtt_port
   assign span             = {5'd0, s1_va[11:0]} + {1'b0, s1_len};
   assign rights_by_access = {3'd0, fields.rights};
   assign key_ok           = fields.valid & (fields.key_tag == s1_key[23:9]);
-  assign bounds_ok        = ~s1_va_high & (s1_va[47:21] >= fields.base) & (s1_va[47:21] <= fields.limit) & (span <= 17'd4096);
+  assign span_ok          = ~s1_va_high & (span <= 17'd4096);
   assign access_ok        = rights_by_access[s1_access];
 
   // stage 2 status
@@ -313,6 +329,9 @@ module mtt_port
   logic                s2_leaf_valid;
   logic [8:0]          s2_leaf;
   logic                s2_key_ok;
+  logic                s2_span_ok;
+  logic [26:0]         s2_base;
+  logic [26:0]         s2_limit;
   logic                s2_bounds_ok;
   logic                s2_access_ok;
 
@@ -331,11 +350,17 @@ module mtt_port
       s2_leaf_valid <= s1_leaf_valid;
       s2_leaf       <= s1_leaf;
       s2_key_ok     <= key_ok;
-      s2_bounds_ok  <= bounds_ok;
+      s2_span_ok    <= span_ok;
+      s2_base       <= fields.base;
+      s2_limit      <= fields.limit;
       s2_access_ok  <= access_ok;
     end
 
+  // The base and limit compare runs here rather than in stage 1, where it
+  // would follow the context select.
   logic [2:0] s2_status;
+
+  assign s2_bounds_ok = s2_span_ok & (s2_page[35:9] >= s2_base) & (s2_page[35:9] <= s2_limit);
 
   always_comb
     if (~s2_key_ok)
@@ -357,6 +382,7 @@ module mtt_port
   logic [8:0]          s3_leaf;
   logic [2:0]          s3_status;
   logic                s4_valid;
+  logic                s4_lookup;
   logic [ROB_BITS-1:0] s4_rob_index;
   logic [23:0]         s4_key;
   logic [35:0]         s4_page;
@@ -391,22 +417,21 @@ module mtt_port
     s4_status     <= s3_status;
   end
 
-  // invalidation ranges, compared in the return cycle
-  range_t [1:0] range_copy;
-  logic         s4_forced;
-
-  always_ff @(posedge clk)
-    if (rst)
-      range_copy <= '0;
-    else
-      range_copy <= inval_range;
+  // invalidation ranges
+  // Stage 3 compares against the ranges as they stand, which is what stage 4
+  // would see in a registered copy one cycle later.
+  logic s3_forced;
 
   always_comb begin
-    s4_forced = 1'b0;
+    s3_forced = 1'b0;
     for (int r = 0; r < 2; r++)
-      if (range_copy[r].valid & (range_copy[r].key_index == s4_key[8:0])
-          & (s4_page >= range_copy[r].first) & (s4_page <= range_copy[r].last))
-        s4_forced = 1'b1;
+      if (inval_range[r].valid & (inval_range[r].key_index == s3_key[8:0])
+          & (s3_page >= inval_range[r].first) & (s3_page <= inval_range[r].last))
+        s3_forced = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    s4_lookup <= (s3_status == STATUS_OK) & s3_leaf_valid & ~killed(s3_leaf) & ~s3_forced;
   end
 
   // result
@@ -414,7 +439,7 @@ module mtt_port
   logic       s4_miss;
   logic [2:0] s4_final;
 
-  assign s4_hit = (s4_status == STATUS_OK) & ~s4_forced & s4_leaf_valid & return_hit;
+  assign s4_hit = s4_lookup & return_hit;
 
   always_comb begin
     s4_miss  = (s4_status == STATUS_OK) & ~s4_hit;
@@ -449,6 +474,12 @@ module mtt_port
     end
 
   // reorder buffer
+  // The pins lose their response at the synchronizer output, a cycle before
+  // the buffer itself is reset.
+  logic rob_rsp_valid;
+
+  assign rsp_valid = rob_rsp_valid & ~core_reset;
+
   mtt_rob rob (
     .clk              (clk),
     .rst              (rst),
@@ -470,7 +501,7 @@ module mtt_port
     .completion       (completion),
     .completion_ready (completion_ready),
     .bubble           (rob_bubble),
-    .rsp_valid        (rsp_valid),
+    .rsp_valid        (rob_rsp_valid),
     .rsp_ready        (rsp_ready),
     .rsp_pa           (rsp_pa),
     .rsp_status       (rsp_status),

@@ -1,8 +1,8 @@
 // Reorder buffer of one port. Slots are allocated in request order at
 // acceptance. Tag, page offset, status and the waiting tracker entry sit in
 // flip-flops and the PFN in the register file. A completion is taken into a
-// holding register, given to the head at once and written to the other
-// waiting slots in cycles without a pipeline write.
+// holding register, which the head reads a cycle later and from which the
+// other waiting slots are written in cycles without a pipeline write.
 module mtt_rob
   import mtt_pkg::*;
 (
@@ -56,8 +56,9 @@ module mtt_rob
   logic [ROB_DEPTH-1:0][11:0]           offset;
   logic [ROB_DEPTH-1:0][ENTRY_BITS-1:0] entry;
 
-  logic [ROB_BITS-1:0] head;
-  logic [ROB_BITS-1:0] tail;
+  logic [ROB_BITS-1:0]  head;
+  logic [ROB_DEPTH-1:0] head_select;
+  logic [ROB_BITS-1:0]  tail;
 
   assign alloc_index = tail;
 
@@ -74,8 +75,10 @@ module mtt_rob
   logic                 capture;
   logic [ROB_DEPTH-1:0] complete_match;
   logic [ROB_DEPTH-1:0][2:0] complete_status;
+  logic                 hold_any;
 
-  assign completion_ready = ~|hold_mask;
+  assign hold_any         = |hold_mask;
+  assign completion_ready = ~hold_any;
   assign capture          = completion_valid & completion_ready;
   assign bubble           = completion_valid & ~completion_ready;
 
@@ -90,8 +93,21 @@ module mtt_rob
     end
 
   // head and its source
+  // The head's own flags are read from registers, so that only the pipeline
+  // result decides late. Answers and completions reach the head through its
+  // flags, a cycle after they arrive.
   logic                out_free;
+  logic                spare_valid;
   logic                head_allocated;
+  logic                head_ready;
+  logic [2:0]          head_status;
+  logic                head_hold;
+  logic                head_in_macro;
+  logic                head_after_in_macro;
+  logic [7:0]          head_tag;
+  logic [11:0]         head_offset;
+  logic                head_stored;
+  logic                result_at_head;
   logic                load;
   logic [2:0]          load_status;
   logic [39:0]         load_pfn;
@@ -99,82 +115,143 @@ module mtt_rob
   logic [ROB_BITS-1:0] read_slot;
   logic [45:0]         read_data;
   logic [ROB_BITS:0]   count;
+  logic [ROB_BITS:0]   count_up;
+  logic [ROB_BITS:0]   count_down;
 
   assign out_free       = ~rsp_valid | rsp_ready;
   assign head_allocated = count != 0;
 
+  // head fields, selected by the one-hot copy of the head pointer
   always_comb begin
-    load        = 1'b0;
-    load_status = status[head];
-    load_pfn    = hold_pfn;
-    if (head_allocated) begin
-      if (ready[head]) begin
-        if (status[head] != STATUS_OK)
-          load = 1'b1;
-        else if (hold_mask[head])
-          load = 1'b1;
-        else if (in_macro[head] & read_valid & (read_slot == head)) begin
-          load     = 1'b1;
-          load_pfn = read_data[39:0];
-        end
-      end else if (result_final & (result_index == head)) begin
-        load        = 1'b1;
-        load_status = result_status;
-        load_pfn    = result_pfn;
-      end else if (answer_valid & ~answer.wait_entry & (answer.rob_index == head)) begin
-        load        = 1'b1;
-        load_status = answer.status;
-      end else if (complete_match[head]) begin
-        load        = 1'b1;
-        load_status = complete_status[head];
-        load_pfn    = completion.pfn;
-      end
+    head_ready          = 1'b0;
+    head_status         = '0;
+    head_hold           = 1'b0;
+    head_in_macro       = 1'b0;
+    head_after_in_macro = 1'b0;
+    head_tag            = '0;
+    head_offset         = '0;
+    for (int i = 0; i < ROB_DEPTH; i++) begin
+      head_ready          = head_ready | (head_select[i] & ready[i]);
+      head_status         = head_status | ({3{head_select[i]}} & status[i]);
+      head_hold           = head_hold | (head_select[i] & hold_mask[i]);
+      head_in_macro       = head_in_macro | (head_select[i] & in_macro[i]);
+      head_after_in_macro = head_after_in_macro | (head_select[(i + ROB_DEPTH - 1) % ROB_DEPTH] & in_macro[i]);
+      head_tag            = head_tag | ({8{head_select[i]}} & tag[i]);
+      head_offset         = head_offset | ({12{head_select[i]}} & offset[i]);
     end
-    load = load & out_free;
   end
 
-  // output register
-  always_ff @(posedge clk)
-    if (rst)
-      rsp_valid <= 1'b0;
-    else if (out_free)
-      rsp_valid <= load;
+  assign head_stored    = head_allocated & head_ready
+                          & ((head_status != STATUS_OK) | head_hold | (head_in_macro & read_valid & (read_slot == head)));
+  assign result_at_head = result_valid & (result_index == head);
+
+  always_comb begin
+    load = head_stored;
+    if (head_allocated & ~head_ready)
+      load = result_at_head & ~result_miss;
+    load = load & ~spare_valid;
+  end
+
+  always_comb
+    if (head_ready) begin
+      load_status = head_status;
+      load_pfn    = head_hold ? hold_pfn : read_data[39:0];
+    end else begin
+      load_status = result_status;
+      load_pfn    = result_pfn;
+    end
+
+  // output register and its spare
+  // The head leaves whenever the spare is empty, into the output register if
+  // that is free and into the spare otherwise, so that rsp_ready reaches the
+  // output registers only. Each payload register follows its source while it
+  // is free, because it only counts once its valid is set.
+  logic [2:0]  new_status;
+  logic [7:0]  new_tag;
+  logic [51:0] new_pa;
+  logic [2:0]  spare_status;
+  logic [7:0]  spare_tag;
+  logic [51:0] spare_pa;
+
+  assign new_status = load_status;
+  assign new_tag    = head_tag;
+  assign new_pa     = (load_status == STATUS_OK) ? {load_pfn, head_offset} : 52'd0;
 
   always_ff @(posedge clk)
-    if (load) begin
-      rsp_status <= load_status;
-      rsp_tag    <= tag[head];
-      rsp_pa     <= (load_status == STATUS_OK) ? {load_pfn, offset[head]} : 52'd0;
+    if (rst) begin
+      rsp_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (out_free)
+        rsp_valid <= spare_valid | load;
+      spare_valid <= (spare_valid | load) & ~out_free;
+    end
+
+  always_ff @(posedge clk)
+    if (out_free) begin
+      rsp_status <= spare_valid ? spare_status : new_status;
+      rsp_tag    <= spare_valid ? spare_tag : new_tag;
+      rsp_pa     <= spare_valid ? spare_pa : new_pa;
+    end
+
+  always_ff @(posedge clk)
+    if (~spare_valid) begin
+      spare_status <= new_status;
+      spare_tag    <= new_tag;
+      spare_pa     <= new_pa;
     end
 
   // register file write, pipeline results before held completions
-  logic                macro_write;
-  logic [ROB_BITS-1:0] macro_slot;
-  logic [39:0]         macro_pfn;
-  logic                result_write;
-  logic                hold_write;
-  logic [ROB_BITS-1:0] hold_slot;
+  // A result for the head goes straight out unless the spare is taken.
+  // The held slot to write is picked a cycle ahead from the registered mask,
+  // skipping the one picked last, and a pick whose slot has left in between
+  // writes nothing.
+  logic                 macro_write;
+  logic [ROB_BITS-1:0]  macro_slot;
+  logic [39:0]          macro_pfn;
+  logic                 result_write;
+  logic                 hold_write;
+  logic [ROB_DEPTH-1:0] hold_pick;
+  logic [ROB_BITS-1:0]  hold_pick_slot;
+  logic [ROB_DEPTH-1:0] pick_next;
+  logic [ROB_BITS-1:0]  pick_next_slot;
+  logic [ROB_DEPTH-1:0] pick_candidates;
 
-  assign result_write = result_ok & ~(load & (result_index == head));
+  assign result_write = result_ok & ~(~spare_valid & (result_index == head));
 
   always_comb begin
-    hold_slot = '0;
+    pick_candidates = hold_mask & ~hold_pick;
+    pick_next       = '0;
+    pick_next_slot  = '0;
     for (int i = ROB_DEPTH - 1; i >= 0; i--)
-      if (hold_mask[i])
-        hold_slot = ROB_BITS'(i);
+      if (pick_candidates[i]) begin
+        pick_next      = ROB_DEPTH'(1) << i;
+        pick_next_slot = ROB_BITS'(i);
+      end
   end
 
-  assign hold_write  = ~result_write & (|hold_mask) & ~(load & (hold_slot == head));
+  always_ff @(posedge clk)
+    if (rst)
+      hold_pick <= '0;
+    else
+      hold_pick <= pick_next;
+
+  always_ff @(posedge clk)
+    hold_pick_slot <= pick_next_slot;
+
+  assign hold_write  = ~result_write & (|(hold_pick & hold_mask));
   assign macro_write = result_write | hold_write;
-  assign macro_slot  = result_write ? result_index : hold_slot;
+  assign macro_slot  = result_write ? result_index : hold_pick_slot;
   assign macro_pfn   = result_write ? result_pfn : hold_pfn;
 
   // register file read of the next head
+  logic [ROB_BITS-1:0] head_after;
   logic [ROB_BITS-1:0] next_head;
   logic                read_enable;
 
-  assign next_head   = load ? head + 1'b1 : head;
-  assign read_enable = in_macro[next_head];
+  assign head_after  = head + 1'b1;
+  assign next_head   = load ? head_after : head;
+  assign read_enable = load ? head_after_in_macro : head_in_macro;
 
   always_ff @(posedge clk)
     if (rst)
@@ -198,16 +275,24 @@ module mtt_rob
   // pointers
   always_ff @(posedge clk)
     if (rst) begin
-      head  <= '0;
-      tail  <= '0;
-      count <= '0;
+      head        <= '0;
+      head_select <= ROB_DEPTH'(1);
+      tail        <= '0;
+      count       <= '0;
     end else begin
       head  <= next_head;
+      if (load)
+        head_select <= {head_select[ROB_DEPTH-2:0], head_select[ROB_DEPTH-1]};
       tail  <= tail + ROB_BITS'(alloc_valid);
-      count <= count + (ROB_BITS + 1)'(alloc_valid) - (ROB_BITS + 1)'(load);
+      if (alloc_valid & ~load)
+        count <= count_up;
+      else if (~alloc_valid & load)
+        count <= count_down;
     end
 
-  assign occupancy   = count;
+  assign count_up    = count + 1'b1;
+  assign count_down  = count - 1'b1;
+  assign occupancy   = count + (ROB_BITS + 1)'(spare_valid);
   assign miss_inside = |missed;
 
   // slot flags
@@ -220,7 +305,7 @@ module mtt_rob
       hold_mask <= '0;
     end else
       for (int i = 0; i < ROB_DEPTH; i++) begin
-        if (load & (head == ROB_BITS'(i))) begin
+        if (load & head_select[i]) begin
           ready[i]     <= 1'b0;
           in_macro[i]  <= 1'b0;
           waiting[i]   <= 1'b0;
@@ -240,7 +325,7 @@ module mtt_rob
             waiting[i]   <= 1'b0;
             hold_mask[i] <= complete_status[i] == STATUS_OK;
           end
-          if (macro_write & (macro_slot == ROB_BITS'(i))) begin
+          if ((result_write & (result_index == ROB_BITS'(i))) | (hold_write & hold_pick[i])) begin
             in_macro[i]  <= 1'b1;
             hold_mask[i] <= 1'b0;
           end
@@ -254,7 +339,7 @@ module mtt_rob
         offset[i] <= alloc_offset;
         writes[i] <= alloc_writes;
       end
-      if (result_final & (result_index == ROB_BITS'(i)))
+      if (result_valid & (result_index == ROB_BITS'(i)))
         status[i] <= result_status;
       else if (complete_match[i])
         status[i] <= complete_status[i];
@@ -269,15 +354,30 @@ module mtt_rob
       hold_pfn <= completion.pfn;
 
   // responses inside at the last mark
+  // The sums are formed from registers, and the request and response pins
+  // only pick one of them.
   logic [ROB_BITS+1:0] drain_count;
+  logic [ROB_BITS+1:0] present;
+  logic [ROB_BITS+1:0] present_more;
+  logic [ROB_BITS+1:0] present_less;
+  logic                transfer;
+
+  assign transfer    = rsp_valid & rsp_ready;
+  assign present      = (ROB_BITS + 2)'(count) + (ROB_BITS + 2)'(spare_valid) + (ROB_BITS + 2)'(rsp_valid);
+  assign present_more = present + 1'b1;
+  assign present_less = present - 1'b1;
 
   always_ff @(posedge clk)
     if (rst)
       drain_count <= '0;
-    else if (drain_mark)
-      drain_count <= (ROB_BITS + 2)'(count) + (ROB_BITS + 2)'(rsp_valid) + (ROB_BITS + 2)'(alloc_valid)
-                     - (ROB_BITS + 2)'(rsp_valid & rsp_ready);
-    else if (rsp_valid & rsp_ready & (drain_count != 0))
+    else if (drain_mark) begin
+      if (alloc_valid & ~transfer)
+        drain_count <= present_more;
+      else if (~alloc_valid & transfer)
+        drain_count <= present_less;
+      else
+        drain_count <= present;
+    end else if (transfer & (drain_count != 0))
       drain_count <= drain_count - 1'b1;
 
   assign drain_done = drain_count == 0;

@@ -12,6 +12,7 @@ module mtt_slot_cache
   // context refills, scheduled a cycle ahead, result a cycle after the read
   input  logic [1:0]       refill_want,
   output logic [1:0]       refill_grant,
+  input  logic [1:0]       refill_active,
   input  logic [1:0][8:0]  refill_key_index,
   input  logic [1:0][17:0] refill_region,
   output logic             key_read,
@@ -19,6 +20,8 @@ module mtt_slot_cache
   output logic [1:0]       refill_valid,
   output logic             refill_hit,
   output logic [8:0]       refill_leaf,
+  input  logic             leaf_drop_valid,
+  input  logic [8:0]       leaf_drop_index,
 
   // tracker lookup, reserve, confirm and release
   input  logic             track_valid,
@@ -85,7 +88,8 @@ module mtt_slot_cache
     else
       refill_slot <= refill_grant;
 
-  assign refill_now     = |refill_slot;
+  // A port whose request hit its context cache leaves its slot unused
+  assign refill_now     = |(refill_slot & refill_active);
   assign refill_port    = refill_slot[1];
   assign refill_key     = refill_key_index[refill_port];
   assign refill_area    = refill_region[refill_port];
@@ -96,6 +100,7 @@ module mtt_slot_cache
   typedef enum logic [2:0] {
     IDLE,
     READ,
+    LATCH,
     COMPARE,
     WRITE,
     DONE
@@ -180,20 +185,35 @@ module mtt_slot_cache
     compare_region <= refill_area;
   end
 
+  // A leaf being killed in this cycle counts as a miss, checked per way so
+  // that the compare does not wait for the selected leaf.
+  logic refill_live;
+
   always_comb begin
     refill_leaf = '0;
+    refill_live = 1'b0;
     for (int w = 0; w < SLOT_WAYS; w++) begin
       refill_match[w] = way_entry[w].valid & (way_entry[w].key_index == compare_key) & (way_entry[w].region == compare_region);
-      if (refill_match[w])
+      if (refill_match[w]) begin
         refill_leaf = way_entry[w].leaf;
+        refill_live = ~(leaf_drop_valid & (way_entry[w].leaf == leaf_drop_index));
+      end
     end
   end
 
-  assign refill_hit      = |refill_match;
+  assign refill_hit      = refill_live;
   assign refill_valid[0] = compare_refill & ~compare_port;
   assign refill_valid[1] = compare_refill & compare_port;
 
-  // maintenance compare
+  // maintenance compare, on the ways held from the read
+  // A maintenance step has cycles to spare, so the ways are registered before
+  // the compare instead of comparing at the macro outputs.
+  slot_entry_t [3:0] way_held;
+
+  always_ff @(posedge clk)
+    if (state == LATCH)
+      way_held <= way_entry;
+
   logic [3:0] same_region;
   logic [3:0] found_way;
   logic [3:0] pending_way;
@@ -210,19 +230,19 @@ module mtt_slot_cache
     pending_leaf = '0;
     lowest_free  = '0;
     for (int w = SLOT_WAYS - 1; w >= 0; w--) begin
-      same_region[w] = (way_entry[w].key_index == op_key) & (way_entry[w].region == op_region);
-      found_way[w]   = way_entry[w].valid & same_region[w];
-      pending_way[w] = way_entry[w].pending & same_region[w];
-      free_way[w]    = ~way_entry[w].valid & ~way_entry[w].pending;
-      overlap_way[w] = way_entry[w].valid & (way_entry[w].key_index == op_key)
-                       & (way_entry[w].region >= op_first[35:18]) & (way_entry[w].region <= op_last[35:18]);
-      whole_way[w]   = overlap_way[w] & ({way_entry[w].region, 18'd0} >= op_first)
-                       & ({way_entry[w].region, 18'h3FFFF} <= op_last);
-      leaf_way[w]    = way_entry[w].valid & (way_entry[w].leaf == op_leaf);
+      same_region[w] = (way_held[w].key_index == op_key) & (way_held[w].region == op_region);
+      found_way[w]   = way_held[w].valid & same_region[w];
+      pending_way[w] = way_held[w].pending & same_region[w];
+      free_way[w]    = ~way_held[w].valid & ~way_held[w].pending;
+      overlap_way[w] = way_held[w].valid & (way_held[w].key_index == op_key)
+                       & (way_held[w].region >= op_first[35:18]) & (way_held[w].region <= op_last[35:18]);
+      whole_way[w]   = overlap_way[w] & ({way_held[w].region, 18'd0} >= op_first)
+                       & ({way_held[w].region, 18'h3FFFF} <= op_last);
+      leaf_way[w]    = way_held[w].valid & (way_held[w].leaf == op_leaf);
       if (found_way[w])
-        found_leaf = way_entry[w].leaf;
+        found_leaf = way_held[w].leaf;
       if (pending_way[w])
-        pending_leaf = way_entry[w].leaf;
+        pending_leaf = way_held[w].leaf;
       if (free_way[w])
         lowest_free = 4'(1) << w;
     end
@@ -237,7 +257,7 @@ module mtt_slot_cache
     victim_found = 1'b0;
     victim_way   = victim_pointer;
     for (int step = SLOT_WAYS - 1; step >= 0; step--)
-      if (way_entry[victim_pointer + 2'(step)].valid) begin
+      if (way_held[victim_pointer + 2'(step)].valid) begin
         victim_found = 1'b1;
         victim_way   = victim_pointer + 2'(step);
       end
@@ -250,7 +270,6 @@ module mtt_slot_cache
       victim_pointer <= victim_pointer + 2'd1;
 
   // sequence
-  logic       write_needed;
   logic [3:0] write_select;
 
   always_comb begin
@@ -261,7 +280,6 @@ module mtt_slot_cache
       write_select = (|found_way | (|pending_way)) ? 4'd0 : lowest_free;
     else if (op_code != SLOT_LOOKUP)
       write_select = pending_way;
-    write_needed = |write_select;
   end
 
   always_ff @(posedge clk)
@@ -274,14 +292,15 @@ module mtt_slot_cache
             state <= READ;
         READ:
           if (macro_free)
-            state <= COMPARE;
+            state <= LATCH;
+        LATCH:
+          state <= COMPARE;
+        // WRITE passes at once when the compare selected no way, so that the
+        // next state never waits for the compare.
         COMPARE:
-          if (write_needed)
-            state <= WRITE;
-          else
-            state <= DONE;
+          state <= WRITE;
         WRITE:
-          if (macro_free)
+          if (macro_free | ~(|write_mask))
             state <= DONE;
         default:
           state <= IDLE;
@@ -313,12 +332,12 @@ module mtt_slot_cache
       track_pending      <= ~(|found_way) & (|pending_way);
       track_full         <= (op_code == SLOT_RESERVE) & ~(|found_way) & ~(|pending_way) & ~(|free_way);
       track_victim_valid <= victim_found;
-      track_result_leaf  <= (|found_way) ? found_leaf : way_entry[victim_way].leaf;
+      track_result_leaf  <= (|found_way) ? found_leaf : way_held[victim_way].leaf;
       write_mask         <= write_select;
       purge_matched      <= op_by_leaf ? leaf_way : overlap_way;
       purge_removed      <= write_select;
       for (int w = 0; w < SLOT_WAYS; w++)
-        purge_removed_leaf[w] <= way_entry[w].leaf;
+        purge_removed_leaf[w] <= way_held[w].leaf;
       write_entry.valid     <= ~op_purge & (op_code == SLOT_CONFIRM);
       write_entry.pending   <= ~op_purge & (op_code == SLOT_RESERVE);
       write_entry.key_index <= op_key;

@@ -11,9 +11,10 @@ module mtt_tc_bank
   input  logic [7:0]  access_index,
   input  logic [63:0] access_wdata,
   input  logic [15:0] access_tag,
+  input  logic [1:0]  access_owner,
 
   // registered result, two cycles after the station
-  output logic        result_hit,
+  output logic [1:0]  result_hit,
   output logic        result_entry_valid,
   output logic [8:0]  result_leaf,
   output logic [6:0]  result_va_high,
@@ -35,6 +36,7 @@ module mtt_tc_bank
   // tag of the read in flight
   logic        read_pending;
   logic [15:0] read_tag;
+  logic [1:0]  read_owner;
 
   always_ff @(posedge clk)
     if (rst)
@@ -43,8 +45,10 @@ module mtt_tc_bank
       read_pending <= access_valid & ~access_write;
 
   always_ff @(posedge clk)
-    if (access_valid)
-      read_tag <= access_tag;
+    if (access_valid) begin
+      read_tag   <= access_tag;
+      read_owner <= access_owner;
+    end
 
   // compare
   bank_entry_t entry;
@@ -53,10 +57,10 @@ module mtt_tc_bank
 
   always_ff @(posedge clk)
     if (rst) begin
-      result_hit         <= 1'b0;
+      result_hit         <= '0;
       result_entry_valid <= 1'b0;
     end else begin
-      result_hit         <= read_pending & entry.valid & ({entry.leaf, entry.va_high} == read_tag);
+      result_hit         <= {2{read_pending & entry.valid & ({entry.leaf, entry.va_high} == read_tag)}} & read_owner;
       result_entry_valid <= read_pending & entry.valid;
     end
 

@@ -96,6 +96,13 @@ module mtt_tracker
 
   localparam int COUNT = TRACKER_ENTRIES;
 
+  // Our own copy of the core reset keeps its fanout inside the tracker. The tracker
+  // enters and leaves reset a cycle after the other units, which the clearing sweep covers.
+  logic local_reset;
+
+  always_ff @(posedge clk)
+    local_reset <= rst;
+
   typedef enum logic [4:0] {
     FREE,
     RESERVE,
@@ -146,8 +153,13 @@ module mtt_tracker
         encode = encode | ENTRY_BITS'(i);
   endfunction
 
+  // A prefix OR in log steps keeps the pick off a carry chain.
   function automatic logic [COUNT-1:0] lowest(input logic [COUNT-1:0] vector);
-    lowest = vector & (~vector + 1'b1);
+    logic [COUNT-1:0] below;
+    below = vector;
+    for (int step = 1; step < COUNT; step = step * 2)
+      below = below | (below << step);
+    lowest = vector & ~(below << 1);
   endfunction
 
   function automatic logic [COUNT-1:0] highest(input logic [COUNT-1:0] vector);
@@ -173,6 +185,41 @@ module mtt_tracker
     covers_region = range.valid & (range.key_index == key_index)
                     & ((region > range.first[35:18]) | ((region == range.first[35:18]) & (range.first[17:0] == 18'd0)))
                     & ((region < range.last[35:18]) | ((region == range.last[35:18]) & (range.last[17:0] == '1)));
+  endfunction
+
+  // {page, group, whole region, region} of a page against a range
+  function automatic logic [3:0] range_hits(input logic [8:0] range_key, input logic [35:0] first,
+                                            input logic [35:0] last, input logic [8:0] key, input logic [35:0] page);
+    logic key_equal;
+    logic region_above;
+    logic region_at_first;
+    logic region_below;
+    logic region_at_last;
+    logic middle_above;
+    logic middle_at_first;
+    logic middle_below;
+    logic middle_at_last;
+    logic low_from_first;
+    logic low_to_last;
+    key_equal       = key == range_key;
+    region_above    = page[35:18] > first[35:18];
+    region_at_first = page[35:18] == first[35:18];
+    region_below    = page[35:18] < last[35:18];
+    region_at_last  = page[35:18] == last[35:18];
+    middle_above    = page[17:3] > first[17:3];
+    middle_at_first = page[17:3] == first[17:3];
+    middle_below    = page[17:3] < last[17:3];
+    middle_at_last  = page[17:3] == last[17:3];
+    low_from_first  = page[2:0] >= first[2:0];
+    low_to_last     = page[2:0] <= last[2:0];
+    range_hits[0] = key_equal & (region_above | region_at_first) & (region_below | region_at_last);
+    range_hits[1] = key_equal & (region_above | (region_at_first & (first[17:0] == 18'd0)))
+                    & (region_below | (region_at_last & (last[17:0] == '1)));
+    range_hits[2] = key_equal & (region_above | (region_at_first & (middle_above | middle_at_first)))
+                    & (region_below | (region_at_last & (middle_below | middle_at_last)));
+    range_hits[3] = key_equal
+                    & (region_above | (region_at_first & (middle_above | (middle_at_first & low_from_first))))
+                    & (region_below | (region_at_last & (middle_below | (middle_at_last & low_to_last))));
   endfunction
 
   // entries
@@ -219,7 +266,7 @@ module mtt_tracker
   logic [1:0][8:0]           station_leaf;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       station_valid <= '0;
     else
       station_valid <= miss_valid;
@@ -235,14 +282,52 @@ module mtt_tracker
         station_leaf[p]       <= miss[p].leaf;
       end
 
-  // our copy of the active and waiting invalidations
-  range_t [1:0] range_copy;
+  // entries loaded from a station at the last edge, for the compares prepared a cycle early
+  logic [COUNT-1:0] fresh;
+  logic [COUNT-1:0] fresh_port;
+  logic [COUNT-1:0] load_page;
+  logic [COUNT-1:0] page_port;
+  logic [COUNT-1:0] page_select;
 
   always_ff @(posedge clk)
-    if (rst)
-      range_copy <= '0;
+    if (local_reset)
+      fresh <= '0;
     else
-      range_copy <= inval_range;
+      fresh <= load_page;
+
+  always_ff @(posedge clk)
+    fresh_port <= page_select;
+
+  // Station compares are made a cycle early from the ports' miss registers: against
+  // the entries as they are, against both stations for the entries they fill at
+  // this edge, and against the active and waiting invalidations.
+  logic [1:0][COUNT-1:0] early_region;
+  logic [1:0][COUNT-1:0] early_page;
+  logic [1:0][1:0]       cross_region;
+  logic [1:0][1:0]       cross_page;
+  logic [1:0]            covered;
+  logic                  same_region;
+  logic                  same_page;
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      if (miss_valid[p]) begin
+        for (int i = 0; i < COUNT; i++) begin
+          early_region[p][i] <= (key_index[i] == miss[p].key[8:0]) & (page[i][35:18] == miss[p].page[35:18]);
+          early_page[p][i]   <= page[i][17:0] == miss[p].page[17:0];
+        end
+        for (int q = 0; q < 2; q++) begin
+          cross_region[p][q] <= (station_key[q] == miss[p].key[8:0]) & (station_page[q][35:18] == miss[p].page[35:18]);
+          cross_page[p][q]   <= station_page[q][17:0] == miss[p].page[17:0];
+        end
+        covered[p] <= covers_region(inval_range[0], miss[p].key[8:0], miss[p].page[35:18])
+                      | covers_region(inval_range[1], miss[p].key[8:0], miss[p].page[35:18]);
+      end
+
+  always_ff @(posedge clk) begin
+    same_region <= (miss[0].key[8:0] == miss[1].key[8:0]) & (miss[0].page[35:18] == miss[1].page[35:18]);
+    same_page   <= miss[0].page[17:0] == miss[1].page[17:0];
+  end
 
   // table bases of two recent leaves, so that a miss that knows its leaf skips the leaf table
   logic [1:0]       base_valid;
@@ -270,22 +355,19 @@ module mtt_tracker
   logic [1:0]            fault_hit;
   logic [1:0]            merge_hit;
   logic [1:0]            leader_hit;
-  logic [1:0]            covered;
   logic [1:0]            leaf_known;
   logic [COUNT-1:0]      leader_leaving;
 
   always_comb
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < COUNT; i++) begin
-        region_match[p][i] = busy[i] & (key_index[i] == station_key[p]) & (page[i][35:18] == station_page[p][35:18]);
-        page_match[p][i]   = region_match[p][i] & (page[i][17:0] == station_page[p][17:0]);
+        region_match[p][i] = busy[i] & (fresh[i] ? cross_region[p][fresh_port[i]] : early_region[p][i]);
+        page_match[p][i]   = region_match[p][i] & (fresh[i] ? cross_page[p][fresh_port[i]] : early_page[p][i]);
       end
       fault_hit[p]    = |(page_match[p] & hold & ~hold_region) | |(region_match[p] & hold & hold_region);
       merge_vector[p] = page_match[p] & mergeable & {COUNT{station_valid[p] & ~fault_hit[p]}};
-      merge_hit[p]    = |merge_vector[p];
+      merge_hit[p]    = |(page_match[p] & mergeable) & station_valid[p] & ~fault_hit[p];
       leader_hit[p]   = |(region_match[p] & leader & ~leader_leaving);
-      covered[p]      = covers_region(range_copy[0], station_key[p], station_page[p][35:18])
-                        | covers_region(range_copy[1], station_key[p], station_page[p][35:18]);
       leaf_known[p]   = station_leaf_valid[p] & ~(leaf_kill_valid & (leaf_kill == station_leaf[p]));
     end
 
@@ -294,8 +376,6 @@ module mtt_tracker
   logic [COUNT-1:0]      free_high;
   logic                  free_any;
   logic                  free_single;
-  logic                  same_page;
-  logic                  same_region;
   logic [1:0]            needs_entry;
   logic [1:0]            takes_entry;
   logic                  joins;
@@ -309,14 +389,18 @@ module mtt_tracker
   assign free_high   = highest(~busy);
   assign free_any    = |(~busy);
   assign free_single = free_low == free_high;
-  assign same_region = (station_key[0] == station_key[1]) & (station_page[0][35:18] == station_page[1][35:18]);
-  assign same_page   = same_region & (station_page[0][17:0] == station_page[1][17:0]);
+
+  // Every free entry copies the page of the station that would take it, so that
+  // the page registers do not wait for the allocation. Only busy entries are compared.
+  always_comb
+    for (int i = 0; i < COUNT; i++)
+      page_select[i] = free_high[i] & (~free_single | ~takes_entry[0]);
 
   always_comb begin
     for (int p = 0; p < 2; p++)
       needs_entry[p] = station_valid[p] & ~fault_hit[p] & ~merge_hit[p];
     takes_entry[0] = needs_entry[0] & free_any;
-    joins          = needs_entry[1] & takes_entry[0] & same_page;
+    joins          = needs_entry[1] & takes_entry[0] & same_region & same_page;
     takes_entry[1] = needs_entry[1] & ~joins & free_any & ~(takes_entry[0] & free_single);
     new_vector[0]  = takes_entry[0] ? free_low : '0;
     new_vector[1]  = takes_entry[1] ? free_high : '0;
@@ -339,7 +423,7 @@ module mtt_tracker
 
   // answers
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       answer_valid <= '0;
     else
       answer_valid <= station_valid;
@@ -358,74 +442,55 @@ module mtt_tracker
           answer[p].entry <= encode(free_low);
       end
 
-  // invalidation marks and resumes, registered and compared with every entry
-  logic        range_valid;
-  range_mode_t range_mode;
-  logic [8:0]  range_key;
-  logic [35:0] range_first;
-  logic [35:0] range_last;
+  // invalidation marks and resumes, compared with every entry and both stations as
+  // they arrive, and applied a cycle later
+  logic                  range_valid;
+  range_mode_t           range_mode;
+  logic [8:0]            source_key;
+  logic [35:0]           source_first;
+  logic [35:0]           source_last;
+  logic [COUNT-1:0][3:0] entry_hits;
+  logic [1:0][3:0]       station_hits;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       range_valid <= 1'b0;
     else
       range_valid <= mark_valid | resume_valid;
 
-  always_ff @(posedge clk)
+  always_comb
     if (mark_valid) begin
-      range_mode  <= RANGE_MARK;
-      range_key   <= mark_range.key_index;
-      range_first <= mark_range.first;
-      range_last  <= mark_range.last;
-    end else if (resume_valid) begin
-      range_mode  <= resume_region ? RANGE_REGION : RANGE_PAGE;
-      range_key   <= resume_key_index;
-      range_first <= resume_region ? {resume_page[35:18], 18'd0} : resume_page;
-      range_last  <= resume_region ? {resume_page[35:18], 18'h3FFFF} : resume_page;
+      source_key   = mark_range.key_index;
+      source_first = mark_range.first;
+      source_last  = mark_range.last;
+    end else begin
+      source_key   = resume_key_index;
+      source_first = resume_region ? {resume_page[35:18], 18'd0} : resume_page;
+      source_last  = resume_region ? {resume_page[35:18], 18'h3FFFF} : resume_page;
     end
 
-  logic             range_first_low;
-  logic             range_last_high;
+  always_ff @(posedge clk)
+    if (mark_valid | resume_valid) begin
+      range_mode <= mark_valid ? RANGE_MARK : resume_region ? RANGE_REGION : RANGE_PAGE;
+      for (int i = 0; i < COUNT; i++)
+        entry_hits[i] <= range_hits(source_key, source_first, source_last, key_index[i], page[i]);
+      for (int p = 0; p < 2; p++)
+        station_hits[p] <= range_hits(source_key, source_first, source_last, station_key[p], station_page[p]);
+    end
+
   logic [COUNT-1:0] in_group;
   logic [COUNT-1:0] in_page;
   logic [COUNT-1:0] in_region;
   logic [COUNT-1:0] in_whole;
 
-  assign range_first_low = range_first[17:0] == 18'd0;
-  assign range_last_high = range_last[17:0] == '1;
-
   always_comb
     for (int i = 0; i < COUNT; i++) begin
-      logic key_equal;
-      logic region_above;
-      logic region_at_first;
-      logic region_below;
-      logic region_at_last;
-      logic middle_above;
-      logic middle_at_first;
-      logic middle_below;
-      logic middle_at_last;
-      logic low_from_first;
-      logic low_to_last;
-      key_equal       = range_valid & (key_index[i] == range_key);
-      region_above    = page[i][35:18] > range_first[35:18];
-      region_at_first = page[i][35:18] == range_first[35:18];
-      region_below    = page[i][35:18] < range_last[35:18];
-      region_at_last  = page[i][35:18] == range_last[35:18];
-      middle_above    = page[i][17:3] > range_first[17:3];
-      middle_at_first = page[i][17:3] == range_first[17:3];
-      middle_below    = page[i][17:3] < range_last[17:3];
-      middle_at_last  = page[i][17:3] == range_last[17:3];
-      low_from_first  = page[i][2:0] >= range_first[2:0];
-      low_to_last     = page[i][2:0] <= range_last[2:0];
-      in_region[i] = key_equal & (region_above | region_at_first) & (region_below | region_at_last);
-      in_whole[i]  = key_equal & (region_above | (region_at_first & range_first_low))
-                     & (region_below | (region_at_last & range_last_high));
-      in_group[i]  = key_equal & (region_above | (region_at_first & (middle_above | middle_at_first)))
-                     & (region_below | (region_at_last & (middle_below | middle_at_last)));
-      in_page[i]   = key_equal
-                     & (region_above | (region_at_first & (middle_above | (middle_at_first & low_from_first))))
-                     & (region_below | (region_at_last & (middle_below | (middle_at_last & low_to_last))));
+      logic [3:0] hits;
+      hits         = fresh[i] ? station_hits[fresh_port[i]] : entry_hits[i];
+      in_region[i] = range_valid & hits[0];
+      in_whole[i]  = range_valid & hits[1];
+      in_group[i]  = range_valid & hits[2];
+      in_page[i]   = range_valid & hits[3];
     end
 
   // A resume also refetches what is in flight, since the driver has just made it present.
@@ -471,14 +536,16 @@ module mtt_tracker
   // reads wait in a queue of two, so that one can leave every cycle
   logic [1:0]                   read_count;
   logic [1:0][ENTRY_BITS-1:0]   queue_entry;
-  logic [1:0][51:0]             queue_address;
+  logic [1:0][53:0]             queue_address;
   logic [1:0]                   queue_group;
   logic                         read_pop;
   logic                         read_issuing;
   logic                         read_room;
 
   assign read_pop  = read_valid & read_ready;
-  assign read_room = (read_count + 2'(read_issuing) - 2'(read_pop)) < 2'd2;
+  // The room leaves out this cycle's pop, so that the master's ready (which the
+  // core reset gates) stays off the sequencer.
+  assign read_room = (read_count + 2'(read_issuing)) < 2'd2;
 
   // sequencer: one action a cycle, round robin over the entries
   logic [COUNT-1:0]      want;
@@ -505,7 +572,7 @@ module mtt_tracker
   assign grant = (|want_above) ? lowest(want_above) : lowest(want);
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       pointer <= '0;
     else if (|grant)
       pointer <= encode(grant) + 1'b1;
@@ -534,7 +601,13 @@ module mtt_tracker
   logic                  issue_region;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
+      read_issuing <= 1'b0;
+    else
+      read_issuing <= (|grant) & ((granted_state == SLOT_READ) | (granted_state == PTE_READ));
+
+  always_ff @(posedge clk)
+    if (local_reset)
       issue <= '0;
     else
       issue <= grant;
@@ -563,8 +636,6 @@ module mtt_tracker
     end
   end
 
-  assign read_issuing = (|issue) & ((issue_state == SLOT_READ) | (issue_state == PTE_READ));
-
   // slot channel
   logic                  slot_taken;
   logic [ENTRY_BITS-1:0] slot_entry;
@@ -580,7 +651,7 @@ module mtt_tracker
   logic                  bus_slot;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       slot_phase <= CHANNEL_IDLE;
     else
       case (slot_phase)
@@ -640,7 +711,7 @@ module mtt_tracker
 
   // leaf releases and set-full reclaim requests come from slot results
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       leaf_release_valid <= 1'b0;
     else
       leaf_release_valid <= bus_slot & ((slot_op == SLOT_RELEASE) | (slot_taken & ~reserved));
@@ -650,7 +721,7 @@ module mtt_tracker
       leaf_release <= slot_leaf;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       reclaim_valid <= 1'b0;
     else if (reclaim_valid & reclaim_ready)
       reclaim_valid <= 1'b0;
@@ -670,7 +741,7 @@ module mtt_tracker
   logic                  bus_key;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       key_phase <= CHANNEL_IDLE;
     else
       case (key_phase)
@@ -710,7 +781,7 @@ module mtt_tracker
   logic                  bus_leaf;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       leaf_phase <= CHANNEL_IDLE;
     else
       case (leaf_phase)
@@ -753,22 +824,33 @@ module mtt_tracker
       leaf_base <= leaf_read_base;
 
   // read queue, addressed by slot beats of four slots and groups of eight PTEs
-  logic [39:0] table_base;
+  // The table base is added in two steps: the low nine bits with the offset at
+  // issue, and the carry into the upper bits as the read leaves the queue. The
+  // carry into the top 15 bits is prepared at issue, which keeps the two halves of
+  // the increment apart.
   logic [8:0]  table_offset;
-  logic [51:0] table_address;
+  logic [9:0]  table_low;
+  logic [53:0] table_address;
   logic        queue_slot;
+  logic        queue_carry;
+  logic [30:0] queue_high;
 
   assign table_offset  = (issue_state == PTE_READ) ? issue_page[17:9] : issue_page[35:27];
-  assign table_base    = issue_data + 40'(table_offset);
-  assign table_address = (issue_state == PTE_READ) ? {table_base, issue_page[8:3], 6'd0} : {table_base, issue_page[26:20], 5'd0};
+  assign table_low     = {1'b0, issue_data[8:0]} + {1'b0, table_offset};
+  assign table_address = (issue_state == PTE_READ)
+                         ? {&issue_data[24:9], table_low[9], issue_data[39:9], table_low[8:0], issue_page[8:3], 6'd0}
+                         : {&issue_data[24:9], table_low[9], issue_data[39:9], table_low[8:0], issue_page[26:20], 5'd0};
   assign queue_slot    = read_count[0] ^ read_pop;
   assign read_valid    = read_count != 2'd0;
   assign read_entry    = queue_entry[0];
-  assign read_address  = queue_address[0];
+  assign queue_carry   = queue_address[0][52];
+  assign queue_high    = queue_address[0][51:21];
+  assign read_address  = {queue_high[30:16] + 15'(queue_carry & queue_address[0][53]),
+                          queue_high[15:0] + 16'(queue_carry), queue_address[0][20:0]};
   assign read_group    = queue_group[0];
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       read_count <= '0;
     else
       read_count <= read_count + 2'(read_issuing) - 2'(read_pop);
@@ -797,7 +879,7 @@ module mtt_tracker
   logic [47:0]           event_va;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       event_phase <= CHANNEL_IDLE;
     else
       case (event_phase)
@@ -869,7 +951,6 @@ module mtt_tracker
 
   // station of the beat: the fill register also holds the four words for the entry update
   logic             word_valid;
-  logic             word_bus;
   logic [COUNT-1:0] word_select;
   logic             word_last;
   logic             word_error;
@@ -878,7 +959,7 @@ module mtt_tracker
   logic [17:0]      word_region;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (local_reset) begin
       fill_valid <= 1'b0;
       word_valid <= 1'b0;
     end else begin
@@ -889,7 +970,6 @@ module mtt_tracker
   always_ff @(posedge clk)
     if (beat_valid) begin
       word_select    <= beat_select;
-      word_bus       <= (state_t'(beat_state) == SLOT_WAIT) | (beat_page[2] == beat_last);
       word_last      <= beat_last;
       word_error     <= beat_error;
       word_index     <= (state_t'(beat_state) == SLOT_WAIT) ? beat_page[19:18] : beat_page[1:0];
@@ -918,11 +998,33 @@ module mtt_tracker
   logic        load_slot;
   logic [39:0] bus_data;
 
-  assign bus_beat  = word_valid & word_bus;
-  assign bus_slot  = ~bus_beat & (slot_phase == CHANNEL_RESULT);
-  assign bus_leaf  = ~bus_beat & ~bus_slot & (leaf_phase == CHANNEL_RESULT);
-  assign bus_key   = ~bus_beat & ~bus_slot & ~bus_leaf & (key_phase == CHANNEL_RESULT);
-  assign bus_base  = ~bus_beat & ~bus_slot & ~bus_leaf & ~bus_key & (|base_pinned);
+  // The owners are registered from the channels' next phases, because they fan
+  // out to every entry.
+  logic beat_claims;
+  logic slot_claims;
+  logic leaf_claims;
+  logic key_claims;
+
+  assign beat_claims = beat_valid & ((state_t'(beat_state) == SLOT_WAIT) | (beat_page[2] == beat_last));
+  assign slot_claims = ((slot_phase == CHANNEL_WAIT) & slot_done) | ((slot_phase == CHANNEL_RESULT) & ~bus_slot);
+  assign leaf_claims = ((leaf_phase == CHANNEL_WAIT) & leaf_read_done) | ((leaf_phase == CHANNEL_RESULT) & ~bus_leaf);
+  assign key_claims  = ((key_phase == CHANNEL_REQUEST) & key_read_done & ~key_event)
+                       | ((key_phase == CHANNEL_RESULT) & ~bus_key);
+
+  always_ff @(posedge clk)
+    if (local_reset) begin
+      bus_beat <= 1'b0;
+      bus_slot <= 1'b0;
+      bus_leaf <= 1'b0;
+      bus_key  <= 1'b0;
+    end else begin
+      bus_beat <= beat_claims;
+      bus_slot <= ~beat_claims & slot_claims;
+      bus_leaf <= ~beat_claims & ~slot_claims & leaf_claims;
+      bus_key  <= ~beat_claims & ~slot_claims & ~leaf_claims & key_claims;
+    end
+
+  assign bus_base = ~bus_beat & ~bus_slot & ~bus_leaf & ~bus_key & (|base_pinned);
   assign load_slot = ~base_pinned[0];
 
   always_comb
@@ -1041,7 +1143,7 @@ module mtt_tracker
   end
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (local_reset) begin
       base_valid <= '0;
       replace    <= 1'b0;
     end else begin
@@ -1061,21 +1163,33 @@ module mtt_tracker
     end
 
   // completions: one entry a cycle, to every port that has a free register
+  // The entry is picked a cycle ahead, for a port whose register will be free then.
+  // A finished entry keeps its need bits until they are sent, so the pick stays good.
   logic [COUNT-1:0]      complete_candidate;
   logic [COUNT-1:0]      complete_pick;
   logic [1:0]            complete_load;
+  logic [1:0]            port_free;
   logic [39:0]           complete_pfn;
   logic                  complete_writable;
   result_t               complete_result;
   logic [1:0]            complete_need;
   logic [1:0][COUNT-1:0] in_flight;
 
-  always_comb
-    for (int i = 0; i < COUNT; i++)
-      complete_candidate[i] = (state[i] == DONE)
-                              & ((need[i][0] & ~completion_valid[0]) | (need[i][1] & ~completion_valid[1]));
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      port_free[p] = (~completion_valid[p] | completion_ready[p]) & ~complete_load[p];
+    for (int i = 0; i < COUNT; i++) begin
+      logic [1:0] rest;
+      rest                  = need[i] & ~({2{complete_pick[i]}} & complete_load);
+      complete_candidate[i] = (state[i] == DONE) & (|(rest & port_free));
+    end
+  end
 
-  assign complete_pick = lowest(complete_candidate);
+  always_ff @(posedge clk)
+    if (local_reset)
+      complete_pick <= '0;
+    else
+      complete_pick <= lowest(complete_candidate);
 
   always_comb begin
     logic [1:0] picked_result;
@@ -1095,7 +1209,7 @@ module mtt_tracker
   end
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       completion_valid <= '0;
     else
       for (int p = 0; p < 2; p++)
@@ -1114,12 +1228,12 @@ module mtt_tracker
       end
 
   // An entry is not reused from the cycle its completion is loaded until that
-  // completion has left the port, because it would also cover the next waiter of
-  // the same index.
+  // completion leaves the port, because it would also cover the next waiter of
+  // the same index. It is freed at the edge of that transfer.
   always_comb
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < COUNT; i++)
-        in_flight[p][i] = (completion_valid[p] & (completion[p].entry == ENTRY_BITS'(i)))
+        in_flight[p][i] = (completion_valid[p] & ~completion_ready[p] & (completion[p].entry == ENTRY_BITS'(i)))
                           | (complete_pick[i] & complete_load[p]);
 
   // entry updates
@@ -1127,10 +1241,8 @@ module mtt_tracker
   result_t [COUNT-1:0]    result_next;
   logic [COUNT-1:0][1:0]  need_next;
   logic [COUNT-1:0][1:0]  waited_next;
-  logic [COUNT-1:0]       load_page;
   logic [COUNT-1:0]       load_leaf;
   logic [COUNT-1:0]       load_data;
-  logic [COUNT-1:0]       page_port;
   logic [COUNT-1:0]       present_next;
   logic [COUNT-1:0]       writable_next;
   logic [COUNT-1:0]       error_next;
@@ -1415,10 +1527,9 @@ module mtt_tracker
         state_next[i] = FREE;
 
       // new entries
-      if (new_vector[0][i] | new_vector[1][i]) begin
-        page_port[i]        = new_vector[1][i];
-        load_page[i]        = 1'b1;
-        load_leaf[i]        = 1'b1;
+      // A free entry takes the fields of a new one whether it is allocated or not,
+      // so that only its state and waiter bits wait for the allocation.
+      if (~busy[i]) begin
         result_next[i]      = RESULT_OK;
         error_next[i]       = 1'b0;
         owner_next[i]       = 1'b0;
@@ -1427,24 +1538,28 @@ module mtt_tracker
         hold_next[i]        = 1'b0;
         hold_region_next[i] = 1'b0;
         event_next[i]       = 1'b0;
-        direct_next[i]      = covered[page_port[i]];
-        leader_next[i]      = new_leader[page_port[i]];
-        base_slot_next[i]   = new_slot[page_port[i]];
-        state_next[i]       = new_state[page_port[i]];
-        need_next[i]        = {new_vector[1][i] | (new_vector[0][i] & joins), new_vector[0][i]};
-        waited_next[i]      = need_next[i];
-        writes_next[i]      = (new_vector[0][i] & station_writes[0]) | ((new_vector[1][i] | joins) & station_writes[1]);
+        direct_next[i]      = covered[page_select[i]];
+        leader_next[i]      = new_leader[page_select[i]];
+        base_slot_next[i]   = new_slot[page_select[i]];
+      end
+      if (new_vector[0][i] | new_vector[1][i]) begin
+        page_port[i]   = new_vector[1][i];
+        load_page[i]   = 1'b1;
+        state_next[i]  = new_state[page_port[i]];
+        need_next[i]   = {new_vector[1][i] | (new_vector[0][i] & joins), new_vector[0][i]};
+        waited_next[i] = need_next[i];
+        writes_next[i] = (new_vector[0][i] & station_writes[0]) | ((new_vector[1][i] | joins) & station_writes[1]);
       end
     end
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       state <= {COUNT{FREE}};
     else
       state <= state_next;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (local_reset) begin
       hold          <= '0;
       event_pending <= '0;
       leader        <= '0;
@@ -1473,12 +1588,14 @@ module mtt_tracker
       writes[i]      <= writes_next[i];
       hold_region[i] <= hold_region_next[i];
       base_slot[i]   <= base_slot_next[i];
-      if (load_page[i]) begin
-        key_index[i] <= station_key[page_port[i]];
-        page[i]      <= station_page[page_port[i]];
+      if (~busy[i]) begin
+        key_index[i] <= station_key[page_select[i]];
+        page[i]      <= station_page[page_select[i]];
       end
-      if (load_leaf[i])
-        leaf[i] <= load_page[i] ? station_leaf[page_port[i]] : leaf_source;
+      if (~busy[i])
+        leaf[i] <= station_leaf[page_select[i]];
+      else if (load_leaf[i])
+        leaf[i] <= leaf_source;
       if (load_data[i])
         data[i] <= bus_data;
     end
@@ -1493,14 +1610,14 @@ module mtt_tracker
   end
 
   always_ff @(posedge clk)
-    if (rst)
+    if (local_reset)
       entries_used <= '0;
     else
       entries_used <= busy_count;
 
   // every beat belongs to an entry waiting for one, and the read queue holds two
   always_ff @(posedge clk)
-    if (~rst) begin
+    if (~local_reset) begin
       if (beat_valid)
         assert ((state_t'(beat_state) == SLOT_WAIT) | (state_t'(beat_state) == PTE_WAIT));
       assert (read_count <= 2'd2);

@@ -59,7 +59,8 @@ module mtt_xbar
   output logic [7:0][7:0]     bank_index,
   output logic [7:0][63:0]    bank_wdata,
   output logic [7:0][15:0]    bank_tag,
-  input  logic [7:0]          bank_hit,
+  output logic [7:0][1:0]     bank_owner,
+  input  logic [7:0][1:0]     bank_hit,
   input  logic [7:0]          bank_entry_valid,
   input  logic [7:0][8:0]     bank_leaf,
   input  logic [7:0][6:0]     bank_va_high,
@@ -104,47 +105,58 @@ module mtt_xbar
       held_present <= beat_present;
     end
 
-  // requests for the next slot
+  // fill claims for the next slot
+  logic [7:0] fill_claim;
+
+  always_comb
+    for (int b = 0; b < BANK_COUNT; b++)
+      fill_claim[b] = fill_valid & fill.high & ((b >= 4) ? beat_present[b % 4] : held_match & held_present[b % 4]);
+
+  // arbitration
+  // A port can only win at its own bank, so each grant is decided from that
+  // bank's fill claim and tie flag and from the other port's want there. The
+  // loser of a tie at a bank wins the next tie there, so a request loses at
+  // most once to the other port.
+  logic [7:0] tie_winner;
+  logic [7:0] fill_win;
+  logic [7:0] tie;
+  logic       same_bank;
+  logic [1:0] rival_urgent;
+  logic [1:0] claimed;
+  logic [1:0] tie_at;
+  logic [1:0] tie_won;
+  logic [1:0] grant_alone;
+  logic [1:0] grant_contested;
+
+  assign same_bank = want_bank[0] == want_bank[1];
+
+  // Each grant is worked out both with and without a want of the other port,
+  // and the wants, which follow the request pins, pick the outcome last.
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      rival_urgent[p]    = want_urgent[1 - p] & same_bank;
+      claimed[p]         = fill_claim[want_bank[p]];
+      tie_at[p]          = (want_urgent[p] & rival_urgent[p]) | (~want_urgent[p] & ~rival_urgent[p] & ~claimed[p] & same_bank);
+      tie_won[p]         = (p == 0) ? ~tie_winner[want_bank[p]] : tie_winner[want_bank[p]];
+      grant_alone[p]     = want_urgent[p] | ~claimed[p];
+      grant_contested[p] = tie_at[p] ? tie_won[p] : (want_urgent[p] | (~claimed[p] & ~rival_urgent[p]));
+      grant[p]           = want[p] & (want[1 - p] ? grant_contested[p] : grant_alone[p]);
+    end
+
+  // the same decisions per bank, for the tie flags and the fill
   logic [1:0][7:0] request;
-  logic [1:0][7:0] urgent;
-  logic [7:0]      fill_claim;
+  logic [1:0][7:0] request_urgent;
 
   always_comb
     for (int b = 0; b < BANK_COUNT; b++) begin
-      request[0][b]  = want[0] & (want_bank[0] == 3'(b));
-      request[1][b]  = want[1] & (want_bank[1] == 3'(b));
-      urgent[0][b]   = request[0][b] & want_urgent[0];
-      urgent[1][b]   = request[1][b] & want_urgent[1];
-      fill_claim[b]  = fill_valid & fill.high & ((b >= 4) ? beat_present[b % 4] : held_match & held_present[b % 4]);
+      request[0][b]        = want[0] & (want_bank[0] == 3'(b));
+      request[1][b]        = want[1] & (want_bank[1] == 3'(b));
+      request_urgent[0][b] = request[0][b] & want_urgent[0];
+      request_urgent[1][b] = request[1][b] & want_urgent[1];
+      tie[b]               = (request_urgent[0][b] & request_urgent[1][b])
+                             | (~request_urgent[0][b] & ~request_urgent[1][b] & ~fill_claim[b] & request[0][b] & request[1][b]);
+      fill_win[b]          = fill_claim[b] & ~request_urgent[0][b] & ~request_urgent[1][b];
     end
-
-  // arbitration at each bank
-  // The loser of a tie at a bank wins the next tie there, so a request loses
-  // at most once to the other port.
-  logic [7:0]      tie_winner;
-  logic [1:0][7:0] port_win;
-  logic [7:0]      fill_win;
-  logic [7:0]      tie;
-
-  always_comb
-    for (int b = 0; b < BANK_COUNT; b++) begin
-      fill_win[b] = fill_claim[b] & ~urgent[0][b] & ~urgent[1][b];
-      tie[b]      = 1'b0;
-      if (urgent[0][b] & urgent[1][b])
-        tie[b] = 1'b1;
-      else if (~urgent[0][b] & ~urgent[1][b] & ~fill_claim[b])
-        tie[b] = request[0][b] & request[1][b];
-      if (tie[b]) begin
-        port_win[0][b] = ~tie_winner[b];
-        port_win[1][b] = tie_winner[b];
-      end else begin
-        port_win[0][b] = urgent[0][b] | (request[0][b] & ~fill_claim[b] & ~urgent[1][b]);
-        port_win[1][b] = urgent[1][b] | (request[1][b] & ~fill_claim[b] & ~urgent[0][b]);
-      end
-    end
-
-  assign grant[0] = |port_win[0];
-  assign grant[1] = |port_win[1];
 
   always_ff @(posedge clk)
     if (rst)
@@ -176,16 +188,21 @@ module mtt_xbar
   logic [1:0]      granted;
   logic [1:0][2:0] granted_bank;
   logic [7:0]      fill_write;
+  logic            fill_drop;
   bank_entry_t [3:0] fill_entry;
   logic [7:0]      fill_index;
 
+  // A fill that overlaps a range still owns its slot and is dropped at the
+  // station, so that the range compare does not hold up the arbitration.
   always_ff @(posedge clk)
     if (rst) begin
       granted    <= '0;
       fill_write <= '0;
+      fill_drop  <= 1'b0;
     end else begin
       granted    <= grant;
-      fill_write <= fill_overlap ? 8'd0 : fill_win;
+      fill_write <= fill_win;
+      fill_drop  <= fill_overlap;
     end
 
   always_ff @(posedge clk) begin
@@ -206,26 +223,31 @@ module mtt_xbar
   assign probe_ready = probe_go;
 
   // bank stations
+  // The clearing sweep goes ahead of the reset, because this unit's reset
+  // copy still holds in the first cycle of the sweep. Each port read is
+  // marked with its port, so that the result finds its way back by itself.
   always_ff @(posedge clk)
-    if (rst) begin
-      bank_valid <= '0;
-      bank_write <= '0;
-    end else
-      for (int b = 0; b < BANK_COUNT; b++) begin
-        if (clear_active) begin
-          bank_valid[b] <= 1'b1;
-          bank_write[b] <= 1'b1;
-        end else if (probe_go) begin
-          bank_valid[b] <= ~probe_write | probe_mask[b];
-          bank_write[b] <= probe_write;
-        end else if (fill_write[b]) begin
-          bank_valid[b] <= 1'b1;
-          bank_write[b] <= 1'b1;
-        end else begin
-          bank_valid[b] <= (granted[0] & (granted_bank[0] == 3'(b))) | (granted[1] & (granted_bank[1] == 3'(b)));
-          bank_write[b] <= 1'b0;
-        end
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      bank_owner[b] <= '0;
+      if (clear_active) begin
+        bank_valid[b] <= 1'b1;
+        bank_write[b] <= 1'b1;
+      end else if (rst) begin
+        bank_valid[b] <= 1'b0;
+        bank_write[b] <= 1'b0;
+      end else if (probe_go) begin
+        bank_valid[b] <= ~probe_write | probe_mask[b];
+        bank_write[b] <= probe_write;
+      end else if (fill_write[b] & ~fill_drop) begin
+        bank_valid[b] <= 1'b1;
+        bank_write[b] <= 1'b1;
+      end else begin
+        bank_owner[b][0] <= granted[0] & (granted_bank[0] == 3'(b));
+        bank_owner[b][1] <= granted[1] & (granted_bank[1] == 3'(b));
+        bank_valid[b]    <= (granted[0] & (granted_bank[0] == 3'(b))) | (granted[1] & (granted_bank[1] == 3'(b)));
+        bank_write[b]    <= 1'b0;
       end
+    end
 
   always_ff @(posedge clk)
     for (int b = 0; b < BANK_COUNT; b++) begin
@@ -265,19 +287,15 @@ module mtt_xbar
         bank_wdata[b] <= {6'd0, (b >= 4) ? fill_entry[b % 4] : held_entry[b % 4]};
 
   // return path, three cycles after the slot
-  logic [2:0][1:0]      return_pending;
   logic [2:0][1:0][2:0] return_bank;
   logic [2:0]           probe_pending;
   logic [2:0][8:0]      probe_pending_leaf;
 
   always_ff @(posedge clk)
-    if (rst) begin
-      return_pending <= '0;
-      probe_pending  <= '0;
-    end else begin
-      return_pending <= {return_pending[1:0], granted};
-      probe_pending  <= {probe_pending[1:0], probe_go & ~probe_write};
-    end
+    if (rst)
+      probe_pending <= '0;
+    else
+      probe_pending <= {probe_pending[1:0], probe_go & ~probe_write};
 
   always_ff @(posedge clk) begin
     return_bank        <= {return_bank[1:0], granted_bank};
@@ -286,7 +304,9 @@ module mtt_xbar
 
   always_comb
     for (int p = 0; p < 2; p++) begin
-      return_hit[p]      = return_pending[2][p] & bank_hit[return_bank[2][p]];
+      return_hit[p]      = 1'b0;
+      for (int b = 0; b < BANK_COUNT; b++)
+        return_hit[p] = return_hit[p] | bank_hit[b][p];
       return_pfn[p]      = bank_pfn[return_bank[2][p]];
       return_writable[p] = bank_writable[return_bank[2][p]];
     end
