@@ -418,15 +418,24 @@ module mtt_port
   end
 
   // invalidation ranges
-  // Stage 3 compares against the ranges as they stand, which is what stage 4
-  // would see in a registered copy one cycle later.
-  logic s3_forced;
+  // Stage 3 compares against its own registered copy of the ranges, so the
+  // compare stays inside the port. That copy lags by a cycle, which holds
+  // because the engine shows an accepted invalidation a cycle after its
+  // acceptance edge A (at A + 1), so a request accepted at A meets it here.
+  range_t [1:0] range_copy;
+  logic         s3_forced;
+
+  always_ff @(posedge clk)
+    if (rst)
+      range_copy <= '0;
+    else
+      range_copy <= inval_range;
 
   always_comb begin
     s3_forced = 1'b0;
     for (int r = 0; r < 2; r++)
-      if (inval_range[r].valid & (inval_range[r].key_index == s3_key[8:0])
-          & (s3_page >= inval_range[r].first) & (s3_page <= inval_range[r].last))
+      if (range_copy[r].valid & (range_copy[r].key_index == s3_key[8:0])
+          & (s3_page >= range_copy[r].first) & (s3_page <= range_copy[r].last))
         s3_forced = 1'b1;
   end
 
@@ -474,15 +483,10 @@ module mtt_port
     end
 
   // reorder buffer
-  // The pins lose their response at the synchronizer output, a cycle before
-  // the buffer itself is reset.
-  logic rob_rsp_valid;
-
-  assign rsp_valid = rob_rsp_valid & ~core_reset;
-
   mtt_rob rob (
     .clk              (clk),
     .rst              (rst),
+    .flush            (core_reset),
     .alloc_valid      (accept),
     .alloc_tag        (req_tag),
     .alloc_offset     (req_va[11:0]),
@@ -501,7 +505,7 @@ module mtt_port
     .completion       (completion),
     .completion_ready (completion_ready),
     .bubble           (rob_bubble),
-    .rsp_valid        (rob_rsp_valid),
+    .rsp_valid        (rsp_valid),
     .rsp_ready        (rsp_ready),
     .rsp_pa           (rsp_pa),
     .rsp_status       (rsp_status),

@@ -8,6 +8,7 @@ module mtt_rob
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                flush,
 
   // allocation at acceptance
   input  logic                alloc_valid,
@@ -115,8 +116,8 @@ module mtt_rob
   logic [ROB_BITS-1:0] read_slot;
   logic [45:0]         read_data;
   logic [ROB_BITS:0]   count;
-  logic [ROB_BITS:0]   count_up;
-  logic [ROB_BITS:0]   count_down;
+  logic [ROB_BITS:0]   count_kept;
+  logic [ROB_BITS:0]   count_taken;
 
   assign out_free       = ~rsp_valid | rsp_ready;
   assign head_allocated = count != 0;
@@ -177,8 +178,11 @@ module mtt_rob
   assign new_tag    = head_tag;
   assign new_pa     = (load_status == STATUS_OK) ? {load_pfn, head_offset} : 52'd0;
 
+  // The response registers empty on the synchronizer output, a cycle before
+  // the rest of the buffer is reset, so that no response leaves after the
+  // reset has reached the pins.
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst | flush) begin
       rsp_valid   <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
@@ -284,14 +288,12 @@ module mtt_rob
       if (load)
         head_select <= {head_select[ROB_DEPTH-2:0], head_select[ROB_DEPTH-1]};
       tail  <= tail + ROB_BITS'(alloc_valid);
-      if (alloc_valid & ~load)
-        count <= count_up;
-      else if (~alloc_valid & load)
-        count <= count_down;
+      count <= alloc_valid ? count_taken : count_kept;
     end
 
-  assign count_up    = count + 1'b1;
-  assign count_down  = count - 1'b1;
+  // Both counts are formed without the request pins, which pick one last
+  assign count_kept  = load ? count - 1'b1 : count;
+  assign count_taken = load ? count : count + 1'b1;
   assign occupancy   = count + (ROB_BITS + 1)'(spare_valid);
   assign miss_inside = |missed;
 

@@ -282,25 +282,14 @@ module mtt_tracker
         station_leaf[p]       <= miss[p].leaf;
       end
 
-  // entries loaded from a station at the last edge, for the compares prepared a cycle early
-  logic [COUNT-1:0] fresh;
-  logic [COUNT-1:0] fresh_port;
-  logic [COUNT-1:0] load_page;
+  // A free entry copies the station that would take it at every edge (page_select),
+  // so the compares below, made a cycle early, use that station for free entries.
   logic [COUNT-1:0] page_port;
   logic [COUNT-1:0] page_select;
 
-  always_ff @(posedge clk)
-    if (local_reset)
-      fresh <= '0;
-    else
-      fresh <= load_page;
-
-  always_ff @(posedge clk)
-    fresh_port <= page_select;
-
   // Station compares are made a cycle early from the ports' miss registers: against
-  // the entries as they are, against both stations for the entries they fill at
-  // this edge, and against the active and waiting invalidations.
+  // the entries as they will be after this edge, and against the active and waiting
+  // invalidations.
   logic [1:0][COUNT-1:0] early_region;
   logic [1:0][COUNT-1:0] early_page;
   logic [1:0][1:0]       cross_region;
@@ -309,17 +298,24 @@ module mtt_tracker
   logic                  same_region;
   logic                  same_page;
 
+  always_comb
+    for (int p = 0; p < 2; p++)
+      for (int q = 0; q < 2; q++) begin
+        cross_region[p][q] = (station_key[q] == miss[p].key[8:0]) & (station_page[q][35:18] == miss[p].page[35:18]);
+        cross_page[p][q]   = station_page[q][17:0] == miss[p].page[17:0];
+      end
+
   always_ff @(posedge clk)
     for (int p = 0; p < 2; p++)
       if (miss_valid[p]) begin
-        for (int i = 0; i < COUNT; i++) begin
-          early_region[p][i] <= (key_index[i] == miss[p].key[8:0]) & (page[i][35:18] == miss[p].page[35:18]);
-          early_page[p][i]   <= page[i][17:0] == miss[p].page[17:0];
-        end
-        for (int q = 0; q < 2; q++) begin
-          cross_region[p][q] <= (station_key[q] == miss[p].key[8:0]) & (station_page[q][35:18] == miss[p].page[35:18]);
-          cross_page[p][q]   <= station_page[q][17:0] == miss[p].page[17:0];
-        end
+        for (int i = 0; i < COUNT; i++)
+          if (busy[i]) begin
+            early_region[p][i] <= (key_index[i] == miss[p].key[8:0]) & (page[i][35:18] == miss[p].page[35:18]);
+            early_page[p][i]   <= page[i][17:0] == miss[p].page[17:0];
+          end else begin
+            early_region[p][i] <= cross_region[p][page_select[i]];
+            early_page[p][i]   <= cross_page[p][page_select[i]];
+          end
         covered[p] <= covers_region(inval_range[0], miss[p].key[8:0], miss[p].page[35:18])
                       | covers_region(inval_range[1], miss[p].key[8:0], miss[p].page[35:18]);
       end
@@ -361,8 +357,8 @@ module mtt_tracker
   always_comb
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < COUNT; i++) begin
-        region_match[p][i] = busy[i] & (fresh[i] ? cross_region[p][fresh_port[i]] : early_region[p][i]);
-        page_match[p][i]   = region_match[p][i] & (fresh[i] ? cross_page[p][fresh_port[i]] : early_page[p][i]);
+        region_match[p][i] = busy[i] & early_region[p][i];
+        page_match[p][i]   = region_match[p][i] & early_page[p][i];
       end
       fault_hit[p]    = |(page_match[p] & hold & ~hold_region) | |(region_match[p] & hold & hold_region);
       merge_vector[p] = page_match[p] & mergeable & {COUNT{station_valid[p] & ~fault_hit[p]}};
@@ -391,7 +387,7 @@ module mtt_tracker
   assign free_single = free_low == free_high;
 
   // Every free entry copies the page of the station that would take it, so that
-  // the page registers do not wait for the allocation. Only busy entries are compared.
+  // the page registers do not wait for the allocation.
   always_comb
     for (int i = 0; i < COUNT; i++)
       page_select[i] = free_high[i] & (~free_single | ~takes_entry[0]);
@@ -469,13 +465,16 @@ module mtt_tracker
       source_last  = resume_region ? {resume_page[35:18], 18'h3FFFF} : resume_page;
     end
 
+  always_comb
+    for (int p = 0; p < 2; p++)
+      station_hits[p] = range_hits(source_key, source_first, source_last, station_key[p], station_page[p]);
+
   always_ff @(posedge clk)
     if (mark_valid | resume_valid) begin
       range_mode <= mark_valid ? RANGE_MARK : resume_region ? RANGE_REGION : RANGE_PAGE;
       for (int i = 0; i < COUNT; i++)
-        entry_hits[i] <= range_hits(source_key, source_first, source_last, key_index[i], page[i]);
-      for (int p = 0; p < 2; p++)
-        station_hits[p] <= range_hits(source_key, source_first, source_last, station_key[p], station_page[p]);
+        entry_hits[i] <= busy[i] ? range_hits(source_key, source_first, source_last, key_index[i], page[i])
+                                 : station_hits[page_select[i]];
     end
 
   logic [COUNT-1:0] in_group;
@@ -485,12 +484,10 @@ module mtt_tracker
 
   always_comb
     for (int i = 0; i < COUNT; i++) begin
-      logic [3:0] hits;
-      hits         = fresh[i] ? station_hits[fresh_port[i]] : entry_hits[i];
-      in_region[i] = range_valid & hits[0];
-      in_whole[i]  = range_valid & hits[1];
-      in_group[i]  = range_valid & hits[2];
-      in_page[i]   = range_valid & hits[3];
+      in_region[i] = range_valid & entry_hits[i][0];
+      in_whole[i]  = range_valid & entry_hits[i][1];
+      in_group[i]  = range_valid & entry_hits[i][2];
+      in_page[i]   = range_valid & entry_hits[i][3];
     end
 
   // A resume also refetches what is in flight, since the driver has just made it present.
@@ -1274,7 +1271,6 @@ module mtt_tracker
       result_next[i]      = result[i];
       need_next[i]        = need[i];
       waited_next[i]      = waited[i];
-      load_page[i]        = 1'b0;
       load_leaf[i]        = 1'b0;
       load_data[i]        = 1'b0;
       page_port[i]        = 1'b0;
@@ -1313,16 +1309,9 @@ module mtt_tracker
       if (mark_whole[i])
         leader_next[i] = 1'b0;
 
-      // sequencer grant
-      if (granted)
-        case (state[i])
-          RESERVE, CONFIRM, RELEASE: state_next[i] = SLOT_OP;
-          KEY:                       state_next[i] = KEY_WAIT;
-          SLOT_READ:                 state_next[i] = SLOT_WAIT;
-          PTE_READ:                  state_next[i] = PTE_WAIT;
-          LEAF_WRITE, LEAF_READ:     state_next[i] = LEAF_WAIT;
-          default:                   event_next[i] = 1'b0;
-        endcase
+      // an event grant
+      if (granted & (state[i] == DONE))
+        event_next[i] = 1'b0;
 
       // redirects when a mark or a kill finds an entry between actions
       if (redirected) begin
@@ -1544,12 +1533,24 @@ module mtt_tracker
       end
       if (new_vector[0][i] | new_vector[1][i]) begin
         page_port[i]   = new_vector[1][i];
-        load_page[i]   = 1'b1;
         state_next[i]  = new_state[page_port[i]];
         need_next[i]   = {new_vector[1][i] | (new_vector[0][i] & joins), new_vector[0][i]};
         waited_next[i] = need_next[i];
         writes_next[i] = (new_vector[0][i] & station_writes[0]) | ((new_vector[1][i] | joins) & station_writes[1]);
       end
+
+      // sequencer grant
+      // Every other move of an entry that asks for a grant happens only when it is
+      // not granted, so the grant is applied last, close to the state registers.
+      if (granted)
+        case (state[i])
+          RESERVE, CONFIRM, RELEASE: state_next[i] = SLOT_OP;
+          KEY:                       state_next[i] = KEY_WAIT;
+          SLOT_READ:                 state_next[i] = SLOT_WAIT;
+          PTE_READ:                  state_next[i] = PTE_WAIT;
+          LEAF_WRITE, LEAF_READ:     state_next[i] = LEAF_WAIT;
+          default: ;
+        endcase
     end
 
   always_ff @(posedge clk)
