@@ -540,9 +540,7 @@ module mtt_tracker
   logic                         read_room;
 
   assign read_pop  = read_valid & read_ready;
-  // The room leaves out this cycle's pop, so that the master's ready (which the
-  // core reset gates) stays off the sequencer.
-  assign read_room = (read_count + 2'(read_issuing)) < 2'd2;
+  assign read_room = (read_count + 2'(read_issuing) - 2'(read_pop)) < 2'd2;
 
   // sequencer: one action a cycle, round robin over the entries
   logic [COUNT-1:0]      want;
@@ -1160,33 +1158,21 @@ module mtt_tracker
     end
 
   // completions: one entry a cycle, to every port that has a free register
-  // The entry is picked a cycle ahead, for a port whose register will be free then.
-  // A finished entry keeps its need bits until they are sent, so the pick stays good.
   logic [COUNT-1:0]      complete_candidate;
   logic [COUNT-1:0]      complete_pick;
   logic [1:0]            complete_load;
-  logic [1:0]            port_free;
   logic [39:0]           complete_pfn;
   logic                  complete_writable;
   result_t               complete_result;
   logic [1:0]            complete_need;
   logic [1:0][COUNT-1:0] in_flight;
 
-  always_comb begin
-    for (int p = 0; p < 2; p++)
-      port_free[p] = (~completion_valid[p] | completion_ready[p]) & ~complete_load[p];
-    for (int i = 0; i < COUNT; i++) begin
-      logic [1:0] rest;
-      rest                  = need[i] & ~({2{complete_pick[i]}} & complete_load);
-      complete_candidate[i] = (state[i] == DONE) & (|(rest & port_free));
-    end
-  end
+  always_comb
+    for (int i = 0; i < COUNT; i++)
+      complete_candidate[i] = (state[i] == DONE)
+                              & ((need[i][0] & ~completion_valid[0]) | (need[i][1] & ~completion_valid[1]));
 
-  always_ff @(posedge clk)
-    if (local_reset)
-      complete_pick <= '0;
-    else
-      complete_pick <= lowest(complete_candidate);
+  assign complete_pick = lowest(complete_candidate);
 
   always_comb begin
     logic [1:0] picked_result;
@@ -1225,12 +1211,12 @@ module mtt_tracker
       end
 
   // An entry is not reused from the cycle its completion is loaded until that
-  // completion leaves the port, because it would also cover the next waiter of
-  // the same index. It is freed at the edge of that transfer.
+  // completion has left the port, because it would also cover the next waiter of
+  // the same index.
   always_comb
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < COUNT; i++)
-        in_flight[p][i] = (completion_valid[p] & ~completion_ready[p] & (completion[p].entry == ENTRY_BITS'(i)))
+        in_flight[p][i] = (completion_valid[p] & (completion[p].entry == ENTRY_BITS'(i)))
                           | (complete_pick[i] & complete_load[p]);
 
   // entry updates
