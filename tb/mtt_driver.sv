@@ -121,6 +121,12 @@ module mtt_driver
   longint last_miss_answer = -1;
   longint ready_low_edges = 0;
 
+  // responses queued behind an answered miss
+  longint queue_anchor = -1;
+  longint queue_last = -1;
+  longint queue_low = 0;
+  int queued_checked = 0;
+
   // core reset
   longint reset_fall = -1;
   longint reset_release = -1;
@@ -214,6 +220,21 @@ module mtt_driver
         last_miss_answer = cycle;
         miss_total++;
       end
+
+      // Results that were already in the buffer when a miss ahead of them left follow it one a cycle.
+      if (request.miss) begin
+        queue_anchor = cycle;
+        queue_last = cycle;
+        queue_low = ready_low_edges;
+      end else if (queue_last >= 0 && request.accepted + 12 <= queue_anchor && ready_low_edges == queue_low
+                   && !hold_ready_low && ready_percent >= 100) begin
+        queued_checked++;
+        if (request.first_valid > queue_last + 1)
+          fail($sformatf("tag %0d queued behind a miss answered at %0d left %0d cycles after the response ahead of it",
+                         request.tag, queue_anchor, request.first_valid - queue_last));
+        queue_last = cycle;
+      end else
+        queue_last = -1;
       if (request.covered) begin
         covered_total++;
         latency_count[request.latency > 63 ? 63 : request.latency]++;
@@ -241,6 +262,7 @@ module mtt_driver
 
     // The reset reaches the pipeline two edges after it falls; what is still outstanding then is dropped.
     if (reset_fall >= 0 && cycle == reset_fall + 2 && core_low) begin
+      queue_last = -1;
       foreach (outstanding[i])
         mtt_tb.model.request_dropped(outstanding[i]);
       dropped_total += outstanding.size();

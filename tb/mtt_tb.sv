@@ -820,6 +820,8 @@ module mtt_tb;
              model.answered_by_status[4], model.answered_by_status[5], model.answered_by_status[6]);
     $display("latency bound: rx %0d covered, worst %0d; tx %0d covered, worst %0d", rx_port.covered_total,
              rx_port.worst_latency, tx_port.covered_total, tx_port.worst_latency);
+    $display("responses queued behind a miss checked for one a cycle: rx %0d, tx %0d", rx_port.queued_checked,
+             tx_port.queued_checked);
     $display("events %0d, commands %0d (invalidations %0d, resumes %0d), AXI reads %0d, writes %0d, ring busy answers %0d",
              model.events.size(), model.completions, model.invalidations_done, model.resumes_done, host.reads_accepted,
              host.writes_total, ring_busy_answers);
@@ -1843,6 +1845,14 @@ module mtt_tb;
     tags[4] = no_operation(4'd3);
     tags[5] = no_operation(4'd15);
     wait_commands();
+
+    // short ranges that run from the last group of an odd region into the next region, whose leaves are cached
+    void'(send(0, key, va_of(1, 18'd1), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    void'(send(1, key, va_of(3, 18'd1), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    wait_idle();
+    void'(invalidate(key, page_number(1, 18'h3fff8), page_number(2, 18'd7)));
+    void'(invalidate(key, page_number(3, 18'h3fff0), page_number(4, 18'h0000f)));
+    wait_commands(3000);
     serve_events();
     wait_commands();
     $display("commands: %0d completions checked for tags, order and timing", model.completions);
@@ -1876,6 +1886,61 @@ module mtt_tb;
     expect_status(0, key, va_of(1, 0), 16'd8, 3'd1, STATUS_ACCESS, "write after rights withdrawn");
     write_key(20, setting);
     expect_status(0, key, va_of(1, 0), 16'd8, 3'd1, STATUS_OK, "write after rights restored");
+
+    // non-default registers, then both resets bring back every reset value
+    wait_idle();
+    wait_commands();
+    ring_write(REG_IDLE_LIMIT, 32'h0000_00a5);
+    ring_write(REG_SWEEP_PERIOD, 32'h0010_0000);
+    ring_write(REG_EVENT_TAIL, 32'h0000_0031);
+    ring_write(REG_KEY_DATA0 + 16'd2, 32'h1357_9bdf);
+    ring_write(REG_KEY_COMMAND, 32'd77);
+    ring_read(REG_EVENT_HEAD, value);
+    if (value == 32'd0)
+      fail("event_head still zero before the full reset");
+    full_reset_defaults(setting);
+  endtask
+
+  task automatic full_reset_defaults(key_context_t written);
+    logic [31:0] value;
+    longint start;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(60);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    start = cycle;
+    while (!(rx_port.ready_now && tx_port.ready_now) && cycle - start < 2000)
+      @(posedge core_clk);
+    ring_expect(REG_ID, BLOCK_ID, "id after both resets");
+    ring_expect(REG_STATUS, 32'd0, "status after both resets");
+    ring_expect(REG_SWEEP_PERIOD, 32'd0, "sweep_period after both resets");
+    ring_read(REG_IDLE_LIMIT, value);
+    if (value[7:0] != 8'd4)
+      fail($sformatf("idle_limit %h after both resets, expected 4", value[7:0]));
+    ring_read(REG_EVENT_BASE_LO, value);
+    if (value[31:5] != '0)
+      fail($sformatf("event_base_lo %h after both resets", value));
+    ring_read(REG_EVENT_BASE_HI, value);
+    if (value[19:0] != '0)
+      fail($sformatf("event_base_hi %h after both resets", value));
+    ring_read(REG_EVENT_LOG2, value);
+    if (value[4:0] != '0)
+      fail($sformatf("event_log2 %h after both resets", value));
+    ring_expect(REG_EVENT_HEAD, 32'd0, "event_head after both resets");
+    ring_expect(REG_EVENT_TAIL, 32'd0, "event_tail after both resets");
+    for (int word = 0; word < 4; word++)
+      ring_expect(REG_KEY_DATA0 + 16'(word), 32'd0, "key staging after both resets");
+    ring_expect(REG_KEY_COMMAND, 32'd0, "key_command after both resets");
+
+    // the key contexts are cleared too
+    ring_write(REG_KEY_COMMAND, 32'h4000_0000 | 32'd20);
+    for (int word = 0; word < 4; word++) begin
+      ring_read(REG_KEY_DATA0 + 16'(word), value);
+      if (value != 32'd0)
+        fail($sformatf("key context 20 word %0d reads %h after both resets, was %h", word, value, written[32*word +: 32]));
+    end
   endtask
 
   // more regions of one key than a slot-cache set holds; RETRY, then room, and invalidations still work
@@ -2000,6 +2065,131 @@ module mtt_tb;
              slot_wait_worst);
   endtask
 
+  // Regions of a new key take leaves one by one. All use the same page, so every fill lands in one translation-bank
+  // entry, and a region that looks up the page right after a younger region has filled it sees only its own PFN.
+  localparam int SPREAD_KEY = 24;
+  localparam int SPREAD_REGIONS = 240;
+  localparam int SPREAD_FIRST_TABLE = 150;
+
+  task automatic many_leaves();
+    logic [23:0] key = key_of(SPREAD_KEY, 15'h0180);
+    logic [17:0] page = 18'd5;
+    int distances [4] = '{1, 64, 63, 65};
+    setup_key(SPREAD_KEY, 15'h0180, 12'h180);
+    for (int region = 0; region < SPREAD_REGIONS; region++) begin
+      map_region(SPREAD_KEY, 18'(region), SPREAD_FIRST_TABLE + region);
+      set_pte(SPREAD_FIRST_TABLE + region, page, pfn_for(SPREAD_FIRST_TABLE + region, page, 1), 1'b1, 1'b1);
+      for (int group = 1; group <= 12; group++)
+        set_pte(SPREAD_FIRST_TABLE + region, 18'(group * 8 + 5), pfn_for(SPREAD_FIRST_TABLE + region, 18'(group * 8 + 5), 1),
+                1'b1, 1'b1);
+    end
+    wait_cycles(2);
+    model.epoch = cycle;
+    for (int region = 0; region < SPREAD_REGIONS; region++) begin
+      void'(send(region % 2, key, va_of(18'(region), page), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+      wait_idle();
+      foreach (distances[d])
+        if (region >= distances[d])
+          void'(send(d % 2, key, va_of(18'(region - distances[d]), page), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+      wait_idle();
+    end
+
+    // Twelve slow misses at once on one port keep twelve tracker entries filling, each region in its own bank
+    // entry, and the region that took its leaf 64 earlier then looks up the same page.
+    host.read_latency_min = 20;
+    host.read_latency_max = 30;
+    for (int first = 64; first + 12 <= SPREAD_REGIONS; first += 12) begin
+      bit port = (first / 12) % 2;
+      for (int k = 0; k < 12; k++)
+        void'(send(port, key, va_of(18'(first + k), 18'((k + 1) * 8 + 5)), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+      wait_idle();
+      for (int k = 0; k < 12; k++)
+        void'(send(k % 2, key, va_of(18'(first + k - 64), 18'((k + 1) * 8 + 5)), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+      wait_idle();
+    end
+    host.read_latency_min = 4;
+    host.read_latency_max = 12;
+    $display("%0d regions of key %0d translated, each checked against its elder neighbours", SPREAD_REGIONS, SPREAD_KEY);
+  endtask
+
+  task automatic partial_region_invalidation(int key_index, logic [23:0] key);
+    logic [63:0] slot = slot_address(top_base_of(key_index), va_of(3, 0));
+    logic [17:0] outside = 18'h30001;
+    logic [7:0] ahead;
+    logic [7:0] tag;
+    longint start;
+    int unsigned numbers [3];
+    request_t result;
+    int inside_window = 0;
+
+    set_pte(20, outside, pfn_for(20, outside, 1), 1'b1, 1'b1);
+    for (int step = 8; step <= 72; step += 8)
+      set_pte(20, outside + 18'(step), pfn_for(20, outside + 18'(step), 1), 1'b1, 1'b1);
+    wait_cycles(2);
+    void'(send(0, key, va_of(3, 18'd12), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    wait_idle();
+    start = cycle;
+
+    // The partial range first waits behind a sweep of an unmapped region, then is purged itself.
+    ahead = invalidate(key, page_number(5, 18'd0), page_number(5, 18'h3ffff));
+    tag = invalidate(key, page_number(3, 18'd0), page_number(3, 18'h2ffff));
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0)
+        while (command_queue.size() > 0 || cmd_valid)
+          @(posedge core_clk);
+      else
+        wait_command(ahead, 5000);
+      wait_cycles(2);
+      numbers[0] = send(0, key, va_of(3, outside + 18'(32 * round)), 16'd8, 3'd0, 0, allow(STATUS_OK));
+      numbers[1] = send(1, key, va_of(3, outside + 18'(32 * round + 16)), 16'd8, 3'd0, 0, allow(STATUS_OK));
+      numbers[2] = send(1, key, va_of(3, outside + 18'(32 * round + 8)), 16'd8, 3'd0, 0, allow(STATUS_OK));
+      wait_idle();
+      for (int i = 0; i < 3; i++) begin
+        result = (i == 0) ? rx_port.result(numbers[i]) : tx_port.result(numbers[i]);
+        if (model.invalidation_active(result.accepted))
+          inside_window++;
+      end
+    end
+    wait_command(tag, 5000);
+    if (inside_window == 0)
+      fail("no request reached the block while the partial-region invalidation was active");
+    void'(send(0, key, va_of(3, 18'd14), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    void'(send(1, key, va_of(3, outside + 18'd24), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    wait_idle();
+    if (host.reads_of({slot[63:5], 5'd0}, start, cycle) != 0) begin
+      fail($sformatf("%0d slot reads of region 3 after an invalidation that did not cover the whole region",
+                     host.reads_of({slot[63:5], 5'd0}, start, cycle)));
+      report_reads(start, 6);
+    end
+    $display("partial-region invalidation: %0d of 6 misses during it, no slot read", inside_window);
+  endtask
+
+  // A region is moved to another leaf table while its first miss still waits for the slot read. The invalidation
+  // of the whole region must not leave the old slot installed.
+  task automatic remap_during_slot_read(int key_index, logic [23:0] key);
+    logic [63:0] slot = slot_address(top_base_of(key_index), va_of(7, 0));
+    logic [7:0] tag;
+    map_region(key_index, 18'd7, 21);
+    host.allow_leaf(leaf_base_of(22));
+    for (int page = 0; page < 8; page++) begin
+      set_pte(21, 18'(page), pfn_for(21, 18'(page), 1), 1'b1, 1'b1);
+      set_pte(22, 18'(page), pfn_for(22, 18'(page), 2), 1'b1, 1'b1);
+    end
+    wait_cycles(2);
+    host.slow_address[{slot[63:5], 5'd0}] = 120;
+    void'(send(1, key, va_of(7, 18'd1), 16'd8, 3'd0));
+    wait_cycles(30);
+    map_region(key_index, 18'd7, 22);
+    wait_cycles(2);
+    tag = invalidate(key, page_number(7, 18'd0), page_number(7, 18'h3ffff));
+    wait_command(tag, 5000);
+    wait_idle();
+    host.slow_address.delete();
+    for (int page = 0; page < 8; page++)
+      void'(send(page % 2, key, va_of(7, 18'(page)), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    wait_idle();
+  endtask
+
   // an older miss waiting in the range of a new invalidation, with a younger hit behind it
   task automatic test_inval_miss();
     int key_index = 14;
@@ -2009,8 +2199,9 @@ module mtt_tb;
     request_t second;
     request_t third;
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = 60000;
     start_block();
+    many_leaves();
     setup_key(key_index, 15'h00e0, 12'h0e0);
     map_region(key_index, 18'd3, 20);
     for (int page = 0; page < 320; page++)
@@ -2075,6 +2266,11 @@ module mtt_tb;
       wait_idle();
       host.slow_address.delete();
     end
+
+    // An invalidation that stops short of the region's end keeps the region's slot-cache way, so misses outside
+    // its range during it, and any miss in the region after it, need no slot read.
+    partial_region_invalidation(key_index, key);
+    remap_during_slot_read(key_index, key);
   endtask
 
   // random mixed traffic, commands and configuration changes
