@@ -14,10 +14,29 @@ seen at the ports and registers, `doc/protocol.rst` for the model-checked
 translation protocol, `doc/bus_plan.rst`, `doc/integration.rst` and
 `doc/design_review.rst`.
 
+![placement](runs/place.png)
+
 ## Status
 
-Not signed off. The design is at the trial-netlist stage; the table of
-targets against measured results is filled from the runs recorded in `runs/`.
+Not signed off. The RTL, testbench, constraints and flow are complete at full
+size and the design is placed, but the RTL is not frozen: placed setup slack
+at SS is still -275 ps, and no clock tree, routing or whole sign-off run has
+been made yet. Open items stand in `signoff/pending`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS with OCV | 1.0 GHz, slack >= 0 | -274.9 ps WNS, -62.7 ns TNS after placement, ideal clocks | run 03 (commit 267c3dc) |
+| ring clock | 200 MHz | met after placement (+2.3 ns) | run 03 |
+| hold at FF | >= 0 | -12.0 ps before the tree | run 03 |
+| throughput | 1,980 hits per 1,000 cycles | 2,000 | bench `workload` (signoff `--only bench`) |
+| hit latency rx / tx | at most 10 cycles | 5 / 5 in `workload`, worst 9 / 9 in `latency` | bench |
+| size | about 50,000 cells | 67,452 synthesized, 68,649 placed (16 tracker entries) | run 01, run 03 |
+| SLVT share | at most 35% | 3.5% | run 03 |
+| outline | twice as wide as tall, 54% | 286.20 x 143.10 um core, 54.1% at the floorplan | run 03, `scripts/check_floorplan.tcl` |
+| scan | full scan, 9 chains | 13,405 scan flops, 8 chains of 1,659 to 1,660 and one of 132 | run 03 |
+| insertion delay, skew | 350 ps, 80 ps | not measured (no tree yet) | |
+| static IR drop | 2% per rail | not measured | |
+| DRC, LVS | clean | not run | |
 
 ## Layout
 
