@@ -4,14 +4,16 @@ Integration notes
 Illkirch-MTT is delivered as one flat hard block. It sits between the NIC's
 two DMA engines on its east edge, the host interface on its north edge, the
 command processor on its west edge and the register ring on its south edge.
-Its core is planned at 272.16 x 136.08 um, and the LEF gives the exact outline
-once the first synthesis has set it. Nothing may be routed over the block,
-because it uses every metal layer up to M9.
+In run 03 its core is 286.20 x 143.10 um and its die 290.52 x 147.42 um. The
+outline follows the synthesized area, so it is final only with the RTL, and
+the LEF gives it. Nothing may be routed over the block, because it uses every
+metal layer up to M9.
 
 Hand-off views
 --------------
 
 The Makefile builds every view from the routed database of one clean build.
+The block has not been routed yet, so none of these views exists so far.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +42,8 @@ The Makefile builds every view from the routed database of one clean build.
      - for flat chip timing
    * - SDC
      - constraints of the two modes, ``func`` and ``shift``
-     - clocks, port budgets, the one crossing exception and its reason
+     - clocks, port budgets, the crossing and reset-pin bounds and their
+       reasons
 
 Pins
 ----
@@ -79,13 +82,14 @@ Clocks
 ------
 
 ``core_clk`` (1.0 GHz) must enter at the southwest corner pin. Inside, a trunk
-and a tree reach the registers with an insertion delay of at most 350 ps,
-and the Liberty model carries the measured figure. The port budgets count
-from the mean clock arrival at the block's registers. The chip's clock must
-therefore reach the ``core_clk`` pin earlier than the neighbours' registers by
-that insertion delay. ``ring_clk`` (200 MHz) is asynchronous to ``core_clk``
-and needs no phase relation to it. No port uses a divided clock. In the
-shift mode both clocks run at 100 MHz.
+and a tree reach the registers with an insertion delay of at most 350 ps, and
+the Liberty model is to carry the measured figure. No clock tree has been
+built yet, so insertion delay and skew are not measured. The port budgets
+count from the mean clock arrival at the block's registers. The chip's clock
+must therefore reach the ``core_clk`` pin earlier than the neighbours'
+registers by that insertion delay. ``ring_clk`` (200 MHz) is asynchronous to
+``core_clk`` and needs no phase relation to it. No port uses a divided clock.
+In the shift mode both clocks run at 100 MHz.
 
 Resets
 ------
@@ -98,9 +102,10 @@ clock. A reset with a stopped clock is not seen.
 
 Both resets low together reset everything, including the registers and key
 contexts, and must be used at power-up. A core reset alone keeps the
-configuration and finishes every AXI transfer the block has started. A ring
-reset alone touches only the ring node. The Interface chapter (section
-Resets) gives the full effect of each.
+configuration and finishes every AXI transfer the block has started. A
+key-table access on the ring that a core reset cuts is answered busy and must
+be sent again. A ring reset alone touches only the ring node. The Interface
+chapter (section Resets) gives the full effect of each.
 
 The AXI master forgets its outstanding transfers only in a reset of both
 domains, and it holds ``axi_rready`` and ``axi_bready`` low during it. The
@@ -117,16 +122,19 @@ must meet these assumptions.
   bursts of 32-byte beats (``arlen`` 1), aligned to their size. ``arid`` is
   the tracker entry, so up to ``TRACKER_ENTRIES`` reads can be outstanding,
   at most one for each ID.
-* Reads with different IDs may complete in any order, but the two beats of
-  one burst must arrive back to back, without beats of another ID between
-  them, because the block collects a burst in a single fill station.
+* Reads with different IDs may complete in any order, and their beats may be
+  interleaved. The block holds the first beat of one PTE group at a time, so
+  a group whose two beats are split by a beat of another read may cache only
+  four of its eight entries. No answer is wrong because of it.
 * Writes are single 32-byte beats with the default size, burst and ID, one
-  at a time. AW and W are offered independently, as AXI4 allows.
+  at a time. The block offers AW and W in the same cycle, and the host may
+  accept them in either order.
 * A read must return the data of every host write that completed before the
   read was issued. The driver changes its tables before it sends an
   invalidation, and the block relies on seeing the change.
 * A write response means the event is visible to the driver, because the
-  block counts ``event_head`` up on it.
+  block counts ``event_head`` up on it. This includes a response that arrives
+  while the block drains its transfers after a core reset alone.
 * A transfer offered by the block stays offered until it is accepted, even
   across a core reset alone, and the host interface must keep accepting.
 * Upper address bits 63 to 52 are always zero. A read response other than
@@ -166,12 +174,13 @@ along its length.
      -
      - 30.0 mW
 
-The estimates are at full rate. The cells' power is measured from the
-testbench's sustained workload and is given with the results.
+The estimates are at full rate. The cells' power is to be measured from the
+testbench's sustained workload, and it has not been measured yet.
 
 The block's own static drop is at most 2% per rail, 14 mV at 0.70 V, measured
-from its M9 pins. The chip grid's drop up to those pins adds to it, and the
-chip must budget its own grid to the chip's total limit less the block's 2%.
+from its M9 pins. It has not been measured yet, because the block is not
+routed. The chip grid's drop up to those pins adds to it, and the chip must
+budget its own grid to the chip's total limit less the block's 2%.
 
 What the integrator provides
 ----------------------------

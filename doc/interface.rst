@@ -410,10 +410,9 @@ and fetch from host memory. Tracker entries whose PTE group or region being
 allocated overlaps the range are marked stale; an AXI read issued before the
 invalidation reached the tracker is fetched again, and a fill into the
 translation banks is dropped while the invalidation is active. Held faults
-in the range are freed. Leaves of the key that overlap the range get a new
-generation. The translation banks, the slot cache and both context caches
-are then purged: one probe per page group for a range of up to 64 groups,
-else a sweep of all 256 sets. A slot-cache way is removed only when the range
+in the range are freed. The translation banks, the slot cache and both
+context caches are then purged: one probe per page group for a short range,
+else every entry of each leaf that the range touches. A slot-cache way is removed only when the range
 covers the whole region, so a driver that changes a region's slot invalidates
 the region's whole page range.
 
@@ -440,8 +439,8 @@ Idle sweep
 
 Each hit marks its leaf as used. Every ``sweep_period`` core cycles the
 sweep visits every allocated leaf: a used leaf's age is cleared, and an
-unused one's age counts up. A leaf is marked used when it is allocated and
-by every hit. A leaf whose age reaches ``idle_limit`` is
+unused one's age counts up. A leaf is marked used when its leaf context is
+written after the slot read, and by every hit. A leaf whose age reaches ``idle_limit`` is
 reclaimed: its translations are purged from both context caches, the slot
 cache and the banks, tracker entries on it are marked stale, and it is freed.
 A later request to its region fetches the slot again and allocates a new
@@ -638,10 +637,13 @@ least four cycles). Both resets low together reset everything.
    * - ``core_rst_n`` low
      - ``rx_req_ready``, ``tx_req_ready`` and ``cmd_ready`` are low from the
        second ``core_clk`` edge after the reset falls until the clearing
-       sweep ends, 256 cycles after release. Accepted requests and commands
-       are dropped, with no response and no completion. A ring transfer
-       already handed to the core is completed, after the clearing sweep
-       if it accesses the key table. The context caches,
+       sweep ends, about 260 cycles after release (its 256 cycles start
+       once the reset has passed its synchronizer and a further register).
+       Accepted requests and commands are dropped, with no response and no
+       completion. A ring transfer already handed to the core is completed,
+       except a key-table access (``key_command`` with bit 31 or 30 set)
+       that has not been made when the reset asserts, which is answered
+       busy and not made. The context caches,
        slot cache, translation banks, leaf contexts, tracker and reorder
        buffers are emptied. The registers and key contexts are kept. The AXI
        master keeps offered transfers unchanged until they are accepted,

@@ -5,8 +5,7 @@ Illkirch-MTT is the memory-key translation engine of a 400 Gb/s RDMA NIC. The
 NIC's receive-side write DMA and transmit-side read DMA each give it a memory
 key and a virtual address, and it answers with a host physical address and a
 status, in request order, at up to one request per cycle on each port. It is
-one flat ASAP7 block on a 1.0 GHz core clock, with about 50,000 cells and 18
-SRAM macros.
+one flat ASAP7 block on a 1.0 GHz core clock with 18 SRAM macros.
 
 One key covers a process's whole 48-bit virtual space through a sparse
 two-level table in host memory. A top-level slot per 1 GB region points to a
@@ -24,8 +23,11 @@ block does it, and where it is placed, clocked and powered.
 Units and memories
 ------------------
 
-Cell counts are the planning estimates at ``TRACKER_ENTRIES`` = 32. The
-SystemVerilog package ``mtt_pkg`` holds the parameter and the field widths.
+The SystemVerilog package ``mtt_pkg`` holds the parameters and the field
+widths. ``TRACKER_ENTRIES`` is 16 (see `Sizing`_). The cell counts are those of
+run 01, a per-unit synthesis at 16 tracker entries of the RTL as it stood
+then. The whole design synthesized flat in run 03 has 67,452 cells, and
+68,649 after placement.
 
 .. list-table::
    :header-rows: 1
@@ -35,82 +37,87 @@ SystemVerilog package ``mtt_pkg`` holds the parameter and the field widths.
      - module
      - job
      - macros
-     - cells
+     - cells (run 01)
    * - request ports (2)
      - ``mtt_port``
-     - input register, context cache, context-miss prediction, bank
-       request, rights and bounds check, physical address, output register
+     - context cache, bank and table requests from the pins, checks, range
+       compare, miss request
      -
-     - 2 x 2,500
+     - 6,228
    * - translation banks
      - ``mtt_tc_bank`` x 8
      - one direct-mapped 256-entry bank each, interleaved by ``va[14:12]``,
        tag compare beside the macro
      - 8 x 256x64
-     - 8 x 400
+     - 1,344
    * - bank crossbar
      - ``mtt_xbar``
-     - both ports, fills and purge probes onto the eight banks, and the
-       return path to both ports
+     - arbitration, bank stations for both ports, fills, probes and the
+       clearing sweep, return path to both ports
      -
-     - 3,000
+     - 5,972
    * - key context table
      - ``mtt_key_table``
      - 512 key contexts in two banks by ``key[0]``
      - 2 x 256x128
-     - 800
+     - 598
    * - slot cache
      - ``mtt_slot_cache``
      - 4-way set associative, one way per macro, 256 sets, maps (key,
-       region) to a leaf context
+       region) to a leaf context, schedules the refills
      - 4 x 256x64
-     - 1,500
+     - 1,839
    * - leaf context table
      - ``mtt_leaf_table``
-     - 512 leaf contexts in two banks by leaf index bit 0
+     - 512 leaf contexts in two banks by leaf index bit 0, free map, ages
      - 2 x 256x64
-     - 800
+     - 5,150
    * - fault tracker
      - ``mtt_tracker``
-     - ``TRACKER_ENTRIES`` entries, miss merge, slot and PTE fetches, leaf
-       allocation and free map, fills, fault events, used array
+     - 16 entries, miss merge, region leaders, table reads, fills, fault
+       events, completions
      -
-     - 24,000
+     - 22,276
    * - AXI master
      - ``mtt_axi``
      - read channels for table fetches, write channels for fault events,
-       fill bus
+       ``event_head`` insertion
      -
-     - 3,500
+     - 2,610
    * - reorder buffers
      - ``mtt_rob`` x 2
      - 32 responses a port in request order
      - 2 x 32x46
-     - 2 x 2,700
+     - 9,416
    * - invalidation engine
      - ``mtt_inval``
-     - command decode, range invalidations, purges, idle sweep, completions
+     - command port, range invalidations, purges, idle sweep, used array,
+       clearing sweep
      -
-     - 4,000
+     - 6,430
    * - configuration
      - ``mtt_ring``, ``mtt_cfg``
      - ring node on ``ring_clk``, handshake into ``core_clk``, registers
      -
-     - 3,500
-   * - wrappers
-     - ``mtt_sram_256x64``, ``mtt_sram_256x128``, ``mtt_regfile_32x46``,
-       ``mtt_clock_gate``, ``mtt_sync``, ``mtt_reset_sync``
-     - macros, clock gates, synchronizers
+     - 2,121
+   * - synchronizers
+     - ``mtt_sync``, ``mtt_reset_sync``
+     - data and reset synchronizers
      -
-     - 500
+     - 37
+   * - total
+     -
+     -
+     - 18
+     - 64,041
 
-The total is about 55,000 cells before scan and hold repair, which is why
-``TRACKER_ENTRIES`` is the area lever (see `Sizing`_).
-
-The macros are the ASAP7 ``fakeram_256x64``, ``fakeram_256x128`` and
-``fakeregfile_32x46``. Each is single ported for reads and writes except the
-register file, which has one read and one write port. Read data is valid in
-the cycle after the edge that samples the address, and only in that cycle.
+The macro wrappers (``mtt_sram_256x64``, ``mtt_sram_256x128`` and
+``mtt_regfile_32x46``) hold the ASAP7 ``fakeram_256x64``, ``fakeram_256x128``
+and ``fakeregfile_32x46``. Each is single ported for reads and writes except
+the register file, which has one read and one write port. Read data is valid
+in the cycle after the edge that samples the address, and only in that cycle.
+``mtt_clock_gate`` is not used, because synthesis inserts the clock gates
+(see `Clocks and crossings`_).
 
 The tables hold these entries.
 
@@ -123,34 +130,37 @@ The tables hold these entries.
      - entry
    * - translation bank ``va[14:12]``
      - ``va[22:15]``
-     - valid, leaf index (9 bits), ``va[29:23]`` (7 bits), PFN (40 bits),
-       writable, 58 bits in all
+     - valid, leaf index (9 bits), ``va[29:23]`` (7 bits), writable, PFN
+       (40 bits), 58 bits in all
    * - slot cache way 0 to 3
      - ``key[7:0] ^ va[37:30]``
-     - valid, pending, key index (9 bits), region ``va[47:30]`` (18 bits),
-       leaf index (9 bits)
+     - valid, key index (9 bits), region ``va[47:30]`` (18 bits), leaf index
+       (9 bits), pending, 38 bits in all
    * - leaf context table
      - leaf index
-     - host table base (PA bits 51 to 12, 40 bits), generation (16 bits),
-       idle age (8 bits), exactly 64 bits
+     - host table base (PA bits 51 to 12, 40 bits), idle age (8 bits), fresh
+       bit, slot-cache set (8 bits), 57 bits in all
    * - key context table
      - ``key[8:0]``
      - the 128-bit key context of the Interface chapter
    * - reorder buffer
      - slot 0 to 31
-     - PFN and status (43 bits) in the macro, and tag, ``va[11:0]`` and the
-       waiting tracker index in flip-flops beside it
+     - PFN (40 bits) in the register file. Status, tag, ``va[11:0]``, the
+       waiting tracker entry and the slot flags are flip-flops beside it.
 
-A bank entry carries no generation. Translations are therefore removed only by
-a purge, never by a generation mismatch at lookup. The leaf index stands for
-(key, region), and a lookup needs it before the bank compare. Each
-port keeps a small context cache of flip-flops for that, with recent key
-contexts and recent (key, region) to leaf pairs. The key table and the slot
-cache are read only when the context cache misses, and both ports can hit in
-the same cycle.
+A bank entry carries no generation, and neither does a leaf context.
+Translations are removed only by a purge, and a fill that could carry an old
+translation is dropped before it is written (see `Race rules`_). The leaf
+index stands for (key, region), and a lookup needs it before the bank compare.
+Each port therefore keeps a context cache of four flip-flop entries, each with
+a key index, a region, its leaf (when the slot cache had one) and the key's
+check fields (valid, key tag, rights, base, limit). An entry is replaced round
+robin. The key table and the slot cache are read only when the context cache
+misses, and both ports can hit in the same cycle.
 
-The free map (512 bits), the used array (512 bits) and the tracker entries are
-flip-flops. A leaf is allocated at the lowest free index.
+The free map (512 bits, in the leaf table), the used array (512 bits, in the
+invalidation engine) and the tracker entries are flip-flops. The leaf table
+offers the lowest free leaf a cycle ahead, so an allocation takes one cycle.
 
 Hit pipeline
 ------------
@@ -162,44 +172,40 @@ with nothing in its way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 45 15
+   :widths: 10 30 60
 
    * - edge
-     - register loaded
+     - registers loaded
      - work in the cycle before the edge
-     - share of the bound
    * - t0
-     - input register beside the east pins
-     - pins to the register, context-miss prediction from the pins
-     - 0 (input budget)
+     - stage 1 of the port, grant registers of the crossbar
+     - context-cache way compare from the pins, bank and table requests for
+       the next cycle, bank arbitration and grant
    * - t0 + 1
-     - grant register of the port
-     - context-cache compare, bank arbitration and grant, rights and
-       bounds check from the context fields starts
-     - 1
+     - bank station (SRAM inputs and tag) beside the bank, stage 2
+     - request crossbar, key, length and rights checks from the context
+       fields
    * - t0 + 2
-     - SRAM inputs of the bank, tag register beside it
-     - request crossbar
-     - 1
+     - SRAM address sampled, stage 3
+     - base and limit compare, status
    * - t0 + 3
-     - bank result register
-     - SRAM read, 16-bit tag compare (leaf index and ``va[29:23]``)
-     - 1
+     - bank result register, stage 4
+     - SRAM read and 16-bit tag compare (leaf index and ``va[29:23]``),
+       invalidation range compare in the port
    * - t0 + 4
      - output register (``rsp_valid``, ``pa``, ``status``, ``tag``)
-     - return crossbar, invalidation range compare, status merge, reorder
-       buffer bypass
-     - 1
+     - return crossbar, status merge, writable check, reorder-buffer bypass
    * - t0 + 5
      - requester's register
      - output register to the pins
-     - 1
 
-A hit with nothing in its way therefore has a latency of 5. The checks of the
-Interface chapter (key, bounds, rights, page writable) finish by the output
-register, and an error found by them leaves at the same edge as a hit would.
-The reorder buffer is bypassed whenever no older response of the port is
-waiting.
+A hit with nothing in its way therefore has a latency of 5, which the bench's
+``workload`` run measures on both ports. The checks of the Interface chapter
+(key, bounds, rights, page writable) finish by the output register, and an
+error found by them leaves at the same edge as a hit would. A result goes
+straight to the output register whenever it is at the head of the reorder
+buffer. The output register has a spare register behind it, so that
+``rsp_ready`` reaches only those two.
 
 Hit latency bound
 ^^^^^^^^^^^^^^^^^
@@ -217,7 +223,7 @@ bound of 10 is built from these parts.
      - 5
    * - context-cache refill (key table and slot cache read, compare, refill)
      - 2
-   * - one lost arbitration at the key table or slot cache
+   * - one lost arbitration for the refill slot
      - 1
    * - one lost arbitration at a translation bank
      - 1
@@ -226,32 +232,41 @@ bound of 10 is built from these parts.
    * - bound
      - 10
 
-Three rules keep every hit inside these parts.
+These rules keep the hits inside these parts.
 
-1. The port predicts a context-cache miss from the request pins, before the
-   input register. A request predicted to miss is accepted, and the port's
-   ``req_ready`` is low from the next edge until its refill has been written.
-   A port therefore has at most one refill in flight, and nothing behind it.
-   A context-cache entry is dropped only in a cycle in which neither port
-   accepts a request. The prediction and the compare at t0 + 1 therefore
-   agree.
-2. The two ports alternate priority at each shared macro (each key-table bank,
-   the slot cache and each translation bank). After a port loses at a macro it
-   has priority there for the next request. An accepted request thus loses at
-   most once at each. A port's pipeline stalls as a whole behind a request that
-   lost, which keeps its responses in order, and the port lowers ``req_ready``
-   for one cycle after each loss so that a same-bank stream on both ports
-   settles at one request every other cycle per port.
-3. Fills, purge probes, slot-cache installs and key-table accesses from the
-   ring never take a macro cycle that an accepted request wants. Such an
-   access lowers ``req_ready`` on both ports (a registered drop) to free a
-   cycle, and keeps it low until it has had its cycle.
+1. A request at the pins asks for a bank slot and a refill slot for the next
+   cycle before it is registered, and its context-cache way compare is
+   registered with it. Stage 1 uses the slot that its hit or miss needs and
+   leaves the other unused. A context entry dropped in the cycle of
+   acceptance turns the predicted hit into a refill in stage 1.
+2. ``req_ready`` is built from registers only. It is high when stage 1
+   empties in the cycle and a registered flag allows a request (no fill or
+   probe hold, no clearing sweep, no completion waiting at the reorder
+   buffer, and the backlog limit of rule 5). A port therefore accepts
+   nothing while stage 1 holds a refill or a request that lost, and has at
+   most one refill in flight with nothing behind it.
+3. Bank grants are decided a cycle ahead, from the wants, the fill claims
+   and a registered tie flag per bank. At a tie the two ports alternate. A
+   fill beats a request that has lost fewer than two times, and a request
+   that has lost twice beats a fill. The slot cache grants one refill a
+   cycle and alternates the ports at a tie, and the key table is read with
+   it.
+4. The last beat of every AXI read and every purge probe raise ``hold``, which
+   keeps both ports from accepting in the next cycle and so frees the bank
+   slot they use. Ring and tracker accesses to the key table, and the
+   tracker's and the engine's slot-cache operations, take macro cycles that
+   no refill uses and never lower ``req_ready``.
+5. After an older translation miss of a port has been answered, the hits
+   queued behind it leave one a cycle. A port therefore accepts a request
+   only while at most 8 older responses of that port are inside
+   (``ROB_AHEAD_LIMIT``), or up to 32 while one of them is a translation miss
+   still waiting to leave. Such a request is exempt from the bound.
 
-A request held one cycle behind an older loser of its own port and then
-losing its own bank arbitration reaches 5 + 1 + 1 = 7. This happens only to a
-request without a refill, because nothing is accepted behind a refill. The
-worst refill case is 5 + 2 + 1 + 1 = 9, and the spare cycle is left for the
-register stages that placement may still ask for.
+A refilled hit with nothing else in its way responds at t0 + 7. The bench's
+``latency`` run (same-bank streams, simultaneous refills, fills and ring
+writes during hits) measures a worst case of 9 on both ports. Random seeds 8,
+22 and 24 of the bench, outside its twelve runs, still see hits queued behind
+a miss leave later than the bench allows (run 03 record).
 
 The bound applies to every request whose status is decided without the fault
 tracker (a hit, or an error found by the checks), after at most one refill,
@@ -264,36 +279,33 @@ except a request that meets one of these conditions.
 * Its key index and page fall in the range of an invalidation that is active
   (accepted and not yet completed) at some edge from t0 to its response.
 
-The testbench checks the bound on each hit that none of these exempts,
-including same-bank streams on both ports, simultaneous context-cache misses
-with equal and different ``key[0]``, and fills and ring writes during hits.
-It tells hits from misses at the port's miss request to the tracker.
+The testbench checks the bound on each hit that none of these exempts. It
+tells hits from misses at the port's miss request to the tracker.
 
 Context-cache refill
 ^^^^^^^^^^^^^^^^^^^^
 
-A request predicted to miss also starts its table request at t0. In the cycle
-to t0 + 1 the request crosses to the key-table bank of its ``key[0]`` and to
-all four slot-cache macros, and wins or loses the arbitration there. In the
-cycle to t0 + 2 the macros are read, the key tag and the four slot ways are
-compared, and the result is written into the port's context cache with a
-bypass to the grant stage. The request then runs the hit pipeline from the
-grant stage, and a refilled hit responds at t0 + 7 when nothing else delays
-it. A key context that is not valid gives KEY_ERROR, and a slot-cache miss
-makes the request a translation miss.
+A refill slot is granted in the cycle before t0. In the stage-1 cycle the port
+reads the key-table bank of its ``key[0]`` and all four slot-cache ways at set
+``key[7:0] ^ va[37:30]``. In the next cycle the slot cache compares the ways
+and the port writes the context and the leaf into its context cache, and asks
+for a bank slot. The request then runs the hit pipeline from stage 1 and
+responds at t0 + 7. A key context that is not valid gives KEY_ERROR, and a
+slot-cache miss, or a leaf being killed in that cycle, makes the request a
+translation miss.
 
 Miss path
 ---------
 
 A request whose translation is not in the banks, or that falls in an active
-invalidation, is a translation miss. The port sends it to the tracker over
-the miss bus with its reorder-buffer slot, key index, page, access and,
-when it is known, the leaf index. Its response waits in the reorder buffer
-under the tracker index, and later requests of the port queue behind it in
-order.
+invalidation, is a translation miss. A cycle after stage 4 the port sends it
+to the tracker over the miss bus with its reorder-buffer slot, key index,
+page, access and, when it is known, the leaf index. Its response waits in the
+reorder buffer, and later requests of the port queue behind it in order.
 
-The tracker compares every incoming miss with all entries and, in the same
-cycle, with the other port's incoming miss. The outcomes are these.
+The tracker registers each port's miss in a station and compares it, a cycle
+early, with every entry and with the active and waiting invalidation ranges.
+The outcomes are these.
 
 .. list-table::
    :header-rows: 1
@@ -301,33 +313,67 @@ cycle, with the other port's incoming miss. The outcomes are these.
 
    * - case
      - tracker action
-   * - an entry tracks the same key index and page, and is fetching
-     - the miss merges into that entry
    * - an entry holds a page fault on the page, or a region fault on its
        region of the same key
      - FAULT at once, no new event
+   * - an entry tracks the same key index and page and has not finished
+     - the miss merges into that entry
    * - both ports miss on the same page in one cycle, and no entry tracks it
      - one entry takes both
    * - no free entry
      - RETRY at once
    * - otherwise
-     - a new entry, lowest free index
+     - a new entry, the lowest free index for rx and the highest for tx
 
-Entries are per page. A miss to another page of a group that is being fetched
-takes its own entry and issues its own read. The AXI ID of every read is the
-entry index.
+A cycle later the port gets its answer, which is either to wait for entry E or
+a final FAULT or RETRY. Entries are per page. A miss to another page of a
+group that is being fetched takes its own entry and issues its own read. The
+AXI ID of every read is the entry index.
 
-When the leaf is known, the entry reads the leaf context (host table base and
-generation) and fetches the aligned 64-byte group of eight PTEs, as two
-32-byte beats (``arlen`` 1). When the slot cache missed, the entry first
-allocates the region as described in `Leaf allocation`_. The PTE of the
-waiting page decides their answer: FAULT if it is not present, ACCESS_ERROR
-for a write to a page that is not writable, and OK otherwise. A read response
-other than OKAY answers BUS_ERROR and writes nothing. The present PTEs of the
-group are written into the eight banks at once, each bank at index
-``va[22:15]`` of the group, in one freed cycle after both beats have arrived.
-A fill is written only under rule F1 of `Race rules`_. The entry is free once
-its waiting requests are answered and its fill is written or dropped.
+A new entry starts on one of four paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - condition
+     - path
+   * - its region lies wholly in an active or waiting invalidation
+     - direct, which reads the key context, the slot and the PTE from the
+       fresh ``leaf_base`` and allocates and fills nothing (rule I4)
+   * - the port knew the leaf
+     - table base from the tracker's two-entry base cache or a leaf-table
+       read, then the PTE read
+   * - another entry leads the region, or the other port's new entry in the
+       same cycle does
+     - waits for the leader's result
+   * - otherwise
+     - leads the region (`Leaf allocation`_)
+
+A sequencer hands one action a cycle to the slot, key, leaf and read channels
+and to the event channel, round robin over the entries. Reads wait in a queue
+of two. The PTE read fetches the aligned 64-byte group of eight PTEs as two
+32-byte beats (``arlen`` 1). Each beat finds its entry by ID, and the entry
+takes its own PTE from the beat that holds it. The PTE decides the answer:
+FAULT if it is not present, ACCESS_ERROR for a write to a page that is not
+writable (turned so by the reorder buffer), and OK otherwise. A beat other
+than OKAY answers BUS_ERROR for every page of the group and writes nothing.
+
+Every beat of a read that is not stale, not direct and without an error is
+presented to the crossbar one cycle after it arrives. The crossbar holds the
+first beat of a group and writes the present PTEs of the group into all eight
+banks, each at index ``va[22:15]``, in the slot after the second beat. The
+first four come from the held beat only when its group matches, so a beat of
+another read arriving between the two costs at most those four entries. A group
+whose second beat is not presented writes nothing. The crossbar also drops a
+fill whose group overlaps an active or waiting invalidation (rule F1).
+
+Completions leave one entry a cycle, to every port whose completion register
+is free. A completion carries OK with the PFN and writable bit, FAULT,
+BUS_ERROR or RETRY. It covers every wait answer for that entry sent in the
+same cycle or earlier, so an entry is not allocated again until its last
+completion has left the port. An entry is free once its waiters are answered,
+its event is posted and it holds no fault.
 
 Fault events
 ^^^^^^^^^^^^
@@ -336,29 +382,44 @@ A page or slot that is not present makes its entry post one fault event in the
 format of the Interface chapter and hold. A held entry answers later requests
 to its page (or, for a region fault, to its region) with FAULT at once, posts
 nothing more, and stays until a matching resume command or an overlapping
-invalidation frees it. The AXI master sends one event write at a time (one
-AW and one 32-byte W beat) and counts ``event_head`` up when its write
-response arrives. The next event's address is then computed from an exact
-count. An event waits while the queue is full. Because a miss with no
+invalidation frees it. The tracker reads ``pd`` and the key tag from the key
+table and hands the event body to the AXI master, which inserts
+``event_head`` and computes the address. The master offers AW and the single W
+beat together, one event write at a time, and counts ``event_head`` up at
+every write response. This includes a response drained after a core reset
+alone, because the data is already in the queue. The next event waits four
+cycles after the response, until the queue check and the address have seen
+the new count, and it waits while the queue is full. Because a miss with no
 free entry or leaf is answered RETRY, no port ever waits on the driver.
 
 Leaf allocation
 ^^^^^^^^^^^^^^^
 
-A slot-cache miss needs a leaf context and a slot-cache way. The entry first
-looks for a pending way of the same key index and region in the set, and if one
-exists it waits for that allocation instead of starting another. Otherwise it
-reserves the lowest free leaf and the lowest free way, and marks the way
-pending with its key index, region and leaf. If no leaf is free the miss is
-answered RETRY. If all four ways of the set are valid or pending, the miss is
-answered RETRY and the set-full reclaim below starts.
+The first miss in a region without a known leaf leads the region. Later misses
+in that region wait for it. The leader reserves a way in one read-modify-write
+of the slot-cache set.
 
-The entry then reads the slot (a single 32-byte beat). A slot that is not
-present gives back the leaf and the way and posts a region fault. A slot read
-that returns an error gives them back and answers BUS_ERROR. A present
-slot writes the leaf context (host table base, a new generation, idle age
-zero), sets the leaf's used bit and turns the way from pending to valid. The
-PTE fetch follows.
+* With a valid way of the same key index and region, the leader takes its
+  leaf and reads the table base from the leaf table.
+* With a pending way of that key index and region, another leader is at work,
+  and the entry waits for it.
+* Otherwise the lowest free way is written pending with the key index, the
+  region and the leaf that the leaf table offers.
+* With no free way, the miss is answered RETRY and a set-full reclaim is
+  requested.
+
+When no leaf is free the leader only looks the set up, and without a valid or
+pending way of its region the miss is answered RETRY. A RETRY found after the
+miss was answered "wait" reaches the port as a RETRY completion.
+
+The leader then reads the key context (``top_base``) and the slot (one 32-byte
+beat). A slot that is not present releases the way and the leaf and holds a
+region fault. A slot read that returns an error releases them and answers
+BUS_ERROR. A present slot writes the leaf context (table base, age zero, the
+fresh bit, the set), turns the way from pending to valid and goes on to the
+PTE read. Its waiters take the leaf and the base with it, or its FAULT,
+BUS_ERROR or RETRY. If an invalidation or a kill redirects the leader, its
+waiters start again from the reserve.
 
 Every allocated leaf is named by exactly one valid or pending slot-cache way,
 and a free leaf by none. The slot cache is therefore the only map from
@@ -367,113 +428,123 @@ and a free leaf by none. The slot cache is therefore the only map from
 Set-full reclaim
 ^^^^^^^^^^^^^^^^
 
-The slot cache has one round-robin victim pointer over ways 0 to 3, advanced
-after each set-full reclaim. When a miss finds its set full, the victim is the
-way the pointer names, or the next valid (not pending) way after it. Its leaf
-is reclaimed by the purge-by-leaf path of `Idle sweep`_, which frees the leaf
-and the way. A later retry of the request then finds a free way. One set-full
-reclaim waits or runs at a time. A full-set miss while one is queued, or when
-all four ways are pending, is answered RETRY with nothing queued.
+The slot cache has one round-robin victim pointer for the whole cache. When a
+reserve finds its set full, the victim is the way the pointer names, or the
+next valid way after it, and the pointer advances when the tracker's reclaim
+request is taken. The victim's leaf is reclaimed by the purge-by-leaf path of
+`Idle sweep`_, which frees the leaf and the way, and a later retry finds a
+free way. The tracker holds one reclaim request at a time. A full set while
+one is waiting, or a set of four pending ways, gets RETRY with nothing
+requested.
 
 Invalidation
 ------------
 
 An invalidation names a key index k and an inclusive page range f to l
 (``va[47:12]``). It is active from the edge A at which the command port accepts
-it to its completion pulse. The engine handles one at a time, and a second one
-waits in the command register with ``cmd_ready`` low. A waiting invalidation is
-already active and is compared like the running one, which is why the ports and
-the tracker hold two range registers. Resume commands are accepted and
-completed while an invalidation runs.
+it to its completion pulse. The command register holds one command and takes
+none in the cycle after an acceptance. The engine purges one invalidation at a
+time, and a second one waits in the command register with ``cmd_ready`` low.
+A waiting invalidation is already active and is compared like the running
+one, which is why the ports, the tracker and the crossbar see two ranges.
+Resumes and no-ops complete within two cycles of their acceptance, also while
+an invalidation runs.
 
-The range travels west to east by two broadcast stations. It is loaded into the
-tracker's range register at A + 2 (the edge T at which it has reached the
-tracker) and into both ports' range registers at A + 3. A port applies the
-range in the return cycle of each request (the cycle ending at t0 + 4). A
-request accepted at A or later is therefore always compared. The invalidation
-then runs in this order.
+The engine loads the range at A + 1 as the waiting one, and moves it to the
+running one when it takes the command. Each port registers its own copy at A +
+2 and compares it in stage 3 of every request (the cycle ending at t0 + 3), so
+a request accepted at A or later is always compared. The tracker compares new
+misses with the ranges as they arrive. The invalidation then runs in this
+order.
 
-1. At T, tracker entries are marked as rule I2 says, and held faults in the
-   range are freed.
-2. The engine waits until the fill stations are empty.
-3. Slot pass. For a range of up to 64 page groups (which spans at most two
-   regions) the engine looks up the set of each region. For a longer range it
-   reads all 256 sets. Every valid way of key k whose region overlaps the
-   range gets its leaf marked for the bank pass and its generation advanced.
-   A region that lies wholly in the range also loses its way and its
-   context-cache entries in both ports, and its leaf is marked to be freed.
-   A partly covered region keeps its way and leaf.
-4. Bank pass. For up to 64 groups, one probe per group reads index
+1. A one-cycle mark reaches the tracker's entries at A + 2 and is applied at
+   A + 3 as rule I2 says. Held faults in the range are freed.
+2. Slot pass. A range of up to 64 page groups spans at most two regions, and
+   the engine looks up the set of each. A longer range over at most 256
+   regions also goes region by region, and any other goes through all 256
+   sets. In each set the ways of key k whose region overlaps the range are
+   matched, and those whose region lies wholly in the range are removed.
+3. For a long range, each removed way's leaf is killed. Both ports drop their
+   context entries on it and its in-flight leaf indices, and tracker entries
+   on it restart from the slot lookup.
+4. The engine waits four cycles after the last mark or kill and until no fill
+   is on its way to the banks.
+5. Bank pass. For up to 64 groups, one probe per group reads index
    ``va[22:15]`` of all eight banks and clears the entries of the region's
-   leaf whose page lies in the range. For a longer range the engine probes all
-   256 indices and clears every entry of a marked leaf whose page lies in the
-   range.
-5. Tracker entries on the leaves marked to be freed are made stale, and
-   then those leaves are freed.
-6. The engine counts the requests that each port has accepted and not yet
-   answered at the end of the bank pass, and pulses ``cmd_done_valid`` when
-   every one of them has had its response handshake. A port whose
-   ``rsp_ready`` stays low therefore also holds the completion.
+   leaf whose page lies in the range. For a longer range the engine probes
+   all 256 indices for each matched leaf and clears every entry of that leaf,
+   also pages outside the range.
+6. For a long range the removed leaves are freed. The slot and bank passes
+   alternate set by set.
+7. The engine marks the requests that each port has accepted and not yet
+   answered, and pulses ``cmd_done_valid`` when every one of them has had its
+   response handshake. A port whose ``rsp_ready`` stays low therefore also
+   holds the completion.
 
-A probe takes one freed cycle to read the eight banks and one more only when
-it clears an entry. The engine uses at most one freed cycle in two, and each
-port keeps at least half its request rate during a 256-index sweep.
+A probe read takes a slot that no port and no fill owns and raises ``hold``.
+Reads go out back to back with a gap after each, and the clears that their
+results ask for go first.
 
 The driver must invalidate the whole page range of a region (2\ :sup:`18`
 pages) when it changes that region's slot, because only a wholly covered
 region loses its slot-cache way. For the same reason, a translation miss in a
-region that lies wholly in an active invalidation does not trust the cached
-leaf. Its entry reads the slot again and then the PTE group from the fresh
-``leaf_base``, answers from those reads, and allocates nothing. Its fill is
-dropped by rule F1.
+region that lies wholly in an active invalidation takes the direct path of
+`Miss path`_.
 
 Idle sweep
 ----------
 
-Every hit sets its leaf's bit in the used array, and an allocation sets it
-too. Every ``sweep_period`` core cycles the engine makes one pass over the
-allocated leaves in index order. A leaf whose used bit is set gets age zero,
-any other has its age counted up (saturating at 255), and the used bit is
-cleared. A leaf whose age reaches ``idle_limit`` (zero acts as one) is
-reclaimed. A ``sweep_period`` of zero stops the passes. A pass waits while the
-engine is busy with an invalidation or a reclaim.
+Every hit sets its leaf's bit in the used array, and writing a new leaf
+context sets the leaf's fresh bit. Every ``sweep_period`` core cycles the
+engine makes one pass over the leaves in index order, and passes over a group
+of 32 leaves with none allocated in one cycle. For each allocated leaf it reads
+and writes the age. A leaf whose used or fresh bit is set gets age zero, any
+other has its age counted up (saturating at 255), and both bits are cleared. A
+leaf whose age reaches ``idle_limit`` (zero acts as one) is reclaimed. A
+``sweep_period`` of zero stops the passes. A pass waits while the engine is
+busy with an invalidation or a reclaim.
 
-A reclaim purges by leaf index. It removes the leaf's slot-cache way and its
-entries in both context caches, probes all 256 bank indices and clears every
-entry of the leaf, makes tracker entries on the leaf stale, advances the
-leaf's generation and frees it. A later request to the region misses, reads
-the slot again and allocates a new leaf. Set-full reclaims use the same path.
+A reclaim purges by leaf index in the set kept in the leaf context. It removes
+the leaf's slot-cache way, kills the leaf (both context caches and the
+tracker), waits for the fills, probes all 256 bank indices and clears every
+entry of the leaf, and then frees it. A later request to the region misses,
+reads the slot again and allocates a new leaf. Set-full reclaims use the same
+path.
 
 Race rules
 ----------
 
-These rules hold at all times. The models of the Protocol chapter check
-them, and the testbench checks their results at the ports against the
-reference model.
+These rules hold at all times. The testbench checks their results at the ports
+against its reference model. The protocol models are not yet written.
 
 F1
-   A fill writes a bank entry only if, at the bank write, its tracker entry is
-   not stale, its leaf's generation equals the value read when the PTE read was
-   issued, and its group overlaps no active invalidation.
+   A fill writes the banks only if its read is not stale and not direct, no
+   beat of its group returned an error, both beats were presented, and its
+   group overlaps no active or waiting invalidation when it reaches the
+   crossbar.
 F2
-   A fill answers its waiting requests from its data when its read is not
-   stale, even when F1 drops the write.
+   A read that is not stale answers its waiting requests from its data, even
+   when F1 drops the fill.
 I1
    From the edge A at which an invalidation is accepted to its completion, a
    request of key index k whose page lies in f to l is a translation miss if
    it is accepted at A or later, and may be one if it is in a port pipeline
    at A.
 I2
-   At T, an entry is stale for the invalidation if its AXI read was issued
-   before T and either its PTE group (pages 8g to 8g + 7 of key k) overlaps
-   the range or the region it is allocating overlaps it. A stale read's data
-   answers nothing and writes nothing, and once it has arrived the entry
-   issues the read once more. An ID thus has at most one read outstanding.
-   The new read is not stale for that invalidation. No miss is held for
-   ever, and every invalidation completes.
+   When the mark reaches the entries, an entry becomes stale if its AXI read
+   is outstanding or being issued and its slot's region (for a slot read) or
+   its PTE group (pages 8g to 8g + 7 of key k) overlaps the range. A non-owner
+   entry of a wholly covered region turns to the direct path, and an entry
+   allocating a region that the range overlaps releases its way and leaf and
+   then turns direct. A stale read's data answers nothing and writes nothing,
+   and once its last beat has arrived the entry issues the read once more.
+   An ID thus has at most one read outstanding. The new read is not stale for
+   that invalidation. No miss is held for ever, and every invalidation
+   completes. A resume marks reads in its page or region the same way.
 I3
-   The purge starts only after the fill stations are empty, and the
-   completion follows the purge and the drain of step 6.
+   The bank pass starts only when no fill checked before the last mark or
+   kill can still reach a bank, and the completion follows the bank pass and
+   the drain of step 7.
 I4
    While an invalidation is active, a miss in a region that lies wholly in
    its range reads the slot again and takes the PTE from the fresh
@@ -481,11 +552,11 @@ I4
 L1
    A leaf is named by exactly one valid or pending slot-cache way, or it is
    free. A leaf is freed only by a reclaim, by a whole-region invalidation,
-   or by an allocation whose slot read found no slot or failed, and its
-   generation advances when it is freed.
+   or by an allocation whose slot read found no slot or failed.
 L2
-   A reclaim or a whole-region invalidation makes every tracker entry on the
-   leaf stale before the leaf is freed, and the leaf is allocated again only
+   A reclaim or a whole-region invalidation kills the leaf before it is
+   freed. Every tracker entry that took the leaf restarts from the slot
+   lookup, and its PTE read turns stale. The leaf is allocated again only
    after the bank pass has cleared it.
 S1
    A leaf that has a hit in every sweep interval is never reclaimed by the
@@ -499,14 +570,15 @@ M1
 Resets
 ------
 
-Each domain has its own asynchronous, active-low reset pin, and no
-flip-flop uses an asynchronous clear. Each reset passes through two ordinary
-flip-flops (``mtt_reset_sync``) in the domain where it is used, for assertion
-as well as release, and every other flip-flop takes the synchronizer's output
-as a synchronous reset. A reset edge therefore cannot
-land in the middle of a register update, a configuration write cannot be
-half applied, and each flip-flop can become a scan flip-flop. The clocks must
-run while a reset is low, at least four cycles of each clock.
+Each domain has its own asynchronous, active-low reset pin, and no flip-flop
+uses an asynchronous clear. Each reset passes through two ordinary flip-flops
+(``mtt_reset_sync``) in the domain where it is used, for assertion as well as
+release, and every other flip-flop takes a synchronous reset from it,
+directly or through a registered copy. A reset
+edge therefore cannot land in the middle of a register update, a
+configuration write cannot be half applied, and each flip-flop can become a
+scan flip-flop. The clocks must run while a reset is low, at least four
+cycles of each clock.
 
 .. list-table::
    :header-rows: 1
@@ -533,37 +605,54 @@ run while a reset is low, at least four cycles of each clock.
      - ``ring_clk``
      - lets the ring node answer busy while the core is in reset
 
+To keep the synchronizer's load small, each port, the crossbar, each bank, the
+key table, the slot cache, the leaf table and the engine take ``core_reset``
+from a register of their own, and the tracker registers its own copy. These
+units enter and leave reset one cycle after the synchronizer. The ports and
+the command port still drop ``req_ready``, ``cmd_ready`` and the response
+registers on the synchronizer output, and the AXI master and the
+configuration registers use it directly.
+
 The full reset is ``core_reset`` and ``core_ring_reset`` both asserted. It
 clears the registers, ``event_head``, the ring handshake on the core side and
-the AXI master's output registers and counts, and it makes the clearing sweep
-also clear the key table.
+the AXI master's output registers and counts, and the key table notes it so
+that the following clearing sweep also clears the key table.
 
 A core reset alone lowers ``rx_req_ready``, ``tx_req_ready`` and ``cmd_ready``
-from the second ``core_clk`` edge after the pin falls. The pipelines, context
-caches, tracker, reorder buffers, free map and used array are cleared, and
-accepted requests and commands are dropped without a response. ``rx_rsp_valid``
-and ``tx_rsp_valid`` fall, and ``cmd_done_valid`` stays low. After release a
-clearing sweep of 256 cycles writes every index of the translation banks, the
-slot cache and the leaf table, and the ready signals stay low until it ends.
+from the second ``core_clk`` edge after the pin falls, and the response
+registers empty at the next edge. The pipelines, context caches, tracker,
+reorder buffers, free map and used array are reset, and accepted requests and
+commands are dropped without a response. When the engine's reset copy
+releases, a clearing sweep of 256 cycles writes every index of the translation
+banks and the slot cache (and of the key table after a full reset). The leaf
+table is not swept, because the free map names every leaf free. The ready
+signals stay low until the sweep ends, which the bench's ``reset_core`` run
+sees 260 cycles after the pin rises.
+
 The key table, the registers and the AXI master's transfer state are kept. The
 AR, AW and W output registers, the outstanding read and write counts and the
-open-write flag reset only with the full reset. A transfer offered when the
-core reset asserts stays offered and unchanged until it is accepted, and it is
-counted. R and B beats are discarded until the counts reach zero. A W beat
-whose AW was accepted but which had not been offered is sent with ``wstrb``
-zero. No new AR or AW is offered before the counts reach zero. An event write
-whose response is discarded this way is not counted in ``event_head``, and the
-driver does not read it. ``axi_rready`` and ``axi_bready`` stay high through a
-core reset alone, because the counts behind them are not in reset, and are low
-only during the full reset. A ring transfer already handed to the core is
-completed, and a key-table access in it waits for the end of the clearing
-sweep.
+drain flags reset only with the full reset. A transfer offered when the core
+reset asserts stays offered and unchanged until it is accepted, and it is
+counted. A read still in the master's skid register, not yet offered, is
+forgotten. R and B beats are discarded until the counts reach zero, and no
+new AR or AW is offered before then. Because AW and W are always offered
+together, a W beat whose AW was accepted has always been offered, so the
+master never sends ``wstrb`` zero. An event write whose response is
+discarded this way is still counted in ``event_head``. ``axi_rready`` and
+``axi_bready`` stay high through a core reset alone and are low only during
+the full reset.
+
+A ring transfer that was already handed to the core is completed, except a
+key-table access that has not been made when the core reset asserts. That
+access is dropped and answered busy. The ring node also answers busy while
+the core is in reset or in its clearing sweep.
 
 A ring reset alone resets the ring node. A packet in progress is lost, and
 ``ring_out_valid`` is low during the reset. The core side of the handshake
 keeps its state. A register write that reached the core is applied whole and
-acknowledged into a ring node that no longer waits for it. After release
-the node starts a new transfer only once the synchronized acknowledge is low.
+is not acknowledged. After release the node drops words that follow the
+reset with no idle cycle between, and it starts a new transfer only once the
+synchronized acknowledge is low.
 
 Clocks and crossings
 --------------------
@@ -574,26 +663,31 @@ the handshake. Configuration is the only data that crosses. The ring node
 holds one transfer (operation, address and data) in a register without reset,
 raises a request, and the core side samples the data after the request has
 passed a two-flop ``mtt_sync``. The core answers by an acknowledge through
-another ``mtt_sync``, with read data held until the request falls. The
-request and acknowledge then return to zero in the same way (four phases).
-Apart from the reset synchronizers, the only other crossing is
+another ``mtt_sync``, with the busy flag and the read data held until the
+request falls. The request and acknowledge then return to zero in the same way
+(four phases). Apart from the reset synchronizers, the only other crossing is
 ``clear_busy``, a level synchronized into ``ring_clk``.
 
 The held data is stable for at least two cycles of the receiving clock before
 it is sampled. The constraints therefore set a data-path-only maximum delay of
-one core period (1.0 ns) on the crossing paths, with that reason written
-beside it, and no other exception.
+one core period (1.0 ns), without a hold check, on the crossing paths, with
+that reason written beside it. The two reset pins, which enter through
+synchronizers, get the same bound, and there is no other exception.
 
 ``core_clk`` enters at the southwest corner, where the NIC's clock spine ends.
 That corner is farthest from the east end, where the ports and the banks they
-serve sit. A pre-placed trunk of large buffers carries the clock about 204 um
-(136 um east on M6, 68 um north on M7) to the centre of the core, and the
-tree is built from there. The budget is 350 ps of insertion delay, about 70 ps
-in the trunk and 260 to 280 ps in the tree, and 80 ps of skew at SS. Clock
-gates are ICG cells behind ``mtt_clock_gate``, placed near their registers so
-that gated and free branches balance, and the SRAM clock pins hang on the
-register tree. ``ring_clk`` enters on the south edge near the ring pins and
-feeds only the ring node.
+serve sit. The clock-tree script carries the clock on three large buffers
+(``BUFx24``) north through the west strip, east through the middle band above
+the key table and to the centre of the core, about 210 um on the floorplan of
+run 03, and builds the tree from there. Each SRAM clock pin gets a leaf buffer
+of its own on the register tree. The budget is 350 ps of insertion delay and
+80 ps of skew at SS. No clock tree has been built yet, so neither is
+measured. ``ring_clk`` enters on the south edge near the ring pins and feeds
+only the ring node.
+
+The RTL has no clock gate of its own. Synthesis inserts ICG cells
+(``ICGx1``) on groups of at least eight flip-flops with a common enable, 200
+of them in run 03, and ties each gate's SE pin to ``test_mode``.
 
 Test
 ----
@@ -603,16 +697,21 @@ tied low, and the flow swaps every flip-flop for its scan twin after the
 floorplan and stitches the chains by location after global placement. There
 are nine chains, eight on ``core_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``)
 and one on ``ring_clk`` (``scan_in[8]``, ``scan_out[8]``), and no chain ends
-on the first stage of a synchronizer. In the shift mode both clocks run at
+on the first stage of a synchronizer. Each ``core_clk`` chain takes a column
+of equal flop count, runs north and back south, and has both ends at its own
+pins on the south edge. Run 03 swapped 13,405 flip-flops and stitched eight
+chains of 1,659 to 1,660 and one of 132. In the shift mode both clocks run at
 100 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` forces every
-clock gate open through the ICG's SE pin, and all scan flip-flops shift. The
-macros are not in the chains.
+clock gate open, and all scan flip-flops shift. The macros are not in the
+chains.
 
 Floorplan
 ---------
 
-The core is a rectangle twice as wide as tall at 54% utilization, counting
-cells and macros over the core area. The macros add up as follows.
+The core is a rectangle twice as wide as tall. The floorplan script sets its
+height from the synthesized cell and macro area at 54% utilization, rounded
+to 0.54 um so that the rows pair up under the rails. The macros add up as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -639,40 +738,39 @@ cells and macros over the core area. The macros add up as follows.
      -
      - 12,844.6
 
-With about 7,000 um2 of cells (50,000 cells at 0.14 um2) the core is
-(12,845 + 7,000) / 0.54 = 36,750 um2. A rectangle of twice its height then has
-a height of sqrt(36,750 / 2) = 135.6 um. On the ASAP7 grid (0.27 um rows,
-0.054 um sites) we take 504 rows. The core is then 272.16 x 136.08 um and
-the utilization 53.6%. These figures are the planning estimate. The floorplan
-script derives the outline from the synthesized cell area by the same
-formula, and the first synthesis sets the exact figure.
+In run 03 the synthesized cells take 9,296 um2, so the core needs
+(9,296 + 12,845) / 0.54 = 41,002 um2. A rectangle of twice its height has a
+height of sqrt(41,002 / 2) = 143.2 um, which rounds to 143.10 um (530 rows of
+0.27 um). The core is 286.20 x 143.10 um (40,955 um2) at 54.1%, and the die
+adds a 2.16 um margin on each side. After placement, with taps and repair
+cells, run 03 reports 57.5%.
 
 The drawing shows the core with north up, not to scale. The macro rows are
-42 um tall. The key table is 84 um and reaches up into the middle band under
-the AXI master.
+42 um tall. The key table is 84 um tall and stands in the south row under the
+AXI pins, with no north-row macro above it.
 
 ::
 
-                  north: AXI4 pins over the leaf, AXI and slot columns
-   +--------+-----------+-----------+-----------+-----------+-----------+---+
-   | cmd,   |LEAF0 LEAF1| AXI       |SLOT0 SLOT1| TC0   TC1 | TC2   TC3 |ROB|
-   | inval  |           | master    |           |           |           |rx |
-   | engine +-----------+-----------+-----------+-----------+-----------+---+
-   |        |  fault    | KEY0 KEY1 |  fill stations,           rx port     |  east: rx
-   |        |  tracker  |           |  crossbar                 tx port     |  east: tx
-   | ring,  |           |           +-----------+-----------+-----------+---+
-   | config |           |           |SLOT2 SLOT3| TC4   TC5 | TC6   TC7 |ROB|
-   | clock  |           |           |           |           |           |tx |
-   | trunk  |           |           |           |           |           |   |
-   +clk-----+-----------+-----------+-----------+-----------+-----------+---+
-      south: ring, reset, scan and ring_clk pins, core_clk at the corner
+                 north: AXI4 pins over the key column
+   +--------+-----------+-----------+-----------+-----------+-----------+---+---+
+   | cmd,   |LEAF0 LEAF1|           |SLOT0 SLOT1| TC0   TC1 | TC2   TC3 |ROB|   |
+   | inval  |           | AXI       |           |           |           |rx |   |
+   | engine +-----------+ master    +-----------+-----------+-----------+---+   |
+   |        |  fault    +-----------+  crossbar,           rx port              |  east: rx
+   |        |  tracker  | KEY0 KEY1 |                       tx port             |  east: tx
+   | ring,  |           |           +-----------+-----------+-----------+---+   |
+   | config |           |           |SLOT2 SLOT3| TC4   TC5 | TC6   TC7 |ROB|   |
+   |        |           |           |           |           |           |tx |   |
+   +clk-----+-----------+-----------+-----------+-----------+-----------+---+---+
+      south: ring, reset, test and scan pins, core_clk at the corner
 
 Macros sit flush with the north and south core edges in R0 or MY, and none is
 rotated. Their signal pins are on M4 along one long edge (the west edge in
 R0). Each pair is mirrored (MY on the west, R0 on the east) to face one
-shared channel. The channel is 10 um wide, a 2 um halo on each macro and 6 um
-of rows for the bank's compare logic and the hold buffers on the SRAM inputs.
-Macros obstruct only M1 to M4, and M5 to M7 route over them.
+shared pin channel of 10 um, which carries only buffers and repair cells
+under a soft blockage. Unpaired backs abut. Macros obstruct only M1 to M4, and
+M5 to M7 route over them. The positions below are those of run 03, in core
+coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -683,50 +781,45 @@ Macros obstruct only M1 to M4, and M5 to M7 route over them.
      - north row
      - south row
    * - west strip
-     - 0 to 44.9
+     - 0 to 44.5
      - command port, invalidation engine
-     - ring node, configuration, clock trunk
+     - ring node, configuration
    * - leaf
-     - 44.9 to 88.3
+     - 44.5 to 88.0
      - LEAF0 (MY), LEAF1 (R0)
      - tracker rows
    * - AXI and key
-     - 88.3 to 131.8
+     - 88.0 to 133.8
      - AXI master rows, no macro
      - KEY0 (MY), KEY1 (R0), 84 um tall
    * - slot
-     - 131.8 to 175.2
+     - 133.9 to 177.4
      - SLOT0 (MY), SLOT1 (R0)
      - SLOT2 (MY), SLOT3 (R0)
    * - banks A
-     - 175.2 to 218.6
+     - 177.6 to 221.1
      - TC0 (MY), TC1 (R0)
      - TC4 (MY), TC5 (R0)
    * - banks B
-     - 218.6 to 262.1
+     - 221.2 to 264.7
      - TC2 (MY), TC3 (R0)
      - TC6 (MY), TC7 (R0)
    * - reorder buffers
-     - 262.1 to 272.2
-     - ROBrx
-     - ROBtx
+     - 264.8 to 270.9
+     - ROBrx (MY)
+     - ROBtx (MY)
+   * - east strip
+     - 270.9 to 286.2
+     - rx port registers
+     - tx port registers
 
-Each paired column is 2 x 16.72 + 10 = 43.44 um wide, and the reorder buffer
-column 6.08 + 4 = 10.08 um. Five paired columns and the reorder buffers take
-227.3 um of the 272.2 um width, which leaves the 44.9 um west strip for about
-7,500 cells of command, invalidation, ring and configuration logic (about
-1,050 um2 in 6,100 um2).
-
-The middle band between the rows is 136.08 - 2 x 42 = 52.1 um tall and holds
-the port pipelines, the crossbar, the fill stations and most of the tracker.
-Above the key table the AXI gap leaves the same 52.1 um, and no north-row macro
-closes the band there. The band continues past the key table in a 10 um neck
-(84 to 94 um above the south edge), and the buses between the west and east
-halves cross over the key table on M6. The translation banks sit at the east
-end, next to the ports. The slot cache and the key table are next to them for
-the refill path. The leaf table, the command port and the engine are at the
-west end. Rows beside macros keep their tap cells, and the channels get soft
-blockages so that placement leaves room for the compare logic and the buffers.
+The middle band between the rows is 143.1 - 2 x 42 = 59.1 um tall and holds
+the port pipelines, the crossbar, the fill path and most of the tracker. Above
+the key table the space stays open up to the north edge, and the buses
+between the west and east halves cross there. The translation banks sit at
+the east end, next to the ports. The slot cache and the key table are next to
+them for the refill path. The leaf table, the command port and the engine are
+at the west end. Rows keep 2 um off every macro, with tap cells every 25 um.
 
 Note that a north-row macro, in R0 or MY, has its address and control pins near
 its north end, about 40 um from the middle band. The request crossbar climbs
@@ -734,6 +827,8 @@ the channel for them, which the bus plan counts.
 
 Pins
 ^^^^
+
+North and south pins are on M5, east and west pins on M4.
 
 .. list-table::
    :header-rows: 1
@@ -746,29 +841,33 @@ Pins
    * - north
      - ``axi_*``
      - 708
-     - over the leaf, AXI and slot columns (x = 45 to 175), M5 and M7
+     - 90 um centred over the key column
    * - east
      - ``rx_req_*``, ``rx_rsp_*``
      - 182
-     - north half, M4 and M6
+     - north half
    * - east
      - ``tx_req_*``, ``tx_rsp_*``
      - 182
-     - south half, M4 and M6
+     - south half
    * - west
      - ``cmd_*``
      - 139
-     - middle of the edge, M4 and M6
+     - middle 80 um of the edge
    * - south
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``core_rst_n``,
-       ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     - 89
-     - west strip and leaf column, M5 and M7
+       ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8]``,
+       ``scan_out[8]``
+     - 73
+     - west strip and leaf column
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 16
+     - one pair under each chain's column
    * - southwest corner
      - ``core_clk``
      - 1
-     - west end of the south edge
+     - 0.5 um from the west end of the south edge
 
 Each port's input and output registers are placed beside its pins, because
 the port budgets leave little time inside the block (see `Timing budget`_).
@@ -778,14 +877,15 @@ Power plan
 
 The supplies are VDD and VSS. The cell rows have followpin rails on M1 and M2.
 Straps on M5 (vertical) and M6 (horizontal) tie the rails together and run
-over the macros, where vias join the macros' M4 power pins. A mesh on M8 and
-M9 carries the current across the block. The block pins are the M9 stripes
-over their full length, and the chip grid can land on them anywhere. Signals
-never use M8 or M9.
+over the macros, where vias join the macros' M4 supply bars. A mesh on M8 and
+M9 carries the current across the block, with sparse M7 straps under the M9
+stripes joining M6 to M8. The block pins are the M9 stripes over their full
+length, and the chip grid can land on them anywhere. Signals never use M8 or
+M9.
 
 The static drop is at most 2% per rail. At the typical supply of 0.70 V,
 where the power check runs, that is 14 mV on VDD and 14 mV on VSS, measured
-from the M9 pins.
+from the M9 pins. The block is not routed yet, so the drop is not measured.
 
 .. list-table::
    :header-rows: 1
@@ -814,8 +914,8 @@ from the M9 pins.
 
 These are full-rate estimates. The east end (eight banks, four slot-cache
 macros, both reorder buffers) draws 21 mW of the 30 mW, so we keep the mesh
-pitch uniform up to the east edge. Cell power comes from the workload run's
-activity.
+pitch uniform up to the east edge. Cell power is to come from the workload
+run's activity and has not been measured.
 
 Timing budget
 -------------
@@ -828,7 +928,7 @@ hold. Every figure that goes through a macro is therefore an estimate.
 A core cycle of 1,000 ps leaves 970 ps after the 30 ps setup uncertainty.
 Taking off up to 80 ps of skew and about 50 ps of OCV on the clock and data
 paths (5% of each), a register-to-register stage has about 840 ps for logic,
-wire and setup.
+wire and setup. The planned stages are these.
 
 .. list-table::
    :header-rows: 1
@@ -837,28 +937,27 @@ wire and setup.
    * - stage
      - contents
      - estimate (ps)
-   * - grant (to t0 + 1)
-     - context-cache compare, 2-way arbitration, grant
+   * - grant (to t0)
+     - context-cache way compare from the pins, 2-way arbitration, grant
      - 350
-   * - request crossbar (to t0 + 2)
-     - up to 150 um with repeaters, 5-to-1 bank input select, SRAM setup
+   * - request crossbar (to t0 + 1)
+     - up to 150 um with repeaters, bank station select and setup
      - 400
    * - bank read (to t0 + 3)
      - SRAM 240, 16-bit compare, valid and writable, register setup
      - 450
    * - return crossbar (to t0 + 4)
-     - up to 130 um, 8-to-1 select, range compare result, bypass
+     - up to 130 um, 8-to-1 select, status merge, bypass
      - 400
    * - refill request
-     - up to 200 um to the key table and slot cache, arbitration, setup
+     - up to 200 um to the key table and slot cache, SRAM setup
      - 400
    * - refill return
      - SRAM 240, four-way compare, up to 225 um back to the port
      - 550
 
 Wire delay with repeaters is about 0.33 ps/um on M6 and M7. The longest
-crossbar hop thus costs about 50 ps of wire. Every stage keeps at least 290 ps
-of the 840 ps, which covers the scan multiplexer and the placement's detours.
+crossbar hop thus costs about 50 ps of wire.
 
 The port budgets count the external delay from the mean clock arrival at the
 block's registers. The registers of each port are placed beside its pins.
@@ -874,7 +973,7 @@ block's registers. The registers of each port are placed beside its pins.
    * - ``rx_*``, ``tx_*``
      - 400
      - 570
-     - context-miss prediction before the input register
+     - context-cache way compare and slot requests before stage 1
    * - ``axi_*``
      - 550
      - 420
@@ -888,18 +987,31 @@ block's registers. The registers of each port are placed beside its pins.
      - 2,970
      - ring node registers at the south pins
 
-``req_ready`` is driven straight from a register, and no path runs from an
-input pin to an output pin. The SRAMs need 50 ps of hold, and their 1,428
-address, data and enable inputs get hold buffers where the launching register
-is close. These buffers are counted in the area budget. Synthesis
-maps to LVT and RVT cells, and repair may use SLVT up to 35% of the cells.
+The scan ports have no functional budget, so the functional constraints
+hold them to half their clock's period.
+
+``req_ready`` and ``cmd_ready`` are built from registers only, and no path
+runs from an input pin to an output pin. The SRAMs need 50 ps of hold, and
+their address, data and enable inputs get hold buffers where the launching
+register is close. Synthesis maps to LVT and RVT cells, and repair may use
+SLVT up to 35% of the cells.
+
+The design does not meet this yet. After placement with ideal clocks, run 03
+has a setup WNS of -274.9 ps and a TNS of -62.7 ns at SS, a hold WNS of
+-12.0 ps at FF before the tree, and 3.5% SLVT cells. The worst paths are the
+ports' stage-3 range compare into stage 4, the tracker's entry state and its
+read queue address, and the ring register decode into the crossing (14 ps
+over its 1.0 ns bound).
 
 Sizing
 ------
 
-The tracker is the largest unit, about 580 cells an entry plus 5,000 shared,
-and ``TRACKER_ENTRIES`` is the area lever. It is planned at 32 and accepted
-from 16 to 48. The number of misses in flight, and so the fault rate the block
-absorbs without RETRY, scales with it. After trial synthesis the parameter is
-set within that range to bring the block nearest 50,000 cells. The value in
-use is set in the run record.
+The tracker is the largest unit, and ``TRACKER_ENTRIES`` is the area lever,
+accepted from 16 to 48. The number of misses in flight, and so the fault rate
+the block absorbs without RETRY, scales with it. Run 01 synthesized the
+design per unit at 32 and at 16 entries: 81,825 and 64,041 cells, with the
+tracker at 39,886 and 22,276, or about 1,100 cells an entry. The parameter is
+therefore 16, the lowest accepted value and the nearest to the planned 50,000
+cells. The block stays over that plan (67,452 cells synthesized in run 03).
+Spreading the tracker's range compare over several cycles is the next area
+step.
