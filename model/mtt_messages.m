@@ -8,8 +8,9 @@ const
   WAY_COUNT: 1;
   CHANGE_COUNT: 2;
 
-  -- Deliberate fault: a read issued again while its invalidation is active
-  -- is marked stale again. Set it to true to see the liveness check fail.
+  -- Deliberate fault (Design review row S2, before its fix): a read issued
+  -- again while its invalidation is active is marked stale again. Set it to
+  -- true to see the liveness check fail.
   BUG_REFETCH_STALE: false;
 
 type
@@ -27,7 +28,7 @@ type
   Mapping: enum { NotPresent, MapA, MapB };
 
   -- A fresh entry (rule I4) trusts no leaf: it reads the slot and then the
-  -- group from the slot's table, answers, and fills nothing.
+  -- group from the slot's table, answers, and fills nothing (P5).
   EntryState: enum { Free, WaitSlot, SlotRead, PteRead, Held };
   Entry: record
     state: EntryState;
@@ -578,7 +579,7 @@ ruleset e: EntryId do
       end;
 
       -- A fresh read and an older one of the same region can both find the
-      -- slot absent. The second merges into the first one's hold.
+      -- slot absent. The second merges into the first one's hold (P2).
       if RegionHeld(r) then
         ClearEntry(e);
       else
@@ -635,7 +636,7 @@ ruleset e: EntryId do
     value := axi_read[e].data[OffsetOf(entry[e].page)];
     EndRead(e);
     if entry[e].stale & entry[e].restart then
-      -- the leaf was reclaimed under the read: look up again as a new miss
+      -- the leaf was freed under the read: look up again as a new miss (P4)
       entry[e].state := WaitSlot;
       undefine entry[e].leaf;
       if RegionHeld(r) then
@@ -646,7 +647,7 @@ ruleset e: EntryId do
         ClearEntry(e);
       end;
     elsif entry[e].stale & (entry[e].fresh | FreshRegion(r)) then
-      -- a stale read in a region wholly in the range reads the slot again
+      -- a stale read in a region wholly in the range reads the slot again (P3)
       undefine entry[e].leaf;
       entry[e].state := SlotRead;
       entry[e].fresh := true;
@@ -786,7 +787,7 @@ end;
 
 -- A resume is decoded while an invalidation drains. A read in flight may
 -- have sampled the table before the driver fixed it, so it is marked stale
--- like an invalidation's.
+-- like an invalidation's (P1).
 procedure Resume(region_resume: boolean; p: Page);
 var
   r: Region;
@@ -996,6 +997,11 @@ invariant "a leaf is named by exactly one valid or pending way, or is free"
         way[w].region = leaf[l].region end) &
     (!leaf[l].allocated ->
       forall w: WayId do way[w].state != WayInvalid -> way[w].leaf != l end)
+  end;
+
+invariant "banks hold the host mapping of every unchanged page"
+  forall p: Page do
+    (phase[p] = Clean & bank[p].valid) -> bank[p].value = Effective(p)
   end;
 
 invariant "bank entries name a live leaf of their region"

@@ -9,7 +9,7 @@ const
   -- at A hit.
   RANGE_EDGE: 4;
 
-  -- Deliberate fault (design review R2 before its fix): a fill is checked
+  -- Deliberate fault (Design review row R2, before its fix): a fill is checked
   -- only when it leaves F1, and the purge does not wait for the fill
   -- stations. Set it to true to see the model fail.
   BUG_CHECK_AT_F1_ONLY: false;
@@ -57,7 +57,7 @@ type
   Phase: enum { Idle, Accepted, Station, WaitFills, SlotPass, BankPass, Drain };
 
 var
-  -- ports and banks (page p is in bank p; bank 0 north, bank 1 south)
+  -- ports and banks (page p is in bank p)
   port: array[PortId] of Port;
   priority: array[Page] of PortId;
   ready_drop: boolean;
@@ -159,9 +159,12 @@ begin
       assert !(r.page = changed & r.value = old_value)
         "request accepted after the invalidation gets the removed translation";
     end;
-    if completed then
+    if completed | isundefined(changed) then
       assert r.value = host[r.page]
-        "response after completion differs from the host table";
+        "response differs from an unchanged host table";
+    elsif r.page != changed then
+      assert r.value = host[r.page]
+        "response differs from an unchanged host table";
     end;
   end;
   for i: Slot do
@@ -238,7 +241,7 @@ ruleset offer0: Offer; offer1: Offer; beat: boolean; command: CommandChoice do
     fill_writes := fill_passes & banks_free & !probe_writes;
     waiting_write := (phase = BankPass & !probe_writes) | (fill_passes & !fill_writes);
 
-    -- responses, in order; the output register bypasses the reorder buffer
+    -- responses in order, the output register bypassing the reorder buffer
     for x: PortId do
       if port[x].count > 0 then
         if port[x].request[0].stage >= 4 &
@@ -329,7 +332,7 @@ ruleset offer0: Offer; offer1: Offer; beat: boolean; command: CommandChoice do
       undefine f1_data;
     end;
 
-    -- input register to F1; the host reads the whole group at its first beat
+    -- AXI input register to F1
     if pin_valid then
       f1_data[pin_beat] := pin_value;
       f1_beats := f1_beats + 1;
@@ -413,7 +416,7 @@ ruleset offer0: Offer; offer1: Offer; beat: boolean; command: CommandChoice do
       end;
     end;
 
-    -- acceptances; a compare before t0 + 4 is made at the grant register
+    -- acceptances
     for x: PortId do
       if x = 0 then
         offer := offer0;
@@ -432,6 +435,7 @@ ruleset offer0: Offer; offer1: Offer; beat: boolean; command: CommandChoice do
         port[x].request[i].drain := false;
       end;
     end;
+    -- range compare at an earlier edge, for RANGE_EDGE below 4
     if RANGE_EDGE < 4 then
       for x: PortId do
         for a: Slot do

@@ -1,0 +1,495 @@
+Protocol
+========
+
+Misses, faults, leaf allocation, reclaims, resumes and invalidations are a
+coherence protocol between the two ports, the fault tracker, the invalidation
+engine, the translation banks, host memory and the driver. Its rules are the
+race rules of the Specification chapter (section Race rules) together with
+rules P1 to P5 below, which the models added. We check them with two Murphi
+models, run by rumur, before the tracker and invalidation RTL is written.
+
+* ``model/mtt_messages.m`` follows the messages: misses and merges, slot and
+  PTE-group reads and their beats, leaf allocation, fills, fault events,
+  resumes, invalidations, the idle sweep and the set-full reclaim, with the
+  driver changing host memory in between. Every step is atomic, and a message
+  that its receiver's state does not expect is an error.
+* ``model/mtt_pipeline.m`` follows the hit pipeline, the fill path and the
+  purge cycle by cycle, with the banks, the tracker entry, the fill stations
+  F1 and F2, the range registers and the reorder buffers it reads and writes,
+  and only the stalls and bypasses of the Specification chapter (sections
+  Hit pipeline and Invalidation).
+
+Both run outside CI with ``make model``.
+
+Rules as checked
+----------------
+
+A model fails on the first violated rule, when its state graph holds a state
+from which the protocol cannot finish, or when a cover (a collision that the
+run must reach) is never reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 12 12
+
+   * - group
+     - rule
+     - messages
+     - pipeline
+   * - ownership
+     - No two live tracker entries track the same page (M1).
+     - yes
+     -
+   * - ownership
+     - At most one entry holds a fault for a page, and at most one for a
+       region, so one event is posted per held fault.
+     - yes
+     -
+   * - ownership
+     - A leaf is named by exactly one valid or pending slot-cache way, or is
+       free (L1). A valid bank entry names an allocated leaf of its own
+       region (L2).
+     - yes
+     -
+   * - data
+     - A response to a request accepted at or after the acceptance edge A of
+       an invalidation never carries a translation that it removed (I1).
+     - yes
+     - yes
+   * - data
+     - A response whose handshake follows the completion pulse never carries
+       a removed translation, and no bank holds one after the completion.
+     - yes
+     - yes
+   * - data
+     - For a page the driver has not changed since the last completion that
+       covered it, a response and a bank entry carry exactly the host table's
+       mapping.
+     - yes
+     - yes
+   * - data
+     - No fill writes a removed translation after the bank pass (F1, I3).
+     -
+     - yes
+   * - data
+     - A request accepted after a resume of a page (or region) that the
+       driver made present gets no FAULT, unless the driver changed it again.
+     - yes
+     -
+   * - messages
+     - A beat arrives only for an entry reading that kind of table, an AXI ID
+       has one read outstanding, an entry is freed only with no read
+       outstanding, a miss message finds its request, and no station or bank
+       takes two words in one cycle.
+     - yes
+     - yes
+   * - progress
+     - From every state, a state with no request waiting and no invalidation
+       active can be reached: every request is answered and every
+       invalidation completes.
+     - yes
+     - yes
+
+Progress is a rumur liveness property, so it finds deadlocks and livelocks
+from which no continuation escapes. It does not find starvation by an unfair
+environment (for example ports that read one bank for ever). The freed-cycle
+rule of the Specification chapter (section Hit latency bound, rule 3) is what
+prevents that, and the testbench measures it.
+
+Rules added by the models
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+P1
+   A resume command marks stale every tracker entry of its page (with bit 108,
+   of its region) whose AXI read is outstanding, as an invalidation does (I2).
+   The stale read answers nothing and is issued once more. Without this a
+   read that the host served before the driver's table write answers FAULT
+   to a request accepted after the resume.
+P2
+   A slot read that finds the slot not present, while another entry already
+   holds a region fault for that region, answers its requests FAULT and frees
+   its entry without an event. Under I4 a fresh slot read and an older stale
+   one of the same region can both find the slot absent.
+P3
+   A stale read of an entry whose region lies wholly in the active range is
+   followed by a slot read, which makes the entry an I4 miss. It is not
+   followed by a second read of the PTE group through the leaf context,
+   because the driver may have changed the slot.
+P4
+   An entry whose leaf is freed under its read (reclaim, set-full reclaim, or
+   the slot pass of a whole-region invalidation) answers nothing from that
+   read. After the read's last beat it looks up its page again as a new miss:
+   it merges into a held region fault, takes the I4 path, or allocates.
+P5
+   An I4 entry never writes its fill, even when the invalidation completes
+   before its group arrives, because it holds no leaf to tag the entries with.
+
+Message model
+-------------
+
+Each rule of the model is one message taking effect at its receiver. A
+request is looked up against the slot cache and the banks and, on a miss,
+merges into an entry, is answered FAULT by a held entry, takes a new entry or
+is answered RETRY, all in the step that accepts it. Both ports can offer one
+page in the same step, which must give one entry. An entry reserves a leaf
+and a way at its slot-cache miss, reads the slot, turns the way valid and
+reads the PTE group, or waits for a pending way of its region. The host
+reads a slot some time before its beat returns, and a group when it sends
+the first beat, so that the second beat can arrive after the driver has
+changed the table. Beats of one ID keep their order, and beats of different
+IDs interleave freely. A beat fills its page under F1, and the last beat
+answers the waiting requests (F2) or issues the read again when it is stale.
+A page that is not present makes the entry hold and post its event in the
+same step.
+
+The driver changes one PTE (to another frame or to not present) or one slot
+at a time, and starts a new change only after an invalidation has removed
+the last one. It invalidates any range within one region, or both regions,
+that covers a changed page. It resumes a page or region after its event, or
+right after making it present, before any event has arrived. The idle sweep
+may reclaim any leaf named by a valid way at any step while no invalidation
+is active, which covers every interval and age. A set-full miss reclaims the
+victim's leaf in the same step when the engine is free.
+
+An invalidation is accepted and marks the tracker in one step (I2). The
+purge is one step: the slot pass frees the leaf of every region wholly in the
+range (P4 for its entries), the bank pass clears the range, and every request
+accepted and not yet answered is marked. The completion follows when all
+marked requests have left (step 6 of the Specification chapter, section
+Invalidation).
+
+.. list-table:: Sizes of the message model
+   :header-rows: 1
+
+   * - item
+     - design
+     - model
+   * - ports and outstanding requests
+     - 2, 32 each
+     - 2, 1 each
+   * - tracker entries
+     - ``TRACKER_ENTRIES``
+     - 2
+   * - leaf contexts
+     - 512
+     - 2
+   * - slot-cache ways in the set of the key's regions
+     - 4
+     - 1
+   * - keys, regions
+     - 512, 2\ :sup:`18` per key
+     - 1, 2
+   * - pages in a PTE group, beats
+     - 8, 2
+     - 2 pages in 2 beats (region 0), 1 page in 1 beat (region 1)
+   * - mappings of a page
+     - any PFN or not present
+     - ``MapA``, ``MapB`` or not present
+   * - host table changes
+     - any
+     - 2 per run, one at a time
+
+Page 0 and region 1 start unmapped, so that a resume scenario needs only one
+change. Page 1 starts mapped, and its PTE travels in the second beat. A
+single way for two regions makes every miss to the other region a set-full
+miss.
+
+The message model leaves out the context caches as separate state (they are
+copies of the slot cache and change with it in one step here), keys, rights,
+bounds and access errors, BUS_ERROR, a full event queue, the order of event
+writes against responses, a second invalidation waiting in the command
+register, the generation number (with one group per leaf it makes the same
+fills stale as the stale mark), leaf exhaustion (not reachable with two
+leaves and one way), the used array and reset.
+
+Pipeline model
+--------------
+
+The pipeline model changes state once per clock edge. At each edge it takes
+a request or none on each port, an AXI beat or none, and at most once per run
+the driver's change of page 1 together with the acceptance of an
+invalidation of page 1 alone or of the whole group. It follows the edges of
+the Specification chapter.
+
+.. list-table:: Edges in the pipeline model
+   :header-rows: 1
+
+   * - edge
+     - request accepted at t0
+     - invalidation accepted at A
+   * - t0, A
+     - input register, then arbitration for the bank
+     - command register
+   * - t0 + 1
+     - grant register, or the request stays and its port takes nothing for
+       a cycle
+     - first broadcast station
+   * - t0 + 2, A + 2
+     - SRAM inputs: the bank is read at this edge
+     - tracker range register, stale marks (I2)
+   * - t0 + 3, A + 3
+     - bank result register
+     - range registers of both ports
+   * - t0 + 4
+     - output register, after the range compare that may make it a miss
+     - waiting for empty fill stations, slot pass, bank pass
+   * - t0 + 5
+     - response handshake (``rsp_ready`` is always high), or the miss goes
+       over the miss station
+     - drain, completion
+
+A miss reaches the tracker one station later, and its completion reaches the
+reorder buffer one station after the tracker answers. Beats land in the AXI
+input register and then in F1, which collects the group. A complete group
+answers its requests (F2) and moves to F2, where it waits for a freed cycle
+at both banks. F1 is checked at that write: the entry is not stale, the
+generation read at issue equals the leaf's, and the ports' range registers
+hold no active invalidation. A group that fails is dropped at once. A fill or
+probe that finds a port reading a bank waits and lowers ``req_ready`` on both
+ports for the next cycle. The probe goes before a waiting fill. The entry is
+freed when its group is written or dropped, and a miss to its page in the
+meantime is answered RETRY.
+
+.. list-table:: Sizes of the pipeline model
+   :header-rows: 1
+
+   * - item
+     - design
+     - model
+   * - outstanding requests
+     - 32 per port
+     - rx 2, tx 1
+   * - translation banks
+     - 8
+     - 2, one page each, written in one freed cycle
+   * - tracker entries, leaves
+     - ``TRACKER_ENTRIES``, 512
+     - 1, 1
+   * - invalidations
+     - any
+     - one per run, over page 1 (page 0 would mirror it)
+   * - requests after completion
+     - any
+     - none, since the banks are checked instead
+
+The pipeline model leaves out faults, slots, leaf allocation and reclaims
+(the message model's), context-cache refills, ring writes, ``rsp_ready`` low,
+more than one tracker entry (so at most one group is in the fill stations),
+the probe's separate read and clear cycles, and the one-station difference
+between the north and south banks.
+
+Runs
+----
+
+``make model`` (or ``make -C model``) generates the C of each model with
+``rumur --threads 4 --pack-state off --deadlock-detection stuck``, compiles it
+with ``cc -O2 -mcx16 -pthread`` into ``build/model/``, runs it under a limit
+of 300 s (``TIMEOUT``) and fails if a model reports an error, runs out of
+time or crashes. The figures below are from that command on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``mtt_messages``
+     - 7,355,311
+     - 29,733,110
+     - 227 s, of which about 70 s is the search and the rest the proof of
+       the liveness property
+     - no error, all 8 covers reached
+   * - ``mtt_pipeline``
+     - 716,965
+     - 1,395,968
+     - 95 s
+     - no error, all 6 covers reached
+
+The message model was cut down to fit five minutes: one outstanding request
+per port (two on rx gave 10.4 million states and 317 s with one change), two
+changes, changes only to ``MapB`` or not present, and no range that covers
+one region partly and the other wholly.
+
+What the models catch
+^^^^^^^^^^^^^^^^^^^^^
+
+Each model has one deliberate fault behind a constant that is false in the
+committed file. Setting it to true makes ``make model`` fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - constant
+     - fault
+     - result
+   * - ``BUG_REFETCH_STALE`` in ``mtt_messages.m``
+     - A read issued again while its invalidation is active is stale again.
+       A miss accepted before the purge then never gets its answer, and the
+       completion waits for it (row S2 of the Design review chapter).
+     - liveness property violated after 5,440,858 states and 382 s, run
+       with ``make model TIMEOUT=600`` because it passes the 300 s limit
+   * - ``BUG_CHECK_AT_F1_ONLY`` in ``mtt_pipeline.m``
+     - F1 is checked when the group leaves F1, not at the bank write, and
+       the purge does not wait for empty fill stations (the design before
+       row R2's fix).
+     - ``stale translation written after the purge`` after 164,181 states
+       and 3 s
+
+We also ran the models with single rules removed, to see that each rule is
+needed. The files were changed by hand for these runs and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - change
+     - model
+     - result
+   * - stale mark compares with the entry's own page only (row R2)
+     - messages
+     - an old translation after completion (C3)
+   * - resume does not mark reads in flight (no P1), page and region
+     - messages
+     - FAULT after the resume (C1, C2)
+   * - no I4, or no P3
+     - messages
+     - old translation for a request accepted after A (C4)
+   * - no P2
+     - messages
+     - two region faults held for one region (C5)
+   * - completion without the drain of step 6
+     - both
+     - old translation after completion (C7)
+   * - a slot change removed by a range over part of its region
+     - messages
+     - old translation after completion, which is why the driver must
+       invalidate the whole region
+   * - range compare in the cycle to t0 + 3 (or earlier)
+     - pipeline
+     - old translation for the request accepted at A (C8)
+   * - every read issued again while the tracker holds the range is stale
+     - pipeline
+     - liveness property violated (C6)
+   * - no wait for empty fill stations, F1 still at the bank write
+     - pipeline
+     - no error (688,928 states)
+   * - wait for empty fill stations, no F1 at the bank write
+     - pipeline
+     - no error (779,451 states)
+
+The last two rows show that I3 and F1 at the bank write each close row R2's
+race alone. We keep both: the generation in F1 also covers a leaf that is
+reclaimed and allocated again while a group for it is in F2, which the
+pipeline model leaves out.
+
+Findings and decisions
+----------------------
+
+The models found three gaps in the rules of the Specification chapter, which
+P1 to P3 close. P1 came from a resume that freed nothing because the entry
+was still reading, P2 from two slot reads of one region under I4, and P3 from
+a stale read that I2 issued again through a leaf whose slot had changed. They
+also confirmed two choices that have no slack: the port compares the range
+in the cycle to t0 + 4, one edge after the range arrives at A + 3, and the
+driver must invalidate a whole region after changing its slot.
+
+We decided the following where the earlier chapters leave a choice.
+
+* An entry whose leaf is freed under its read restarts as a new miss (P4),
+  and an I4 entry never fills (P5).
+* The sweep and the set-full reclaim are checked as if they could reclaim any
+  valid leaf at any time, so no ageing setting can make a reclaim unsafe.
+* A held entry posts its event at once. Whether an event of a hold that an
+  invalidation freed is still written does not matter to the protocol: a
+  resume that finds no held entry does nothing.
+* At a freed cycle the probe goes before a waiting fill. With I3 no fill of
+  the range can wait there, so the order only matters without it.
+* A new miss to the page of an entry that has answered and waits only for
+  its fill is answered RETRY. The interface allows RETRY whenever no entry
+  is free.
+
+Testbench cases
+---------------
+
+Each counterexample becomes a directed case of the race workload. Pages are
+named by their group g (pages 8g to 8g + 7, beat 0 holding 8g to 8g + 3 and
+beat 1 holding 8g + 4 to 8g + 7). The host model must be able to serve a
+read with the data it held when it accepted the AR, after the driver has
+changed the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - case
+     - scenario at the ports
+     - expected
+   * - C1
+     - The PTE of page 8g is not present. An rx request to 8g misses, and the
+       host accepts the AR for group g, keeps the old data and holds R. The
+       driver writes the PTE present and sends a resume of 8g, which
+       completes. A tx request to 8g is accepted. The host then returns both
+       beats.
+     - rx gets FAULT or OK, and tx gets OK with the new PFN. A second AR
+       with the same ID follows the old beats (P1).
+   * - C2
+     - As C1, but the slot of the region is not present, the host holds a
+       slot AR, and the resume has bit 108 set.
+     - tx gets OK with the new PFN after a second slot AR (P1).
+   * - C3
+     - Page 8g + 5 is mapped to N0. An rx request to 8g misses, and the host
+       returns beat 0 and holds beat 1 with the old data. The driver remaps
+       8g + 5 to N1 and invalidates 8g + 5 alone. The host returns beat 1
+       after the acceptance, before or after the probe. A request to 8g + 5
+       follows the completion pulse.
+     - rx gets OK for 8g, and the request to 8g + 5 gets N1, never N0
+       (row R2).
+   * - C4
+     - A region is mapped and a miss to page P in it has its group AR
+       accepted. The driver clears the slot and invalidates the whole
+       region. A tx request to P is accepted after A and merges. The host
+       returns the old group.
+     - tx gets FAULT after a slot AR that follows the old beats (P3).
+       Requests to the region after the completion get FAULT, with one region
+       event.
+   * - C5
+     - The slot of a region is cleared and the whole region invalidated.
+       Two pages of the region miss, one accepted before A with its slot AR
+       held by the host and one after A. The host returns both slot reads as
+       not present.
+     - both FAULT, one region fault event (P2).
+   * - C6
+     - An rx request to page P misses with its AR accepted and R held, and an
+       rx request to page Q hits behind it. The driver remaps P and
+       invalidates P. The host returns the old group after A + 2, and the
+       second read of P while the invalidation still waits.
+     - P gets the new PFN, Q its response after P, then the completion
+       pulse. The same with every read delayed to the limit of the host
+       model (row S2).
+   * - C7
+     - An rx request to page P hits the old translation in the cycles just
+       before A, and ``rsp_ready`` is low until well after the bank pass.
+     - ``cmd_done_valid`` only after that response's handshake (step 6).
+   * - C8
+     - Page P is in the banks with its old PFN. The driver remaps P, and the
+       invalidation of P and an rx request to P are accepted at the same
+       edge A.
+     - the request is a miss (an AR for P's group follows) and gets the new
+       PFN.
+   * - C9
+     - An rx request to page P misses. The host returns both beats of its
+       group so that the group reaches F2 one or two edges before A, while
+       both ports stream hits to the banks so that the fill waits for a freed
+       cycle. The driver remaps a page of the group and invalidates it.
+     - no old translation after the completion pulse, and none for a request
+       accepted after A.
+   * - C10
+     - A miss to page P has its group AR accepted. Another region's miss in
+       the full set reclaims P's leaf (or the idle sweep does, with
+       ``sweep_period`` short and ``idle_limit`` 1) before the host returns
+       the beats.
+     - P answered from a new slot AR and group AR (P4), and no later hit on
+       the old leaf's entries.

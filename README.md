@@ -11,8 +11,8 @@ block at 1.0 GHz with 18 SRAM macros.
 The specification is in `doc/` (reStructuredText): `doc/specification.rst`
 for the design, floorplan and clocking, `doc/interface.rst` for everything
 seen at the ports and registers, `doc/bus_plan.rst`, `doc/integration.rst`
-and `doc/design_review.rst`. The Murphi models of the translation protocol
-are in `model/`; their chapter of the specification is not written yet.
+and `doc/design_review.rst`. `doc/protocol.rst` states the translation
+protocol as the Murphi models in `model/` check it (`make model`).
 
 ![placement](runs/place.png)
 
