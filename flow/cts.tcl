@@ -63,7 +63,7 @@ proc along {path distance} {
   }
   return [lrange $path end-1 end]
 }
-set trunk_buffers 5
+set trunk_buffers 3
 set net [get_nets [[[$block findBTerm core_clk] getNet] getName]]
 for {set index 0} {$index < $trunk_buffers} {incr index} {
   set point [along $path [expr {$length * $index / ($trunk_buffers - 1)}]]
@@ -75,23 +75,16 @@ for {set index 0} {$index < $trunk_buffers} {incr index} {
 set trunk_end [sta::sta_to_db_net $net]
 
 # clock gates
-# A gate with a few dozen registers drives them itself, sized to its load, so that they sit
-# one gate delay behind the trunk's leaves instead of a gate and a subtree. Larger gates get
-# a tree of their own. The tree builder loses escaped names, so gated nets are renamed.
+# Each gate's branch is built as a tree of its own, so the trunk end, every gate output and
+# ring_clk are named. The tree builder loses escaped names, so gated nets are renamed.
 set tree_nets [list [$trunk_end getName] [[[$block findBTerm ring_clk] getNet] getName]]
 set gate_count 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  $gated rename gated_clock_[incr gate_count]
-  set sinks [expr {[llength [$gated getITerms]] - 1}]
-  if {$sinks > 64} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    $gated rename gated_clock_[incr gate_count]
     lappend tree_nets [$gated getName]
-    continue
   }
-  set size [expr {$sinks <= 16 ? 2 : $sinks <= 32 ? 3 : 5}]
-  regexp {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] flavour
-  $inst swapMaster [[ord::get_db] findMaster ICGx${size}$flavour]
 }
 
 # register trees

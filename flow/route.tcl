@@ -11,7 +11,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # global route, then repair on its parasitics
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_route.congestion.rpt
+# Timing-driven global routing took over an hour in its maze passes, so the router works on
+# congestion alone and repair follows on its parasitics.
+global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion -verbose \
+  -congestion_report_file $reports/5_route.congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
@@ -26,6 +29,17 @@ report_stage 5_global_route
 # detailed route
 detailed_route -output_drc $reports/5_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter 64 -verbose 1
+
+# router violations, wire by layer and the core_clk trunk's layers
+set violations 0
+if {[file exists $reports/5_route.drc.rpt]} {
+  set drc [open $reports/5_route.drc.rpt]
+  set violations [regexp -all {violation type} [read $drc]]
+  close $drc
+}
+puts "route: $violations router violations"
+report_wire_length -summary -detailed_route
+report_wire_length -net clock_trunk* -detailed_route -verbose -file $reports/5_route.trunk.rpt
 
 # fill
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
