@@ -746,22 +746,22 @@ adds a 2.16 um margin on each side. After placement, with taps and repair
 cells, run 03 reports 57.5%.
 
 The drawing shows the core with north up, not to scale. The macro rows are
-42 um tall. The key table is 84 um tall and stands in the south row under the
-AXI pins, with no north-row macro above it.
+42 um tall. The key table is 84 um tall and stands at the west end of the
+south row, with no north-row macro above it.
 
 ::
 
-                 north: AXI4 pins over the key column
-   +--------+-----------+-----------+-----------+-----------+-----------+---+---+
-   | cmd,   |LEAF0 LEAF1|           |SLOT0 SLOT1| TC0   TC1 | TC2   TC3 |ROB|   |
-   | inval  |           | AXI       |           |           |           |rx |   |
-   | engine +-----------+ master    +-----------+-----------+-----------+---+   |
-   |        |  fault    +-----------+  crossbar,           rx port              |  east: rx
-   |        |  tracker  | KEY0 KEY1 |                       tx port             |  east: tx
-   | ring,  |           |           +-----------+-----------+-----------+---+   |
-   | config |           |           |SLOT2 SLOT3| TC4   TC5 | TC6   TC7 |ROB|   |
-   |        |           |           |           |           |           |tx |   |
-   +clk-----+-----------+-----------+-----------+-----------+-----------+---+---+
+                               north: AXI4 pins over the gap
+   +--------+-----------+-------+-----------+-----------+-----------+---+---+
+   | cmd,   |LEAF0 LEAF1|  AXI  |SLOT0 SLOT1| TC0   TC1 | TC2   TC3 |ROB|   |
+   | inval  |           |master |           |           |           |rx |   |
+   | engine +-----------+-------+-----------+-----------+-----------+---+   |
+   +-----------+                fault tracker, crossbar,   rx port          |  east: rx
+   |  KEY0 KEY1|                                           tx port          |  east: tx
+   |           |  ring,          +-----------+-----------+-----------+---+   |
+   |           |  config         |SLOT2 SLOT3| TC4   TC5 | TC6   TC7 |ROB|   |
+   |           |                 |           |           |           |tx |   |
+   +clk--------+-----------------+-----------+-----------+-----------+---+---+
       south: ring, reset, test and scan pins, core_clk at the corner
 
 Macros sit flush with the north and south core edges in R0 or MY, and none is
@@ -769,7 +769,7 @@ rotated. Their signal pins are on M4 along one long edge (the west edge in
 R0). Each pair is mirrored (MY on the west, R0 on the east) to face one
 shared pin channel of 10 um, which carries only buffers and repair cells
 under a soft blockage. Unpaired backs abut. Macros obstruct only M1 to M4, and
-M5 to M7 route over them. The positions below are those of run 03, in core
+M5 to M7 route over them. The positions below are those of run 04, in core
 coordinates.
 
 .. list-table::
@@ -781,17 +781,21 @@ coordinates.
      - north row
      - south row
    * - west strip
-     - 0 to 44.5
+     - 0 to 9.9
      - command port, invalidation engine
-     - ring node, configuration
+     - clock root
+   * - key
+     - 9.9 to 57.3
+     - command port, invalidation engine
+     - KEY0 (MY), KEY1 (R0), 84 um tall, 14 um channel
    * - leaf
-     - 44.5 to 88.0
+     - 59.2 to 102.3
      - LEAF0 (MY), LEAF1 (R0)
-     - tracker rows
-   * - AXI and key
-     - 88.0 to 133.8
+     - ring node, configuration, tracker rows
+   * - AXI
+     - 102.3 to 133.9
      - AXI master rows, no macro
-     - KEY0 (MY), KEY1 (R0), 84 um tall
+     - tracker rows
    * - slot
      - 133.9 to 177.4
      - SLOT0 (MY), SLOT1 (R0)
@@ -814,12 +818,15 @@ coordinates.
      - tx port registers
 
 The middle band between the rows is 143.1 - 2 x 42 = 59.1 um tall and holds
-the port pipelines, the crossbar, the fill path and most of the tracker. Above
-the key table the space stays open up to the north edge, and the buses
-between the west and east halves cross there. The translation banks sit at
-the east end, next to the ports. The slot cache and the key table are next to
-them for the refill path. The leaf table, the command port and the engine are
-at the west end. Rows keep 2 um off every macro, with tap cells every 25 um.
+the port pipelines, the crossbar, the fill path and most of the tracker. West
+of the slot cache the south row is open, and the tracker, the ring node and
+the configuration registers spread over it. The translation banks sit at the
+east end, next to the ports, with the slot cache beside them for the refill
+path. The key table stands in the southwest corner, where it blocks no traffic
+between the west and east halves. In the first floorplans it stood in the
+middle of the south row, and global routing overflowed across it, since only
+M6 was left for the horizontal traffic over its 84 um (run 04). Rows keep
+2 um off every macro, with tap cells every 25 um.
 
 Note that a north-row macro, in R0 or MY, has its address and control pins near
 its north end, about 40 um from the middle band. The request crossbar climbs
@@ -841,7 +848,7 @@ North and south pins are on M5, east and west pins on M4.
    * - north
      - ``axi_*``
      - 708
-     - 90 um centred over the key column
+     - 90 um centred over the gap between the leaf table and the slot cache
    * - east
      - ``rx_req_*``, ``rx_rsp_*``
      - 182
@@ -853,7 +860,7 @@ North and south pins are on M5, east and west pins on M4.
    * - west
      - ``cmd_*``
      - 139
-     - middle 80 um of the edge
+     - above the key table
    * - south
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``core_rst_n``,
        ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8]``,

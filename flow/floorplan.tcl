@@ -80,7 +80,6 @@ set rob_tx [macros_of fakeregfile_32x46 *tx* 1]
 # so that their M4 pins face a shared channel, and unpaired backs abut.
 set channel 10.0
 set east_strip 15.0
-set minimum_west_column 5.0
 
 # A macro's origin goes on the 0.432 um grid common to sites and M5 tracks, and on the M4
 # pitch, so that its M4 pins sit on tracks. Returns the macro's west edge.
@@ -121,20 +120,32 @@ set north [list gap $east_strip \
   [lindex $slot 1] R0 gap $channel [lindex $slot 0] MY]
 set south [list gap $east_strip \
   $rob_tx MY [lindex $tc 7] R0 gap $channel [lindex $tc 6] MY [lindex $tc 5] R0 gap $channel [lindex $tc 4] MY \
-  [lindex $slot 3] R0 gap $channel [lindex $slot 2] MY [lindex $key 1] R0 gap $channel [lindex $key 0] MY]
+  [lindex $slot 3] R0 gap $channel [lindex $slot 2] MY]
 set north_west [place_row 1 $north]
-set key_west [place_row 0 $south]
+set south_west [place_row 0 $south]
 
-# The leaf table stands at the west end of the north row, and stops short of the key table,
-# so that the middle band stays open above it. What is left west of the leaf table is the
-# command port's column.
-set leaf_east [expr {$key_west - 2.0}]
-set leaf_x [place_macro_at [lindex $leaf 1] [expr {$leaf_east - [macro_width [lindex $leaf 1]]}] \
+# key table at the southwest end
+# The key table is twice as tall as the other SRAMs. Standing in the middle of the south row it
+# left only M6 for the traffic between the west and east halves, and global routing overflowed
+# there. At the west end it blocks no through traffic. A column stays free west of it for the
+# clock root and the ring pins' logic, and its pin channel is wider than the others because
+# both macros' 267 pins leave it upward.
+set west_column 10.0
+set key_channel 14.0
+set key_x [place_macro_at [lindex $key 0] [expr {$x0 + $west_column}] $y0 MY]
+set key_east [place_macro_at [lindex $key 1] [expr {$key_x + [macro_width [lindex $key 0]] + $key_channel}] $y0 R0]
+set key_east [expr {$key_east + [macro_width [lindex $key 1]]}]
+set key_top [expr {$y0 + [macro_height [lindex $key 0]]}]
+
+# The leaf table stands in the north row just east of the key table, so that no macro closes the
+# band above the key table, and the AXI pins come down through the gap between it and the slot
+# cache. What is left west of it is the command port's column.
+set leaf_x [place_macro_at [lindex $leaf 0] [expr {$key_east + 2.0}] [expr {$y1 - [macro_height [lindex $leaf 0]]}] MY]
+set leaf_east [place_macro_at [lindex $leaf 1] [expr {$leaf_x + [macro_width [lindex $leaf 0]] + $channel}] \
   [expr {$y1 - [macro_height [lindex $leaf 1]]}] R0]
-set leaf_x [place_macro_at [lindex $leaf 0] [expr {$leaf_x - $channel - [macro_width [lindex $leaf 0]]}] \
-  [expr {$y1 - [macro_height [lindex $leaf 0]]}] MY]
-if {$leaf_x - $x0 < $minimum_west_column} {
-  error "floorplan: the west column is [expr {$leaf_x - $x0}] um wide, under $minimum_west_column um"
+set leaf_east [expr {$leaf_east + [macro_width [lindex $leaf 1]]}]
+if {$north_west - $leaf_east < 20.0} {
+  error "floorplan: the gap under the AXI pins is [expr {$north_west - $leaf_east}] um wide, under 20 um"
 }
 set axi_gap [list $leaf_east $north_west]
 
@@ -169,9 +180,9 @@ set_io_pin_constraint -pin_names [get_ports axi_*] \
   -region top:[expr {$axi_center - $axi_span / 2}]-[expr {$axi_center + $axi_span / 2}]
 set_io_pin_constraint -pin_names [get_ports rx_*] -region right:[expr {$middle + 2}]-[expr {$y1 - 2}]
 set_io_pin_constraint -pin_names [get_ports tx_*] -region right:[expr {$y0 + 2}]-[expr {$middle - 2}]
-set_io_pin_constraint -pin_names [get_ports cmd_*] -region left:[expr {$middle - 40}]-[expr {$middle + 40}]
+set_io_pin_constraint -pin_names [get_ports cmd_*] -region left:[expr {$key_top + 2}]-[expr {$y1 - 2}]
 set_io_pin_constraint -pin_names [get_ports {ring_* core_rst_n ring_rst_n scan_en test_mode scan_in[8] scan_out[8]}] \
-  -region bottom:[expr {$x0 + 4}]-[expr {$key_west - 4}]
+  -region bottom:[expr {$key_east + 4}]-[expr {$south_west - 4}]
 place_pin -pin_name core_clk -layer M5 -location [list [expr {$x0 + 0.5}] 0] -force_to_die_boundary
 for {set index 0} {$index < $scan_core_chains} {incr index} {
   set x [expr {$x0 + ($index + 0.5) * $core_width / $scan_core_chains}]

@@ -1,4 +1,4 @@
-# Illkirch-MTT GDS: the final DEF with the kit's cell layouts; klayout -zz -r flow/gds.py -rd platform=... -rd build=...
+# Illkirch-MTT GDS from the final DEF and the kit's cell layouts (klayout -zz -r flow/gds.py -rd platform=DIR -rd build=DIR)
 import os
 import pya
 

@@ -122,8 +122,8 @@ foreach inst $macros {
 }
 pass "[llength $channels] pin channels between mirrored pairs"
 
-# units in their places: translation banks east, key table south under the north gap,
-# leaf table at the west end of the north row
+# units in their places: translation banks east, key table at the west end of the south row with
+# no macro over it, leaf table in the north row
 proc unit_of {inst} {
   set name [$inst getName]
   switch -glob -- "[[$inst getMaster] getName] $name" {
@@ -155,6 +155,11 @@ foreach inst $macros {
     key {
       if {$inst ni $south} {
         fail "key table [$inst getName] is not in the south row"
+      }
+      foreach other $south {
+        if {[unit_of $other] ne "key" && [lindex [edges $other] 0] < $x1} {
+          fail "[$other getName] stands west of the key table"
+        }
       }
       foreach other $north {
         lassign [edges $other] ox0 oy0 ox1 oy1
@@ -277,13 +282,22 @@ if {$misplaced} {
 } else {
   pass "every pin on its edge, core_clk at the southwest corner"
 }
-foreach inst $macros {
-  if {[unit_of $inst] eq "key"} {
-    lassign [edges $inst] x0 y0 x1 y1
-    if {$axi_x1 < $x0 || $axi_x0 > $x1} {
-      fail "the AXI pins do not reach over the gap above the key table"
-    }
+set gap_x0 0
+set gap_x1 1e9
+foreach inst $north {
+  lassign [edges $inst] x0 y0 x1 y1
+  if {[unit_of $inst] eq "leaf"} {
+    set gap_x0 [expr {max($gap_x0, $x1)}]
   }
+}
+foreach inst $north {
+  lassign [edges $inst] x0 y0 x1 y1
+  if {$x0 >= $gap_x0} {
+    set gap_x1 [expr {min($gap_x1, $x0)}]
+  }
+}
+if {$axi_x1 < $gap_x0 || $axi_x0 > $gap_x1} {
+  fail "the AXI pins do not reach over the gap between the leaf table and the slot cache"
 }
 
 # layers: signals on M1 to M7, supplies with an M8 and M9 mesh and their pins on M9
