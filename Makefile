@@ -25,14 +25,21 @@ model:
 	$(MAKE) -C model
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # constraints and taps on the placed design
 early: build/mtt/3_1_global.odb
 	$(SIGNOFF) run signoff/mtt.toml --early build/mtt/3_1_global.odb -j $(THREADS) --out build/signoff/early
 
-# full rebuild from a clean checkout, then the whole sign-off and our own checks
-signoff: final
-	$(SIGNOFF) run signoff/mtt.toml -j $(THREADS)
+# full rebuild from a clean checkout to GDS and the hand-off views, then the whole sign-off,
+# recorded into runs/signoff.csv, and our own checks; every part runs, and any failure fails
+signoff: views
+	status=0; \
+	$(SIGNOFF) run signoff/mtt.toml -j $(THREADS) --record || status=1; \
+	for check in check-scan check-reset check-targets check-bus-plan; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

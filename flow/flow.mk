@@ -20,7 +20,7 @@ export MTT_LIBS := $(LIBS)
 export MTT_REPORTS := $(REPORTS)
 export MTT_PLATFORM := $(PLATFORM_DIR)
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan FORCE
+.PHONY: synth floorplan place cts route final views ci-flow check-floorplan FORCE
 
 synth: $(MTT_BUILD)/1_synth.v
 floorplan: $(MTT_BUILD)/2_floorplan.odb
@@ -28,6 +28,7 @@ place: $(MTT_BUILD)/3_place.odb $(MTT_BUILD)/3_place.png
 cts: $(MTT_BUILD)/4_cts.odb
 route: $(MTT_BUILD)/5_route.odb
 final: $(MTT_BUILD)/6_final.gds
+views: $(MTT_BUILD)/views/mtt_ff.lib
 
 # Content stamps: a stage runs again when a hash of its inputs changes, never for a newer date.
 # The inputs are prerequisites too, so that an earlier stage is brought up to date first.
@@ -94,6 +95,12 @@ $(MTT_BUILD)/6_final.odb: $(STAMPS)/final.sum | $(LIB_FILES)
 $(MTT_BUILD)/6_final.gds: $(MTT_BUILD)/6_final.odb
 	$(KLAYOUT) -zz -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd build=$(MTT_BUILD) > $(LOGS)/6_gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+
+# hand-off views, one session a corner
+$(MTT_BUILD)/views/mtt_ss.lib: $(MTT_BUILD)/6_final.gds flow/views.tcl
+	MTT_VIEW_CORNER=ss $(OPENROAD_RUN) flow/views.tcl > $(LOGS)/6_views_ss.log 2>&1 || { tail -20 $(LOGS)/6_views_ss.log; exit 1; }
+$(MTT_BUILD)/views/mtt_ff.lib: $(MTT_BUILD)/views/mtt_ss.lib
+	MTT_VIEW_CORNER=ff $(OPENROAD_RUN) flow/views.tcl > $(LOGS)/6_views_ff.log 2>&1 || { tail -20 $(LOGS)/6_views_ff.log; exit 1; }
 
 # CI: synthesis through global placement, which stops on unconstrained endpoints, unmatched
 # constraints, illegal macros and unconnected supplies; then the floorplan and scan targets
