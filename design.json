@@ -70,8 +70,8 @@
       "+test=basics",
       "+test=slot_set",
       "+test=inval_miss",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=protocol",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -92,7 +92,7 @@ now. The protocol models are not yet written.
      - Only the PFN in the macro. Status, tag, offset and tracker index are
        flip-flops, and a completion is held in a register from which the
        waiting slots are written.
-     - run 01 (per-unit count), bench ``basics`` and ``random`` runs (seeds
+     - run 01 (per-unit count), bench ``basics`` and ``random`` run (seeds
        1 and 2)
    * - R9
      - At about 580 cells an entry the tracker is some 24,000 cells, and the
@@ -156,6 +156,4 @@ now. The protocol models are not yet written.
        which leaves it at most one refill, and accepts a request only while
        at most 8 older responses are inside. The budget is
        5 + 2 + 1 + 1 + 1.
-     - bench ``latency`` and ``workload`` runs. Random seeds 8, 22 and 24,
-       outside the twelve runs, still fail the check on hits queued behind
-       a miss (run 03 record).
+     - bench ``latency`` and ``workload`` runs

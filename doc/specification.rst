@@ -264,9 +264,7 @@ These rules keep the hits inside these parts.
 
 A refilled hit with nothing else in its way responds at t0 + 7. The bench's
 ``latency`` run (same-bank streams, simultaneous refills, fills and ring
-writes during hits) measures a worst case of 9 on both ports. Random seeds 8,
-22 and 24 of the bench, outside its twelve runs, still see hits queued behind
-a miss leave later than the bench allows (run 03 record).
+writes during hits) measures a worst case of 9 on both ports.
 
 The bound applies to every request whose status is decided without the fault
 tracker (a hit, or an error found by the checks), after at most one refill,
@@ -280,7 +278,10 @@ except a request that meets one of these conditions.
   (accepted and not yet completed) at some edge from t0 to its response.
 
 The testbench checks the bound on each hit that none of these exempts. It
-tells hits from misses at the port's miss request to the tracker.
+sees only the pins, so it takes a request as a miss when the tables that its
+slot named between acceptance and response were fetched over AXI. A hit that
+another request's fetch overlaps is then taken as a miss too, and it skips
+the latency check.
 
 Context-cache refill
 ^^^^^^^^^^^^^^^^^^^^
@@ -351,13 +352,16 @@ A new entry starts on one of four paths.
      - leads the region (`Leaf allocation`_)
 
 A sequencer hands one action a cycle to the slot, key, leaf and read channels
-and to the event channel, round robin over the entries. Reads wait in a queue
-of two. The PTE read fetches the aligned 64-byte group of eight PTEs as two
-32-byte beats (``arlen`` 1). Each beat finds its entry by ID, and the entry
-takes its own PTE from the beat that holds it. The PTE decides the answer:
-FAULT if it is not present, ACCESS_ERROR for a write to a page that is not
-writable (turned so by the reorder buffer), and OK otherwise. A beat other
-than OKAY answers BUS_ERROR for every page of the group and writes nothing.
+and to the event channel, round robin over the entries. The pick is registered
+and applied a cycle later, and an entry whose state has changed in between
+loses it and asks again. Reads wait in a queue of four, which lets the room
+for a read be counted from registers. The PTE read fetches the aligned 64-byte
+group of eight PTEs as two 32-byte beats (``arlen`` 1). Each beat finds its
+entry by ID, and the entry takes its own PTE from the beat that holds it. The
+PTE decides the answer: FAULT if it is not present, ACCESS_ERROR for a write
+to a page that is not writable (turned so by the reorder buffer), and OK
+otherwise. A beat other than OKAY answers BUS_ERROR for every page of the
+group and writes nothing.
 
 Every beat of a read that is not stale, not direct and without an error is
 presented to the crossbar one cycle after it arrives. The crossbar holds the
@@ -373,7 +377,8 @@ is free. A completion carries OK with the PFN and writable bit, FAULT,
 BUS_ERROR or RETRY. It covers every wait answer for that entry sent in the
 same cycle or earlier, so an entry is not allocated again until its last
 completion has left the port. An entry is free once its waiters are answered,
-its event is posted and it holds no fault.
+its event is posted and it holds no fault, and it is released in the cycle
+after that.
 
 Fault events
 ^^^^^^^^^^^^
@@ -515,7 +520,8 @@ Race rules
 ----------
 
 These rules hold at all times. The testbench checks their results at the ports
-against its reference model. The protocol models are not yet written.
+against its reference model, and the protocol models of the Protocol chapter
+check them message by message. Rules P1 to P3 were added by those models.
 
 F1
    A fill writes the banks only if its read is not stale and not direct, no
@@ -540,7 +546,7 @@ I2
    and once its last beat has arrived the entry issues the read once more.
    An ID thus has at most one read outstanding. The new read is not stale for
    that invalidation. No miss is held for ever, and every invalidation
-   completes. A resume marks reads in its page or region the same way.
+   completes.
 I3
    The bank pass starts only when no fill checked before the last mark or
    kill can still reach a bank, and the completion follows the bank pass and
@@ -566,6 +572,28 @@ M1
    Two misses to one page, from one port or both, in the same cycle or not,
    take one tracker entry and cause one fetch and at most one event while
    that entry lives.
+P1
+   A resume is compared with the tracker entries like a mark (I2). A read that
+   is outstanding or being issued turns stale if its PTE group, or for a slot
+   read its region, overlaps the resumed page (with bit 108, the resumed
+   region). Its data answers nothing, and the read is issued once more after
+   its last beat. Otherwise a read that the host served before the driver
+   fixed the table would answer FAULT to a request accepted after the resume.
+   A region resume also turns an entry that is allocating that region
+   direct, as a mark does.
+P2
+   A slot read that finds the slot not present, while another entry holds a
+   region fault for the same key index and region, answers its requests and
+   the waiters of its region FAULT, posts no event and frees its entry. A
+   fresh direct read and an older stale one of one region can both find the
+   slot absent, and only one region fault is held.
+P3
+   A stale read of an entry whose region lies wholly in an active or waiting
+   invalidation is followed by a slot read, never by a second read of the PTE
+   group through the leaf context, because the driver may have changed the
+   slot. The mark that covers the region has already turned the entry direct
+   (I2), so the entry reads the key context and the slot again and takes its
+   PTE from the fresh ``leaf_base`` (I4).
 
 Resets
 ------

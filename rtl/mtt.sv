@@ -176,7 +176,6 @@ module mtt (
   logic [7:0]   clear_index;
   logic         inval_active;
   logic [7:0]   entries_used;
-  logic         event_posted;
   logic [31:0]  sweep_period;
   logic [7:0]   idle_limit;
   logic [51:5]  event_base;
@@ -222,13 +221,12 @@ module mtt (
     .clear_busy      (clear_active),
     .inval_active    (inval_active),
     .entries_used    (entries_used),
-    .event_posted    (event_posted),
+    .event_head      (event_head),
     .sweep_period    (sweep_period),
     .idle_limit      (idle_limit),
     .event_base      (event_base),
     .event_log2      (event_log2),
     .event_tail      (event_tail),
-    .event_head      (event_head),
     .key_cfg_valid   (key_cfg_valid),
     .key_cfg_write   (key_cfg_write),
     .key_cfg_index   (key_cfg_index),
@@ -264,6 +262,7 @@ module mtt (
   logic               leaf_kill_valid;
   logic [8:0]         leaf_kill;
   range_t [1:0]       inval_range;
+  range_t [1:0]       range_next;
   logic               drain_mark;
   logic [1:0]         drain_done;
   logic [1:0]         used_valid;
@@ -317,7 +316,7 @@ module mtt (
     .key_drop_index   (key_drop_index),
     .leaf_drop_valid  (leaf_kill_valid),
     .leaf_drop_index  (leaf_kill),
-    .inval_range      (inval_range),
+    .range_next       (range_next),
     .drain_mark       (drain_mark),
     .drain_done       (drain_done[0]),
     .used_valid       (used_valid[0]),
@@ -371,7 +370,7 @@ module mtt (
     .key_drop_index   (key_drop_index),
     .leaf_drop_valid  (leaf_kill_valid),
     .leaf_drop_index  (leaf_kill),
-    .inval_range      (inval_range),
+    .range_next       (range_next),
     .drain_mark       (drain_mark),
     .drain_done       (drain_done[1]),
     .used_valid       (used_valid[1]),
@@ -778,9 +777,8 @@ module mtt (
     .event_body   (event_body),
     .event_base   (event_base),
     .event_log2   (event_log2),
-    .event_head   (event_head),
     .event_tail   (event_tail),
-    .event_posted (event_posted)
+    .event_head   (event_head)
   );
 
   // invalidation engine and command port
@@ -804,6 +802,7 @@ module mtt (
     .clear_active       (clear_active),
     .clear_index        (clear_index),
     .inval_range        (inval_range),
+    .range_next         (range_next),
     .mark_valid         (mark_valid),
     .mark_range         (mark_range),
     .leaf_kill_valid    (leaf_kill_valid),

@@ -49,15 +49,14 @@ module mtt_axi
   output logic                  beat_error,
   output logic                  beat_last,
 
-  // fault events, event_head is inserted here
+  // fault events, with event_head counted and inserted here
   input  logic                  event_valid,
   output logic                  event_ready,
   input  logic [255:0]          event_body,
   input  logic [51:5]           event_base,
   input  logic [4:0]            event_log2,
-  input  logic [31:0]           event_head,
   input  logic [31:0]           event_tail,
-  output logic                  event_posted
+  output logic [31:0]           event_head
 );
 
   // outstanding transfers
@@ -66,6 +65,7 @@ module mtt_axi
   logic [6:0] read_count;
   logic [1:0] write_count;
   logic       ar_accepted;
+  logic       ar_counted;
   logic       r_finished;
   logic       aw_accepted;
   logic       b_accepted;
@@ -74,20 +74,24 @@ module mtt_axi
   assign aw_accepted = axi_awvalid & axi_awready;
   assign b_accepted  = axi_bvalid & axi_bready;
 
-  // The end of a burst is counted a cycle late, which keeps the pins off the
-  // counter and only lengthens a drain.
+  // Both ends of a read are counted a cycle late, which keeps the pins off
+  // the counter. The drain also waits for an accepted address that is not
+  // counted yet, and the end of a burst comes at least a cycle after it.
   always_ff @(posedge clk)
-    if (full_reset)
+    if (full_reset) begin
+      ar_counted <= 1'b0;
       r_finished <= 1'b0;
-    else
+    end else begin
+      ar_counted <= ar_accepted;
       r_finished <= axi_rvalid & axi_rready & axi_rlast;
+    end
 
   always_ff @(posedge clk)
     if (full_reset) begin
       read_count  <= '0;
       write_count <= '0;
     end else begin
-      read_count  <= read_count + 7'(ar_accepted) - 7'(r_finished);
+      read_count  <= read_count + 7'(ar_counted) - 7'(r_finished);
       write_count <= write_count + 2'(aw_accepted) - 2'(b_accepted);
     end
 
@@ -100,7 +104,7 @@ module mtt_axi
     end else begin
       if (core_reset)
         read_drain <= 1'b1;
-      else if ((read_count == 7'd0) & ~axi_arvalid)
+      else if ((read_count == 7'd0) & ~ar_counted & ~axi_arvalid)
         read_drain <= 1'b0;
       if (core_reset)
         write_drain <= 1'b1;
@@ -179,52 +183,69 @@ module mtt_axi
     end
 
   // event queue room and address
-  // Both come from registered configuration in stages of 16-bit arithmetic,
-  // because a 32-bit carry chain does not fit in one cycle. They follow event_head
-  // up to three cycles late, which the settle time after each write response covers.
-  // The mask follows event_log2 a cycle late.
-  logic [31:0] queue_mask;
-  logic [16:0] unread_low;
-  logic [15:0] unread_high;
-  logic [31:0] unread;
-  logic        queue_open;
-  logic [16:0] slot_low;
-  logic [16:0] slot_middle;
-  logic        slot_carry;
-  logic        slot_carry_high;
-  logic [46:0] event_slot;
-  logic        event_busy;
-  logic [3:0]  posted_settle;
-  logic        event_load;
+  // Both come from registered configuration in three stages of byte
+  // arithmetic, because a 32-bit carry chain does not fit in one cycle. The
+  // first stage forms each byte with its own carry or borrow, the second
+  // passes the carries between the bytes, and the third applies them. They
+  // follow event_head three cycles late, which the settle time after each
+  // write response covers. The mask follows event_log2 a cycle late.
+  logic [31:0]     queue_mask;
+  logic [3:0][8:0] unread_part;
+  logic [3:0][8:0] slot_part;
+  logic [4:0]      unread_borrow;
+  logic [4:0]      slot_carry;
+  logic [3:0]      borrow_in;
+  logic [4:0]      carry_in;
+  logic [3:0]      byte_clear;
+  logic [3:0]      byte_clear_less;
+  logic            queue_open;
+  logic [46:0]     event_slot;
+  logic            event_busy;
+  logic [3:0]      posted_settle;
+  logic            event_load;
 
   always_ff @(posedge clk)
     for (int b = 0; b < 32; b++)
       queue_mask[b] <= 5'(b) < event_log2;
 
-  always_ff @(posedge clk) begin
-    unread_low  <= {1'b0, event_head[15:0]} - {1'b0, event_tail[15:0]};
-    unread_high <= event_head[31:16] - event_tail[31:16];
+  always_ff @(posedge clk)
+    for (int k = 0; k < 4; k++) begin
+      unread_part[k] <= {1'b0, event_head[8 * k +: 8]} - {1'b0, event_tail[8 * k +: 8]};
+      slot_part[k]   <= {1'b0, event_base[8 * k + 5 +: 8]} + {1'b0, event_head[8 * k +: 8] & queue_mask[8 * k +: 8]};
+    end
+
+  // carries between the bytes
+  // The room check needs no unread count, only whether each byte, with or
+  // without the borrow into it, has bits above the mask.
+  always_comb begin
+    unread_borrow[0] = 1'b0;
+    slot_carry[0]    = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      unread_borrow[k + 1] = unread_part[k][8] | ((unread_part[k][7:0] == 8'h00) & unread_borrow[k]);
+      slot_carry[k + 1]    = slot_part[k][8] | ((slot_part[k][7:0] == 8'hFF) & slot_carry[k]);
+    end
   end
 
-  assign unread = {unread_high - 16'(unread_low[16]), unread_low[15:0]};
+  always_ff @(posedge clk) begin
+    borrow_in <= unread_borrow[3:0];
+    carry_in  <= slot_carry;
+    for (int k = 0; k < 4; k++) begin
+      byte_clear[k]      <= (unread_part[k][7:0] & ~queue_mask[8 * k +: 8]) == 8'h00;
+      byte_clear_less[k] <= ((unread_part[k][7:0] - 8'h01) & ~queue_mask[8 * k +: 8]) == 8'h00;
+    end
+  end
 
+  // results
   always_ff @(posedge clk)
     if (full_reset)
       queue_open <= 1'b0;
     else
-      queue_open <= (unread & ~queue_mask) == 32'd0;
+      queue_open <= &((borrow_in & byte_clear_less) | (~borrow_in & byte_clear));
 
   always_ff @(posedge clk) begin
-    slot_low    <= {1'b0, event_base[20:5]} + {1'b0, event_head[15:0] & queue_mask[15:0]};
-    slot_middle <= {1'b0, event_base[36:21]} + {1'b0, event_head[31:16] & queue_mask[31:16]};
-  end
-
-  assign slot_carry = slot_middle[16] | (slot_low[16] & (slot_middle[15:0] == 16'hFFFF));
-
-  always_ff @(posedge clk) begin
-    slot_carry_high   <= slot_carry;
-    event_slot[46:32] <= event_base[51:37] + 15'(slot_carry_high);
-    event_slot[31:0]  <= {slot_middle[15:0] + 16'(slot_low[16]), slot_low[15:0]};
+    for (int k = 0; k < 4; k++)
+      event_slot[8 * k +: 8] <= slot_part[k][7:0] + 8'(carry_in[k]);
+    event_slot[46:32] <= event_base[51:37] + 15'(carry_in[4]);
   end
 
   assign event_ready = ~event_busy & queue_open & ~write_drain & ~core_reset;
@@ -244,13 +265,30 @@ module mtt_axi
         event_busy <= 1'b0;
     end
 
+  // event count
   // Every event write counts, also one whose response is drained after a core
-  // reset alone, because its data is already in the queue.
+  // reset alone, because its data is already in the queue. The count is kept
+  // in two 16-bit halves, and the carry into the upper half is a register
+  // that is set while the lower half is all ones.
+  logic event_posted;
+  logic low_full;
+
   always_ff @(posedge clk)
     if (full_reset)
       event_posted <= 1'b0;
     else
       event_posted <= b_accepted;
+
+  always_ff @(posedge clk)
+    if (full_reset) begin
+      event_head <= '0;
+      low_full   <= 1'b0;
+    end else if (event_posted) begin
+      event_head[15:0] <= event_head[15:0] + 16'd1;
+      low_full         <= event_head[15:0] == 16'hFFFE;
+      if (low_full)
+        event_head[31:16] <= event_head[31:16] + 16'd1;
+    end
 
   // write address and data, offered together
   always_ff @(posedge clk)

@@ -1,6 +1,6 @@
 // Configuration registers on core_clk, and the core side of the ring handshake. A request from
-// mtt_ring is applied or read in the cycle after it is seen, and a key_command with bit 31 or 30
-// runs a key-table access before the acknowledge. The registers are reset only when both domains
+// mtt_ring is read or acknowledged in the cycle after it is seen and a write lands a cycle later,
+// and a key_command with bit 31 or 30 runs a key-table access before the acknowledge. The registers are reset only when both domains
 // are in reset. A key-table access that a core reset cuts is dropped and answered busy, and the
 // ring's request must then fall before a new one is taken.
 module mtt_cfg (
@@ -21,7 +21,7 @@ module mtt_cfg (
   input  logic         clear_busy,
   input  logic         inval_active,
   input  logic [7:0]   entries_used,
-  input  logic         event_posted,
+  input  logic [31:0]  event_head,
 
   // settings
   output logic [31:0]  sweep_period,
@@ -29,7 +29,6 @@ module mtt_cfg (
   output logic [51:5]  event_base,
   output logic [4:0]   event_log2,
   output logic [31:0]  event_tail,
-  output logic [31:0]  event_head,
 
   // key-table access
   output logic         key_cfg_valid,
@@ -68,6 +67,46 @@ module mtt_cfg (
     .q   (request_seen)
   );
 
+  // register select
+  // The ring holds the address from before its request until the request
+  // falls, so a decode registered every core cycle has settled long before
+  // the request is seen. Reads and writes then start from one flag a register.
+  typedef struct packed {
+    logic id;
+    logic status;
+    logic sweep_period;
+    logic idle_limit;
+    logic event_base_lo;
+    logic event_base_hi;
+    logic event_log2;
+    logic event_head;
+    logic event_tail;
+    logic key_data0;
+    logic key_data1;
+    logic key_data2;
+    logic key_data3;
+    logic key_command;
+  } select_t;
+
+  select_t selected;
+
+  always_ff @(posedge core_clk) begin
+    selected.id            <= ring_address == ID;
+    selected.status        <= ring_address == STATUS;
+    selected.sweep_period  <= ring_address == SWEEP_PERIOD;
+    selected.idle_limit    <= ring_address == IDLE_LIMIT;
+    selected.event_base_lo <= ring_address == EVENT_BASE_LO;
+    selected.event_base_hi <= ring_address == EVENT_BASE_HI;
+    selected.event_log2    <= ring_address == EVENT_LOG2;
+    selected.event_head    <= ring_address == EVENT_HEAD;
+    selected.event_tail    <= ring_address == EVENT_TAIL;
+    selected.key_data0     <= ring_address == KEY_DATA0;
+    selected.key_data1     <= ring_address == KEY_DATA1;
+    selected.key_data2     <= ring_address == KEY_DATA2;
+    selected.key_data3     <= ring_address == KEY_DATA3;
+    selected.key_command   <= ring_address == KEY_COMMAND;
+  end
+
   logic key_request;
   logic start;
   logic write;
@@ -77,71 +116,82 @@ module mtt_cfg (
   assign start     = request_seen & ~key_request & ~cfg_ack;
   assign write     = start & ring_write;
   assign read      = start & ~ring_write;
-  assign key_start = write & (ring_address == KEY_COMMAND) & (ring_wdata[31] | ring_wdata[30]);
+  assign key_start = write & selected.key_command & (ring_wdata[31] | ring_wdata[30]);
 
   // writable registers
+  // The wide registers take a write in the cycle after it is seen, from a
+  // registered strobe, and their reset is a registered copy as well, so that
+  // the request logic and the reset synchronizer stay off their enables. The
+  // ring holds the data until the acknowledge has been seen, and no access
+  // can use a register in between.
   logic [127:0] key_data;
+  logic         apply;
+  logic         settings_reset;
+
+  always_ff @(posedge core_clk) begin
+    settings_reset <= core_full_reset;
+    apply          <= write & ~core_full_reset;
+  end
 
   always_ff @(posedge core_clk)
-    if (core_full_reset) begin
-      sweep_period  <= '0;
-      idle_limit    <= 8'd4;
-      event_base    <= '0;
-      event_log2    <= '0;
-      event_tail    <= '0;
-      key_data      <= '0;
-      key_cfg_index <= '0;
+    if (settings_reset) begin
+      sweep_period <= '0;
+      idle_limit   <= 8'd4;
+      event_base   <= '0;
+      event_log2   <= '0;
+      event_tail   <= '0;
+      key_data     <= '0;
     end else begin
-      if (write) begin
-        case (ring_address)
-          SWEEP_PERIOD:  sweep_period        <= ring_wdata;
-          IDLE_LIMIT:    idle_limit          <= ring_wdata[7:0];
-          EVENT_BASE_LO: event_base[31:5]    <= ring_wdata[31:5];
-          EVENT_BASE_HI: event_base[51:32]   <= ring_wdata[19:0];
-          EVENT_LOG2:    event_log2          <= ring_wdata[4:0];
-          EVENT_TAIL:    event_tail          <= ring_wdata;
-          KEY_DATA0:     key_data[31:0]      <= ring_wdata;
-          KEY_DATA1:     key_data[63:32]     <= ring_wdata;
-          KEY_DATA2:     key_data[95:64]     <= ring_wdata;
-          KEY_DATA3:     key_data[127:96]    <= ring_wdata;
-          KEY_COMMAND:   key_cfg_index       <= ring_wdata[8:0];
-          default: ;
-        endcase
-      end
+      if (apply & selected.sweep_period)
+        sweep_period <= ring_wdata;
+      if (apply & selected.idle_limit)
+        idle_limit <= ring_wdata[7:0];
+      if (apply & selected.event_base_lo)
+        event_base[31:5] <= ring_wdata[31:5];
+      if (apply & selected.event_base_hi)
+        event_base[51:32] <= ring_wdata[19:0];
+      if (apply & selected.event_log2)
+        event_log2 <= ring_wdata[4:0];
+      if (apply & selected.event_tail)
+        event_tail <= ring_wdata;
+      if (apply & selected.key_data0)
+        key_data[31:0] <= ring_wdata;
+      if (apply & selected.key_data1)
+        key_data[63:32] <= ring_wdata;
+      if (apply & selected.key_data2)
+        key_data[95:64] <= ring_wdata;
+      if (apply & selected.key_data3)
+        key_data[127:96] <= ring_wdata;
       if (key_request && key_cfg_done && !key_cfg_write)
         key_data <= key_cfg_rdata;
     end
 
-  assign key_cfg_wdata = key_data;
-
-  // event count
+  // The key index is written at once, because an access may start with it
   always_ff @(posedge core_clk)
     if (core_full_reset)
-      event_head <= '0;
-    else if (event_posted)
-      event_head <= event_head + 32'd1;
+      key_cfg_index <= '0;
+    else if (write & selected.key_command)
+      key_cfg_index <= ring_wdata[8:0];
 
-  // read data
+  assign key_cfg_wdata = key_data;
+
+  // read data, an unmapped address reads zero
   logic [31:0] read_value;
 
-  always_comb
-    case (ring_address)
-      ID:            read_value = IDENTITY;
-      STATUS:        read_value = {16'd0, entries_used, 6'd0, inval_active, clear_busy};
-      SWEEP_PERIOD:  read_value = sweep_period;
-      IDLE_LIMIT:    read_value = {24'd0, idle_limit};
-      EVENT_BASE_LO: read_value = {event_base[31:5], 5'd0};
-      EVENT_BASE_HI: read_value = {12'd0, event_base[51:32]};
-      EVENT_LOG2:    read_value = {27'd0, event_log2};
-      EVENT_HEAD:    read_value = event_head;
-      EVENT_TAIL:    read_value = event_tail;
-      KEY_DATA0:     read_value = key_data[31:0];
-      KEY_DATA1:     read_value = key_data[63:32];
-      KEY_DATA2:     read_value = key_data[95:64];
-      KEY_DATA3:     read_value = key_data[127:96];
-      KEY_COMMAND:   read_value = {23'd0, key_cfg_index};
-      default:       read_value = '0;
-    endcase
+  assign read_value = ({32{selected.id}} & IDENTITY)
+                      | ({32{selected.status}} & {16'd0, entries_used, 6'd0, inval_active, clear_busy})
+                      | ({32{selected.sweep_period}} & sweep_period)
+                      | ({32{selected.idle_limit}} & {24'd0, idle_limit})
+                      | ({32{selected.event_base_lo}} & {event_base[31:5], 5'd0})
+                      | ({32{selected.event_base_hi}} & {12'd0, event_base[51:32]})
+                      | ({32{selected.event_log2}} & {27'd0, event_log2})
+                      | ({32{selected.event_head}} & event_head)
+                      | ({32{selected.event_tail}} & event_tail)
+                      | ({32{selected.key_data0}} & key_data[31:0])
+                      | ({32{selected.key_data1}} & key_data[63:32])
+                      | ({32{selected.key_data2}} & key_data[95:64])
+                      | ({32{selected.key_data3}} & key_data[127:96])
+                      | ({32{selected.key_command}} & {23'd0, key_cfg_index});
 
   // Held for the ring while cfg_ack is high, so it needs no reset
   always_ff @(posedge core_clk)

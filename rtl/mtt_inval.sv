@@ -26,6 +26,7 @@ module mtt_inval
 
   // active and waiting ranges, one-shot marks, leaf kills, resumes
   output range_t [1:0]     inval_range,
+  output range_t [1:0]     range_next,
   output logic             mark_valid,
   output range_t           mark_range,
   output logic             leaf_kill_valid,
@@ -253,46 +254,70 @@ module mtt_inval
 
   // sizes of the incoming invalidation
   // They are registered in the cycle after acceptance, which is why the engine
-  // never takes a command in that cycle. The group span is kept in two halves
-  // with the borrow between them, to avoid a 33-bit carry chain.
-  logic [16:0] span_low;
-  logic [16:0] span_high;
+  // never takes a command in that cycle. A span of groups is short when it is
+  // below the probe limit, that is when the groups above their low bits are
+  // equal, or differ by one with a borrow out of the low bits. None of this
+  // needs a carry chain.
+  localparam int SPAN_BITS = $clog2(PROBE_GROUP_LIMIT);
+  localparam int HIGH_BITS = 33 - SPAN_BITS;
+
+  // a is b + 1 when they differ in a run of low bits, in which a is zero
+  // below the top of the run
+  function automatic logic one_above(input logic [HIGH_BITS-1:0] a, input logic [HIGH_BITS-1:0] b);
+    logic [HIGH_BITS-1:0] differ;
+
+    differ    = a ^ b;
+    one_above = differ[0];
+    for (int i = 0; i < HIGH_BITS - 1; i++)
+      one_above = one_above & ~(differ[i + 1] & ~differ[i]) & ~(differ[i] & differ[i + 1] & a[i])
+                  & ~(differ[i] & ~differ[i + 1] & ~a[i]);
+  endfunction
+
+  logic        low_borrow;
+  logic        high_same;
+  logic        high_next;
   logic [17:0] region_span;
   logic        command_short;
   logic        command_by_region;
 
   assign region_span   = command_last[35:18] - command_first[35:18];
-  assign command_short = (span_high == {16'd0, span_low[16]}) & (span_low[15:0] < 16'(PROBE_GROUP_LIMIT));
+  assign command_short = low_borrow ? high_next : high_same;
 
   always_ff @(posedge clk)
     if (command_new) begin
-      span_low          <= {1'b0, command_last[18:3]} - {1'b0, command_first[18:3]};
-      span_high         <= command_last[35:19] - command_first[35:19];
+      low_borrow        <= command_last[SPAN_BITS+2:3] < command_first[SPAN_BITS+2:3];
+      high_same         <= command_last[35:SPAN_BITS+3] == command_first[35:SPAN_BITS+3];
+      high_next         <= one_above(command_last[35:SPAN_BITS+3], command_first[35:SPAN_BITS+3]);
       command_by_region <= region_span < 18'd256;
     end
 
   // ranges as every station sees them: [0] is purging, [1] waits in the command register
-  always_ff @(posedge clk)
+  // The next ranges go out as well, so that a port can keep a copy that is
+  // never behind these.
+  always_comb begin
+    range_next = inval_range;
     if (rst)
-      inval_range <= '0;
-    else begin
-      if (engine_takes) begin
-        inval_range[0].valid     <= 1'b1;
-        inval_range[0].key_index <= command_key;
-        inval_range[0].first     <= command_first;
-        inval_range[0].last      <= command_last;
-        inval_range[1].valid     <= 1'b0;
-      end else begin
-        if (inval_finished)
-          inval_range[0].valid <= 1'b0;
-        if (command_new & (command_opcode == OPCODE_INVALIDATE)) begin
-          inval_range[1].valid     <= 1'b1;
-          inval_range[1].key_index <= command_key;
-          inval_range[1].first     <= command_first;
-          inval_range[1].last      <= command_last;
-        end
+      range_next = '0;
+    else if (engine_takes) begin
+      range_next[0].valid     = 1'b1;
+      range_next[0].key_index = command_key;
+      range_next[0].first     = command_first;
+      range_next[0].last      = command_last;
+      range_next[1].valid     = 1'b0;
+    end else begin
+      if (inval_finished)
+        range_next[0].valid = 1'b0;
+      if (command_new & (command_opcode == OPCODE_INVALIDATE)) begin
+        range_next[1].valid     = 1'b1;
+        range_next[1].key_index = command_key;
+        range_next[1].first     = command_first;
+        range_next[1].last      = command_last;
       end
     end
+  end
+
+  always_ff @(posedge clk)
+    inval_range <= range_next;
 
   assign inval_active = inval_range[0].valid | inval_range[1].valid;
 
@@ -303,10 +328,12 @@ module mtt_inval
   logic       last_group;
   logic       last_index;
 
-  assign group_leaf_valid = (group[32:15] == job_first[35:18]) ? list_valid[0] : list_valid[1];
-  assign group_leaf       = (group[32:15] == job_first[35:18]) ? list_leaf[0] : list_leaf[1];
+  // The groups of a short job lie within the probe limit of its first, so
+  // their low bits tell them apart, and their region is the first or the next.
+  assign group_leaf_valid = (group[15] == job_first[18]) ? list_valid[0] : list_valid[1];
+  assign group_leaf       = (group[15] == job_first[18]) ? list_leaf[0] : list_leaf[1];
   assign group_skip       = job_short & ~group_leaf_valid;
-  assign last_group       = group == job_last[35:3];
+  assign last_group       = group[SPAN_BITS-1:0] == job_last[SPAN_BITS+2:3];
   assign last_index       = (index == 8'hFF) & ~(|(list_valid >> way >> 1));
   assign cursor_end       = cursor == cursor_last;
   assign walk_end         = ~(|((list_remove >> way) >> 1)) | (way == 2'd3);
@@ -543,7 +570,7 @@ module mtt_inval
       request_leaf    <= job_short ? group_leaf : list_leaf[way];
       request_mask    <= queue_mask[0];
       request_va_high <= group[14:8];
-      request_edge    <= {group == job_last[35:3], group == job_first[35:3]};
+      request_edge    <= {group[SPAN_BITS-1:0] == job_last[SPAN_BITS+2:3], group[SPAN_BITS-1:0] == job_first[SPAN_BITS+2:3]};
     end
   end
 
@@ -633,7 +660,11 @@ module mtt_inval
   assign pass_last = pass_skip ? (pass_leaf[8:5] == 4'hF) : (pass_leaf == 9'h1FF);
   assign age_valid = pass_active & ~pass_waiting & ~pass_skip & engine_idle & ~sweep_reclaim & ~command_waits & ~reclaim_valid;
   assign age_leaf  = pass_leaf;
-  assign age_used  = used[pass_leaf];
+
+  // The leaf table reads the used flag in the cycle after the request, while
+  // the pass waits on the same leaf, so the flag is registered here.
+  always_ff @(posedge clk)
+    age_used <= used[pass_leaf];
 
   always_ff @(posedge clk)
     if (rst) begin

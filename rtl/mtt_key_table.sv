@@ -10,7 +10,7 @@ module mtt_key_table
   input  logic         clear_active,
   input  logic [7:0]   clear_index,
 
-  // refill read granted by the slot cache, context a cycle later
+  // refill read granted by the slot cache, context two cycles later
   input  logic         refill_read,
   input  logic [8:0]   refill_key_index,
   output key_check_t   refill_context,
@@ -110,9 +110,16 @@ module mtt_key_table
     );
   end
 
-  // fields of the row in key_check_t order
-  assign refill_context = refill_bank ? {rdata[1][126:73], rdata[1][5:1], rdata[1][20:6], rdata[1][0]}
-                                      : {rdata[0][126:73], rdata[0][5:1], rdata[0][20:6], rdata[0][0]};
+  // refill station
+  // The checked fields of the row are registered beside the macros, because
+  // the ports are a long way off. Captured every cycle, the ports take them
+  // only with the slot cache's refill result.
+  always_ff @(posedge clk)
+    if (refill_bank)
+      refill_context <= {rdata[1][126:73], rdata[1][5:1], rdata[1][20:6], rdata[1][0]};
+    else
+      refill_context <= {rdata[0][126:73], rdata[0][5:1], rdata[0][20:6], rdata[0][0]};
+
   assign key_cfg_done       = side_pending & side_was_ring;
   assign key_cfg_rdata      = rdata[side_bank];
   assign track_read_done    = side_pending & ~side_was_ring;

@@ -30,7 +30,7 @@ module mtt_leaf_table
   output logic        read_done,
   output logic [39:0] read_base,
 
-  // idle sweep
+  // idle sweep, the used flag a cycle after the request
   input  logic        age_valid,
   input  logic [8:0]  age_leaf,
   input  logic        age_used,
@@ -124,7 +124,6 @@ module mtt_leaf_table
   logic       do_age;
   logic       age_free;
   logic [8:0] age_target;
-  logic       age_target_used;
 
   assign idle        = phase == IDLE;
   assign do_write    = idle & write_valid;
@@ -145,29 +144,34 @@ module mtt_leaf_table
   row_t              aged_row;
   logic              read_bank;
 
+  // Only the age write, which has the macros to itself, writes another row
   always_comb begin
-    new_row               = '0;
-    new_row.set           = write_set;
-    new_row.fresh         = 1'b1;
-    new_row.entry.base  = write_base;
+    new_row            = '0;
+    new_row.set        = write_set;
+    new_row.fresh      = 1'b1;
+    new_row.entry.base = write_base;
+    bank_wdata         = (phase == AGE_WRITE) ? aged_row : new_row;
+  end
+
+  // The sweep's leaf is the default address, so that its request reaches
+  // only the enables. A free leaf's row is read as well and then ignored.
+  always_comb begin
     bank_ce   = '0;
     bank_we   = 1'b0;
-    bank_addr = write_leaf[8:1];
-    bank_wdata = new_row;
+    bank_addr = age_leaf[8:1];
     if (do_write) begin
       bank_ce[write_leaf[0]] = 1'b1;
       bank_we                = 1'b1;
+      bank_addr              = write_leaf[8:1];
     end else if (do_read) begin
       bank_ce[read_leaf[0]] = 1'b1;
       bank_addr             = read_leaf[8:1];
-    end else if (do_age) begin
-      bank_ce[age_leaf[0]] = ~age_free;
-      bank_addr            = age_leaf[8:1];
-    end else if (phase == AGE_WRITE) begin
+    end else if (do_age)
+      bank_ce[age_leaf[0]] = 1'b1;
+    else if (phase == AGE_WRITE) begin
       bank_ce[age_target[0]] = 1'b1;
       bank_we                = 1'b1;
       bank_addr              = age_target[8:1];
-      bank_wdata             = aged_row;
     end
   end
 
@@ -199,14 +203,17 @@ module mtt_leaf_table
   assign read_base = read_row.entry.base;
 
   // age update
-  logic [7:0] limit;
+  // An age that counts up reaches the limit (at least 1) exactly when the
+  // old age is at least the limit less one, which spares the compare the
+  // increment after the macro read.
+  logic [7:0] limit_less;
   logic [7:0] next_age;
   logic       reset_age;
   logic       free_done;
 
-  assign limit     = (idle_limit == 8'd0) ? 8'd1 : idle_limit;
-  assign reset_age = age_target_used | read_row.fresh;
-  assign next_age  = reset_age ? 8'd0 : (read_row.entry.age == 8'hFF) ? 8'hFF : read_row.entry.age + 8'd1;
+  assign limit_less = (idle_limit == 8'd0) ? 8'd0 : idle_limit - 8'd1;
+  assign reset_age  = age_used | read_row.fresh;
+  assign next_age   = reset_age ? 8'd0 : (read_row.entry.age == 8'hFF) ? 8'hFF : read_row.entry.age + 8'd1;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -226,17 +233,15 @@ module mtt_leaf_table
     end
 
   always_ff @(posedge clk)
-    if (do_age) begin
-      age_target      <= age_leaf;
-      age_target_used <= age_used;
-    end
+    if (do_age)
+      age_target <= age_leaf;
 
   always_ff @(posedge clk)
     if (phase == AGE_READ) begin
       aged_row             <= read_row;
       aged_row.fresh       <= 1'b0;
       aged_row.entry.age <= next_age;
-      age_expired          <= ~reset_age & (next_age >= limit);
+      age_expired          <= ~reset_age & (read_row.entry.age >= limit_less);
       age_set              <= read_row.set;
     end else if (do_age & age_free) begin
       age_expired <= 1'b0;

@@ -34,7 +34,7 @@ module mtt_port
   input  logic         bank_grant,
   input  logic         hold,
 
-  // stage-1 bank access, muxed by the crossbar's registered grant
+  // bank access, the index from stage 1 and the tag from stage 2
   output logic [7:0]   bank_index,
   output logic [15:0]  bank_tag,
 
@@ -43,7 +43,7 @@ module mtt_port
   input  logic [39:0]  return_pfn,
   input  logic         return_writable,
 
-  // context refill, scheduled a cycle ahead, result a cycle after stage 1
+  // context refill, scheduled a cycle ahead, result two cycles after stage 1
   output logic         refill_want,
   input  logic         refill_grant,
   output logic         refill_active,
@@ -60,8 +60,8 @@ module mtt_port
   input  logic         leaf_drop_valid,
   input  logic [8:0]   leaf_drop_index,
 
-  // invalidation ranges and the drain of older responses
-  input  range_t [1:0] inval_range,
+  // invalidation ranges of the next cycle, and the drain of older responses
+  input  range_t [1:0] range_next,
   input  logic         drain_mark,
   output logic         drain_done,
 
@@ -105,11 +105,12 @@ module mtt_port
                 | (context_leaf_valid[w] & killed(context_leaf[w]));
 
   // lookup from the pins
-  // Only the way compare runs from the pins. Stage 1 finishes the hit from
-  // the registered match and the context flags, which a drop in the cycle of
-  // acceptance has already cleared.
+  // The way compare runs from the pins, and the hit is registered with it
+  // from the context flags as a drop in the cycle of acceptance leaves them,
+  // so that stage 1 reads its hit from a register.
   logic [CONTEXT_ENTRIES-1:0] pin_match;
   logic                       pin_reuse;
+  logic                       pin_hit;
   logic [WAY_BITS-1:0]        pin_way;
 
   always_comb begin
@@ -122,15 +123,17 @@ module mtt_port
   end
 
   assign pin_reuse = |pin_match;
+  assign pin_hit   = |(pin_match & context_leaf_valid & ~drop);
 
   // stage-1 occupant
   // CHECK is the cycle after acceptance, which acts as LOOKUP on a context
-  // hit and as REFILL otherwise.
+  // hit and as REFILL otherwise. READ waits for the table stations.
   typedef enum logic [2:0] {
     EMPTY,
     CHECK,
     LOOKUP,
     REFILL,
+    READ,
     FETCH
   } stage_t;
 
@@ -139,7 +142,6 @@ module mtt_port
   logic                s1_table_granted;
   logic [1:0]          s1_losses;
   logic [WAY_BITS-1:0] s1_way;
-  logic [CONTEXT_ENTRIES-1:0] s1_match;
   logic                s1_hit;
   logic                s1_lookup;
   logic                s1_refill;
@@ -155,7 +157,6 @@ module mtt_port
   logic s1_leaves;
 
   assign accept    = req_valid & req_ready;
-  assign s1_hit    = |(s1_match & context_valid & context_leaf_valid);
   assign s1_lookup = (s1_state == LOOKUP) | ((s1_state == CHECK) & s1_hit);
   assign s1_refill = (s1_state == REFILL) | ((s1_state == CHECK) & ~s1_hit);
   assign s1_leaves = s1_lookup & s1_bank_granted;
@@ -229,13 +230,15 @@ module mtt_port
             if (s1_hit)
               s1_state <= s1_bank_granted ? EMPTY : LOOKUP;
             else
-              s1_state <= s1_table_granted ? FETCH : REFILL;
+              s1_state <= s1_table_granted ? READ : REFILL;
           LOOKUP:
             if (s1_bank_granted)
               s1_state <= EMPTY;
           REFILL:
             if (s1_table_granted)
-              s1_state <= FETCH;
+              s1_state <= READ;
+          READ:
+            s1_state <= FETCH;
           FETCH:
             s1_state <= LOOKUP;
           default:
@@ -252,7 +255,7 @@ module mtt_port
   always_ff @(posedge clk)
     if (accept) begin
       s1_way       <= pin_way;
-      s1_match     <= pin_match;
+      s1_hit       <= pin_hit;
       s1_reuse     <= pin_reuse;
       s1_rob_index <= alloc_index;
       s1_key       <= req_key;
@@ -266,11 +269,19 @@ module mtt_port
   assign refill_key_index = s1_key[8:0];
   assign refill_region    = s1_va[47:30];
 
+  // A key written while the old context waits in the key table's station
+  // is dropped in READ, so the refill must not keep it either.
   logic refill_write;
   logic refill_keep;
+  logic key_dropped;
+  logic read_dropped;
 
+  assign key_dropped  = key_drop_valid & (key_drop_index == s1_key[8:0]);
   assign refill_write = (s1_state == FETCH) & refill_valid;
-  assign refill_keep  = ~(key_drop_valid & (key_drop_index == s1_key[8:0]));
+  assign refill_keep  = ~key_dropped & ~read_dropped;
+
+  always_ff @(posedge clk)
+    read_dropped <= (s1_state == READ) & key_dropped;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -313,7 +324,6 @@ module mtt_port
   assign s1_leaf          = context_leaf[s1_way];
   assign s1_leaf_valid    = context_leaf_valid[s1_way] & ~killed(s1_leaf);
   assign bank_index       = s1_va[22:15];
-  assign bank_tag         = {s1_leaf, s1_va[29:23]};
   assign span             = {5'd0, s1_va[11:0]} + {1'b0, s1_len};
   assign rights_by_access = {3'd0, fields.rights};
   assign key_ok           = fields.valid & (fields.key_tag == s1_key[23:9]);
@@ -356,21 +366,12 @@ module mtt_port
       s2_access_ok  <= access_ok;
     end
 
+  // tag for the bank compare, a cycle after the index
+  assign bank_tag = {s2_leaf, s2_page[17:11]};
+
   // The base and limit compare runs here rather than in stage 1, where it
-  // would follow the context select.
-  logic [2:0] s2_status;
-
+  // would follow the context select, and stage 3 forms the status.
   assign s2_bounds_ok = s2_span_ok & (s2_page[35:9] >= s2_base) & (s2_page[35:9] <= s2_limit);
-
-  always_comb
-    if (~s2_key_ok)
-      s2_status = STATUS_KEY_ERROR;
-    else if (~s2_bounds_ok)
-      s2_status = STATUS_BOUNDS_ERROR;
-    else if (~s2_access_ok)
-      s2_status = STATUS_ACCESS_ERROR;
-    else
-      s2_status = STATUS_OK;
 
   // stages 3 and 4 wait for the bank
   logic                s3_valid;
@@ -380,6 +381,9 @@ module mtt_port
   logic                s3_writes;
   logic                s3_leaf_valid;
   logic [8:0]          s3_leaf;
+  logic                s3_key_ok;
+  logic                s3_bounds_ok;
+  logic                s3_access_ok;
   logic [2:0]          s3_status;
   logic                s4_valid;
   logic                s4_lookup;
@@ -407,7 +411,9 @@ module mtt_port
     s3_writes     <= s2_writes;
     s3_leaf_valid <= s2_leaf_valid & ~killed(s2_leaf);
     s3_leaf       <= s2_leaf;
-    s3_status     <= s2_status;
+    s3_key_ok     <= s2_key_ok;
+    s3_bounds_ok  <= s2_bounds_ok;
+    s3_access_ok  <= s2_access_ok;
     s4_rob_index  <= s3_rob_index;
     s4_key        <= s3_key;
     s4_page       <= s3_page;
@@ -417,30 +423,67 @@ module mtt_port
     s4_status     <= s3_status;
   end
 
+  always_comb
+    if (~s3_key_ok)
+      s3_status = STATUS_KEY_ERROR;
+    else if (~s3_bounds_ok)
+      s3_status = STATUS_BOUNDS_ERROR;
+    else if (~s3_access_ok)
+      s3_status = STATUS_ACCESS_ERROR;
+    else
+      s3_status = STATUS_OK;
+
   // invalidation ranges
-  // Stage 3 compares against its own registered copy of the ranges, so the
-  // compare stays inside the port. That copy lags by a cycle, which holds
-  // because the engine shows an accepted invalidation a cycle after its
-  // acceptance edge A (at A + 1), so a request accepted at A meets it here.
-  range_t [1:0] range_copy;
-  logic         s3_forced;
+  // The port keeps its own copy of the engine's ranges, loaded from their next
+  // value, so that the copy equals them. Stage 2 compares the page with the
+  // bounds in 9-bit pieces and stage 3 completes the compare from the
+  // registered pieces, so stage 3 meets the ranges that the engine showed a
+  // cycle before. That holds because the engine shows an accepted
+  // invalidation a cycle after its acceptance edge A (at A + 1), so a request
+  // accepted at A meets it here.
+  typedef struct packed {
+    logic       key_match;
+    logic [3:0] above_first;
+    logic [3:0] at_first;
+    logic [3:0] below_last;
+    logic [3:0] at_last;
+  } range_check_t;
+
+  // a is at least b, from the flags of their pieces, lowest piece first
+  function automatic logic not_below(input logic [3:0] greater, input logic [3:0] equal);
+    not_below = 1'b1;
+    for (int k = 0; k < 4; k++)
+      not_below = greater[k] | (equal[k] & not_below);
+  endfunction
+
+  range_t [1:0]       range_copy;
+  range_check_t [1:0] s3_check;
+  logic               s3_forced;
 
   always_ff @(posedge clk)
-    if (rst)
-      range_copy <= '0;
-    else
-      range_copy <= inval_range;
+    range_copy <= range_next;
+
+  always_ff @(posedge clk)
+    for (int r = 0; r < 2; r++) begin
+      s3_check[r].key_match <= range_copy[r].valid & (range_copy[r].key_index == s2_key[8:0]);
+      for (int k = 0; k < 4; k++) begin
+        s3_check[r].above_first[k] <= s2_page[9 * k +: 9] > range_copy[r].first[9 * k +: 9];
+        s3_check[r].at_first[k]    <= s2_page[9 * k +: 9] == range_copy[r].first[9 * k +: 9];
+        s3_check[r].below_last[k]  <= s2_page[9 * k +: 9] < range_copy[r].last[9 * k +: 9];
+        s3_check[r].at_last[k]     <= s2_page[9 * k +: 9] == range_copy[r].last[9 * k +: 9];
+      end
+    end
 
   always_comb begin
     s3_forced = 1'b0;
     for (int r = 0; r < 2; r++)
-      if (range_copy[r].valid & (range_copy[r].key_index == s3_key[8:0])
-          & (s3_page >= range_copy[r].first) & (s3_page <= range_copy[r].last))
+      if (s3_check[r].key_match & not_below(s3_check[r].above_first, s3_check[r].at_first)
+          & not_below(s3_check[r].below_last, s3_check[r].at_last))
         s3_forced = 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    s4_lookup <= (s3_status == STATUS_OK) & s3_leaf_valid & ~killed(s3_leaf) & ~s3_forced;
+    s4_lookup <= s3_key_ok & s3_bounds_ok & s3_access_ok & s3_leaf_valid & ~killed(s3_leaf) & ~s3_forced;
   end
 
   // result

@@ -116,8 +116,9 @@ module mtt_rob
   logic [ROB_BITS-1:0] read_slot;
   logic [45:0]         read_data;
   logic [ROB_BITS:0]   count;
-  logic [ROB_BITS:0]   count_kept;
-  logic [ROB_BITS:0]   count_taken;
+  logic [ROB_BITS:0]   count_up;
+  logic [ROB_BITS:0]   count_down;
+  logic [ROB_BITS:0]   count_next;
 
   assign out_free       = ~rsp_valid | rsp_ready;
   assign head_allocated = count != 0;
@@ -288,12 +289,18 @@ module mtt_rob
       if (load)
         head_select <= {head_select[ROB_DEPTH-2:0], head_select[ROB_DEPTH-1]};
       tail  <= tail + ROB_BITS'(alloc_valid);
-      count <= alloc_valid ? count_taken : count_kept;
+      count <= count_next;
     end
 
-  // Both counts are formed without the request pins, which pick one last
-  assign count_kept  = load ? count - 1'b1 : count;
-  assign count_taken = load ? count : count + 1'b1;
+  // The counts on either side are formed without the request pins, which
+  // pick one last. The pick is written as gates, because synthesis would
+  // otherwise fold the three values into one adder behind the pins.
+  assign count_up   = count + 1'b1;
+  assign count_down = count - 1'b1;
+  assign count_next = ({(ROB_BITS + 1){alloc_valid & ~load}} & count_up)
+                      | ({(ROB_BITS + 1){~alloc_valid & load}} & count_down)
+                      | ({(ROB_BITS + 1){alloc_valid ~^ load}} & count);
+
   assign occupancy   = count + (ROB_BITS + 1)'(spare_valid);
   assign miss_inside = |missed;
 
@@ -362,24 +369,23 @@ module mtt_rob
   logic [ROB_BITS+1:0] present;
   logic [ROB_BITS+1:0] present_more;
   logic [ROB_BITS+1:0] present_less;
+  logic [ROB_BITS+1:0] present_next;
   logic                transfer;
 
-  assign transfer    = rsp_valid & rsp_ready;
+  assign transfer     = rsp_valid & rsp_ready;
   assign present      = (ROB_BITS + 2)'(count) + (ROB_BITS + 2)'(spare_valid) + (ROB_BITS + 2)'(rsp_valid);
   assign present_more = present + 1'b1;
   assign present_less = present - 1'b1;
+  assign present_next = ({(ROB_BITS + 2){alloc_valid & ~transfer}} & present_more)
+                        | ({(ROB_BITS + 2){~alloc_valid & transfer}} & present_less)
+                        | ({(ROB_BITS + 2){alloc_valid ~^ transfer}} & present);
 
   always_ff @(posedge clk)
     if (rst)
       drain_count <= '0;
-    else if (drain_mark) begin
-      if (alloc_valid & ~transfer)
-        drain_count <= present_more;
-      else if (~alloc_valid & transfer)
-        drain_count <= present_less;
-      else
-        drain_count <= present;
-    end else if (transfer & (drain_count != 0))
+    else if (drain_mark)
+      drain_count <= present_next;
+    else if (transfer & (drain_count != 0))
       drain_count <= drain_count - 1'b1;
 
   assign drain_done = drain_count == 0;

@@ -9,7 +9,7 @@ module mtt_slot_cache
   input  logic             clk,
   input  logic             rst,
 
-  // context refills, scheduled a cycle ahead, result a cycle after the read
+  // context refills, scheduled a cycle ahead, result two cycles after the read
   input  logic [1:0]       refill_want,
   output logic [1:0]       refill_grant,
   input  logic [1:0]       refill_active,
@@ -132,16 +132,18 @@ module mtt_slot_cache
   logic [3:0]        write_mask;
   slot_entry_t       write_entry;
 
+  // The clearing sweep writes the word to write as well, which its reset has
+  // made zero, so that the sweep stays off the write data.
+  assign way_wdata = {26'd0, write_entry};
+
   always_comb begin
-    way_ce    = '0;
-    way_we    = 1'b0;
-    way_addr  = op_set;
-    way_wdata = {26'd0, write_entry};
+    way_ce   = '0;
+    way_we   = 1'b0;
+    way_addr = op_set;
     if (clear_active) begin
-      way_ce    = '1;
-      way_we    = 1'b1;
-      way_addr  = clear_index;
-      way_wdata = '0;
+      way_ce   = '1;
+      way_we   = 1'b1;
+      way_addr = clear_index;
     end else if (refill_now) begin
       way_ce   = '1;
       way_addr = set_of(refill_key[7:0], refill_area[7:0]);
@@ -187,23 +189,40 @@ module mtt_slot_cache
 
   // A leaf being killed in this cycle counts as a miss, checked per way so
   // that the compare does not wait for the selected leaf.
-  logic refill_live;
+  logic [8:0] match_leaf;
+  logic       match_live;
 
   always_comb begin
-    refill_leaf = '0;
-    refill_live = 1'b0;
+    match_leaf = '0;
+    match_live = 1'b0;
     for (int w = 0; w < SLOT_WAYS; w++) begin
       refill_match[w] = way_entry[w].valid & (way_entry[w].key_index == compare_key) & (way_entry[w].region == compare_region);
       if (refill_match[w]) begin
-        refill_leaf = way_entry[w].leaf;
-        refill_live = ~(leaf_drop_valid & (way_entry[w].leaf == leaf_drop_index));
+        match_leaf = way_entry[w].leaf;
+        match_live = ~(leaf_drop_valid & (way_entry[w].leaf == leaf_drop_index));
       end
     end
   end
 
-  assign refill_hit      = refill_live;
-  assign refill_valid[0] = compare_refill & ~compare_port;
-  assign refill_valid[1] = compare_refill & compare_port;
+  // refill station
+  // The result is registered here, in step with the key table's station, and
+  // a leaf killed in the cycle after the compare is a miss as well.
+  logic [1:0] result_valid;
+  logic       result_live;
+
+  always_ff @(posedge clk)
+    if (rst)
+      result_valid <= '0;
+    else
+      result_valid <= {compare_refill & compare_port, compare_refill & ~compare_port};
+
+  always_ff @(posedge clk) begin
+    result_live <= match_live;
+    refill_leaf <= match_leaf;
+  end
+
+  assign refill_hit   = result_live & ~(leaf_drop_valid & (refill_leaf == leaf_drop_index));
+  assign refill_valid = result_valid;
 
   // maintenance compare, on the ways held from the read
   // A maintenance step has cycles to spare, so the ways are registered before
@@ -338,6 +357,13 @@ module mtt_slot_cache
       purge_removed      <= write_select;
       for (int w = 0; w < SLOT_WAYS; w++)
         purge_removed_leaf[w] <= way_held[w].leaf;
+    end
+
+  // A reset is always followed by the clearing sweep, before any operation
+  always_ff @(posedge clk)
+    if (rst)
+      write_entry <= '0;
+    else if (state == COMPARE) begin
       write_entry.valid     <= ~op_purge & (op_code == SLOT_CONFIRM);
       write_entry.pending   <= ~op_purge & (op_code == SLOT_RESERVE);
       write_entry.key_index <= op_key;

@@ -103,6 +103,23 @@ module mtt_tracker
   always_ff @(posedge clk)
     local_reset <= rst;
 
+  // leaf kills
+  // A kill is registered here and applied a cycle late by every part of the
+  // tracker alike. This keeps the engine's wires off the entry compares. An
+  // entry that takes the leaf in the cycle in between is still in a state that
+  // the late kill finds, and the engine waits four cycles after a kill.
+  logic       kill_valid;
+  logic [8:0] kill_leaf;
+
+  always_ff @(posedge clk)
+    if (local_reset)
+      kill_valid <= 1'b0;
+    else
+      kill_valid <= leaf_kill_valid;
+
+  always_ff @(posedge clk)
+    kill_leaf <= leaf_kill;
+
   typedef enum logic [4:0] {
     FREE,
     RESERVE,
@@ -130,22 +147,6 @@ module mtt_tracker
     RESULT_RETRY
   } result_t;
 
-  // what the entries waiting on a region's leader do when it finishes
-  typedef enum logic [2:0] {
-    SHARE_QUIET,
-    SHARE_LEAF,
-    SHARE_FAULT,
-    SHARE_BUS,
-    SHARE_RETRY,
-    SHARE_AGAIN
-  } share_t;
-
-  typedef enum logic [1:0] {
-    RANGE_MARK,
-    RANGE_PAGE,
-    RANGE_REGION
-  } range_mode_t;
-
   function automatic logic [ENTRY_BITS-1:0] encode(input logic [COUNT-1:0] onehot);
     encode = '0;
     for (int i = 0; i < COUNT; i++)
@@ -154,12 +155,16 @@ module mtt_tracker
   endfunction
 
   // A prefix OR in log steps keeps the pick off a carry chain.
-  function automatic logic [COUNT-1:0] lowest(input logic [COUNT-1:0] vector);
+  function automatic logic [COUNT-1:0] above_any(input logic [COUNT-1:0] vector);
     logic [COUNT-1:0] below;
     below = vector;
     for (int step = 1; step < COUNT; step = step * 2)
       below = below | (below << step);
-    lowest = vector & ~(below << 1);
+    above_any = below << 1;
+  endfunction
+
+  function automatic logic [COUNT-1:0] lowest(input logic [COUNT-1:0] vector);
+    lowest = vector & ~above_any(vector);
   endfunction
 
   function automatic logic [COUNT-1:0] highest(input logic [COUNT-1:0] vector);
@@ -245,14 +250,14 @@ module mtt_tracker
   logic [COUNT-1:0]          event_pending;
   logic [COUNT-1:0]          base_slot;
 
+  // A copy of state != FREE in its own register, because it fans out to every compare.
   logic [COUNT-1:0]          busy;
-  logic [COUNT-1:0]          mergeable;
+  logic [COUNT-1:0]          busy_next;
+  logic [COUNT-1:0]          unfinished;
 
   always_comb
-    for (int i = 0; i < COUNT; i++) begin
-      busy[i]      = state[i] != FREE;
-      mergeable[i] = busy[i] & (state[i] != DONE);
-    end
+    for (int i = 0; i < COUNT; i++)
+      unfinished[i] = state[i] != DONE;
 
   // miss station
   // A miss built before a leaf kill reached its port may still name the leaf, so
@@ -278,14 +283,22 @@ module mtt_tracker
         station_key[p]        <= miss[p].key[8:0];
         station_page[p]       <= miss[p].page;
         station_writes[p]     <= miss[p].writes;
-        station_leaf_valid[p] <= miss[p].leaf_valid & ~(leaf_kill_valid & (leaf_kill == miss[p].leaf));
+        station_leaf_valid[p] <= miss[p].leaf_valid & ~(kill_valid & (kill_leaf == miss[p].leaf));
         station_leaf[p]       <= miss[p].leaf;
       end
 
-  // A free entry copies the station that would take it at every edge (page_select),
-  // so the compares below, made a cycle early, use that station for free entries.
+  // A free entry copies the station that would take it at every edge, so the
+  // compares below, made a cycle early, use that station for free entries. The
+  // highest free entry copies station 1, unless it is the only free one, when
+  // it copies the station that port 0's take decides. The other free entries
+  // copy station 0. Only the copy of that one decision waits for the take.
   logic [COUNT-1:0] page_port;
-  logic [COUNT-1:0] page_select;
+  logic [COUNT-1:0] copy_one;
+  logic [COUNT-1:0] copy_taken;
+  logic             taken_port;
+  logic [8:0]       taken_key;
+  logic [35:0]      taken_page;
+  logic [8:0]       taken_leaf;
 
   // Station compares are made a cycle early from the ports' miss registers: against
   // the entries as they will be after this edge, and against the active and waiting
@@ -305,16 +318,17 @@ module mtt_tracker
         cross_page[p][q]   = station_page[q][17:0] == miss[p].page[17:0];
       end
 
+  // The region compare also holds whether the entry is busy after this edge.
   always_ff @(posedge clk)
     for (int p = 0; p < 2; p++)
       if (miss_valid[p]) begin
         for (int i = 0; i < COUNT; i++)
           if (busy[i]) begin
-            early_region[p][i] <= (key_index[i] == miss[p].key[8:0]) & (page[i][35:18] == miss[p].page[35:18]);
+            early_region[p][i] <= busy_next[i] & (key_index[i] == miss[p].key[8:0]) & (page[i][35:18] == miss[p].page[35:18]);
             early_page[p][i]   <= page[i][17:0] == miss[p].page[17:0];
           end else begin
-            early_region[p][i] <= cross_region[p][page_select[i]];
-            early_page[p][i]   <= cross_page[p][page_select[i]];
+            early_region[p][i] <= busy_next[i] & (copy_taken[i] ? cross_region[p][taken_port] : cross_region[p][copy_one[i]]);
+            early_page[p][i]   <= copy_taken[i] ? cross_page[p][taken_port] : cross_page[p][copy_one[i]];
           end
         covered[p] <= covers_region(inval_range[0], miss[p].key[8:0], miss[p].page[35:18])
                       | covers_region(inval_range[1], miss[p].key[8:0], miss[p].page[35:18]);
@@ -357,17 +371,19 @@ module mtt_tracker
   always_comb
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < COUNT; i++) begin
-        region_match[p][i] = busy[i] & early_region[p][i];
+        region_match[p][i] = early_region[p][i];
         page_match[p][i]   = region_match[p][i] & early_page[p][i];
       end
       fault_hit[p]    = |(page_match[p] & hold & ~hold_region) | |(region_match[p] & hold & hold_region);
-      merge_vector[p] = page_match[p] & mergeable & {COUNT{station_valid[p] & ~fault_hit[p]}};
-      merge_hit[p]    = |(page_match[p] & mergeable) & station_valid[p] & ~fault_hit[p];
+      merge_vector[p] = page_match[p] & unfinished & {COUNT{station_valid[p] & ~fault_hit[p]}};
+      merge_hit[p]    = |(page_match[p] & unfinished) & station_valid[p] & ~fault_hit[p];
       leader_hit[p]   = |(region_match[p] & leader & ~leader_leaving);
-      leaf_known[p]   = station_leaf_valid[p] & ~(leaf_kill_valid & (leaf_kill == station_leaf[p]));
+      leaf_known[p]   = station_leaf_valid[p] & ~(kill_valid & (kill_leaf == station_leaf[p]));
     end
 
   // new entries: port 0 takes the lowest free one, port 1 the highest
+  // The free picks are registered. They are made for every outcome of the
+  // allocation a cycle before, and that allocation chooses among them.
   logic [COUNT-1:0]      free_low;
   logic [COUNT-1:0]      free_high;
   logic                  free_any;
@@ -381,16 +397,18 @@ module mtt_tracker
   logic [1:0]            new_leader;
   logic [1:0]            new_slot;
 
-  assign free_low    = lowest(~busy);
-  assign free_high   = highest(~busy);
-  assign free_any    = |(~busy);
-  assign free_single = free_low == free_high;
-
   // Every free entry copies the page of the station that would take it, so that
   // the page registers do not wait for the allocation.
+  assign taken_port = ~takes_entry[0];
+  assign taken_key  = station_key[taken_port];
+  assign taken_page = station_page[taken_port];
+  assign taken_leaf = station_leaf[taken_port];
+
   always_comb
-    for (int i = 0; i < COUNT; i++)
-      page_select[i] = free_high[i] & (~free_single | ~takes_entry[0]);
+    for (int i = 0; i < COUNT; i++) begin
+      copy_one[i]   = free_high[i] & ~free_single;
+      copy_taken[i] = free_high[i] & free_single;
+    end
 
   always_comb begin
     for (int p = 0; p < 2; p++)
@@ -440,19 +458,10 @@ module mtt_tracker
 
   // invalidation marks and resumes, compared with every entry and both stations as
   // they arrive, and applied a cycle later
-  logic                  range_valid;
-  range_mode_t           range_mode;
   logic [8:0]            source_key;
   logic [35:0]           source_first;
   logic [35:0]           source_last;
-  logic [COUNT-1:0][3:0] entry_hits;
   logic [1:0][3:0]       station_hits;
-
-  always_ff @(posedge clk)
-    if (local_reset)
-      range_valid <= 1'b0;
-    else
-      range_valid <= mark_valid | resume_valid;
 
   always_comb
     if (mark_valid) begin
@@ -469,42 +478,63 @@ module mtt_tracker
     for (int p = 0; p < 2; p++)
       station_hits[p] = range_hits(source_key, source_first, source_last, station_key[p], station_page[p]);
 
+  // The hits are registered every cycle, and the command's kind beside them in
+  // decoded form.
+  logic [COUNT-1:0] hit_region;
+  logic [COUNT-1:0] hit_whole;
+  logic [COUNT-1:0] hit_group;
+  logic [COUNT-1:0] hit_page;
+  logic             range_any;
+  logic             range_mark;
+  logic             range_wide;
+  logic             range_narrow;
+
   always_ff @(posedge clk)
-    if (mark_valid | resume_valid) begin
-      range_mode <= mark_valid ? RANGE_MARK : resume_region ? RANGE_REGION : RANGE_PAGE;
-      for (int i = 0; i < COUNT; i++)
-        entry_hits[i] <= busy[i] ? range_hits(source_key, source_first, source_last, key_index[i], page[i])
-                                 : station_hits[page_select[i]];
-    end
-
-  logic [COUNT-1:0] in_group;
-  logic [COUNT-1:0] in_page;
-  logic [COUNT-1:0] in_region;
-  logic [COUNT-1:0] in_whole;
-
-  always_comb
     for (int i = 0; i < COUNT; i++) begin
-      in_region[i] = range_valid & entry_hits[i][0];
-      in_whole[i]  = range_valid & entry_hits[i][1];
-      in_group[i]  = range_valid & entry_hits[i][2];
-      in_page[i]   = range_valid & entry_hits[i][3];
+      logic [3:0] hits;
+      hits          = busy[i] ? range_hits(source_key, source_first, source_last, key_index[i], page[i])
+                      : copy_taken[i] ? station_hits[taken_port] : station_hits[copy_one[i]];
+      hit_region[i] <= hits[0];
+      hit_whole[i]  <= hits[1];
+      hit_group[i]  <= hits[2];
+      hit_page[i]   <= hits[3];
     end
+
+  always_ff @(posedge clk)
+    if (local_reset) begin
+      range_any    <= 1'b0;
+      range_mark   <= 1'b0;
+      range_wide   <= 1'b0;
+      range_narrow <= 1'b0;
+    end else begin
+      range_any    <= mark_valid | resume_valid;
+      range_mark   <= mark_valid;
+      range_wide   <= mark_valid | (resume_valid & resume_region);
+      range_narrow <= mark_valid | (resume_valid & ~resume_region);
+    end
+
+  logic [COUNT-1:0] in_region;
+  logic [COUNT-1:0] in_group;
+  logic [COUNT-1:0] whole_marked;
+  logic [COUNT-1:0] region_marked;
+  logic [COUNT-1:0] page_freed;
+
+  assign in_region     = {COUNT{range_any}} & hit_region;
+  assign in_group      = {COUNT{range_any}} & hit_group;
+  assign whole_marked  = {COUNT{range_mark}} & hit_whole;
+  assign region_marked = {COUNT{range_wide}} & hit_region;
+  assign page_freed    = {COUNT{range_narrow}} & hit_page;
 
   // A resume also refetches what is in flight, since the driver has just made it present.
   logic [COUNT-1:0] mark_whole;
   logic [COUNT-1:0] mark_owner;
   logic [COUNT-1:0] hold_free;
-  logic             marking;
-
-  assign marking = range_valid & (range_mode == RANGE_MARK);
 
   always_comb
     for (int i = 0; i < COUNT; i++) begin
-      mark_whole[i] = marking & in_whole[i] & ~owner[i] & (state[i] != FREE) & (state[i] != DONE);
-      mark_owner[i] = range_valid & (range_mode != RANGE_PAGE) & in_region[i] & owner[i];
-      hold_free[i]  = hold[i] & range_valid
-                      & (hold_region[i] ? (in_region[i] & (range_mode != RANGE_PAGE))
-                                        : (in_page[i] & (range_mode != RANGE_REGION)));
+      mark_whole[i] = whole_marked[i] & ~owner[i] & busy[i] & (state[i] != DONE);
+      mark_owner[i] = region_marked[i] & owner[i];
+      hold_free[i]  = hold[i] & (hold_region[i] ? region_marked[i] : page_freed[i]);
     end
 
   // leaf kills restart entries that took their leaf from the slot cache or a port
@@ -512,7 +542,7 @@ module mtt_tracker
 
   always_comb
     for (int i = 0; i < COUNT; i++)
-      kill_hit[i] = leaf_kill_valid & (leaf[i] == leaf_kill) & ~owner[i] & ~direct[i]
+      kill_hit[i] = kill_valid & (leaf[i] == kill_leaf) & ~owner[i] & ~direct[i]
                     & ((state[i] == LEAF_READ) | (state[i] == LEAF_WAIT) | (state[i] == WAIT_BASE)
                        | (state[i] == PTE_READ) | (state[i] == PTE_WAIT));
 
@@ -530,60 +560,116 @@ module mtt_tracker
   phase_t leaf_phase;
   phase_t event_phase;
 
-  // reads wait in a queue of two, so that one can leave every cycle
-  logic [1:0]                   read_count;
-  logic [1:0][ENTRY_BITS-1:0]   queue_entry;
-  logic [1:0][53:0]             queue_address;
-  logic [1:0]                   queue_group;
+  // reads wait in a queue of four
+  // The room for a read grant is registered. It is counted as if a read grant
+  // were held in every cycle, and the fourth slot makes up for that, so that a
+  // read can still leave every cycle.
+  logic [2:0]                   read_count;
+  logic [3:0][ENTRY_BITS-1:0]   queue_entry;
+  logic [3:0][53:0]             queue_address;
+  logic [3:0]                   queue_group;
   logic                         read_pop;
   logic                         read_issuing;
+  logic                         issuing_next;
   logic                         read_room;
+  logic                         held_read;
 
-  assign read_pop  = read_valid & read_ready;
-  assign read_room = (read_count + 2'(read_issuing) - 2'(read_pop)) < 2'd2;
+  assign read_pop = read_valid & read_ready;
 
   // sequencer: one action a cycle, round robin over the entries
+  // The pick is registered and applied a cycle later, which keeps the round-robin
+  // pick off the state registers. An entry whose state has changed in between
+  // drops its grant, and the channel of a held grant is not offered again.
   logic [COUNT-1:0]      want;
   logic [COUNT-1:0]      want_above;
   logic [COUNT-1:0]      grant;
-  logic [ENTRY_BITS-1:0] pointer;
+  logic [COUNT-1:0]      above;
+  logic                  slot_idle;
+  logic                  key_idle;
+  logic                  leaf_idle;
   logic                  event_room;
+  logic [COUNT-1:0]      held;
+  state_t [COUNT-1:0]    last_state;
+  state_t                applied_state;
+  logic                  held_event;
+  logic                  held_slot;
+  logic                  held_key;
+  logic                  held_leaf;
+  logic [COUNT-1:0]      apply;
+  logic                  apply_any;
 
-  assign event_room = (key_phase == CHANNEL_IDLE) & (event_phase == CHANNEL_IDLE);
+  assign slot_idle  = (slot_phase == CHANNEL_IDLE) & ~held_slot;
+  assign key_idle   = (key_phase == CHANNEL_IDLE) & ~held_key;
+  assign leaf_idle  = (leaf_phase == CHANNEL_IDLE) & ~held_leaf;
+  assign event_room = key_idle & (event_phase == CHANNEL_IDLE);
+
+  // channel of each entry's next action
+  logic [COUNT-1:0] asks_slot;
+  logic [COUNT-1:0] asks_key;
+  logic [COUNT-1:0] asks_event;
+  logic [COUNT-1:0] asks_read;
+  logic [COUNT-1:0] asks_leaf;
 
   always_comb
     for (int i = 0; i < COUNT; i++) begin
-      case (state[i])
-        RESERVE, CONFIRM, RELEASE: want[i] = slot_phase == CHANNEL_IDLE;
-        KEY:                       want[i] = key_phase == CHANNEL_IDLE;
-        SLOT_READ, PTE_READ:       want[i] = read_room;
-        LEAF_WRITE, LEAF_READ:     want[i] = leaf_phase == CHANNEL_IDLE;
-        DONE:                      want[i] = event_pending[i] & event_room;
-        default:                   want[i] = 1'b0;
-      endcase
-      want_above[i] = want[i] & (ENTRY_BITS'(i) >= pointer);
+      asks_slot[i]  = (state[i] == RESERVE) | (state[i] == CONFIRM) | (state[i] == RELEASE);
+      asks_key[i]   = state[i] == KEY;
+      asks_event[i] = (state[i] == DONE) & event_pending[i];
+      asks_read[i]  = (state[i] == SLOT_READ) | (state[i] == PTE_READ);
+      asks_leaf[i]  = (state[i] == LEAF_WRITE) | (state[i] == LEAF_READ);
+      want[i]       = ~held[i] & ((asks_slot[i] & slot_idle) | (asks_key[i] & key_idle) | (asks_event[i] & event_room)
+                                  | (asks_read[i] & read_room) | (asks_leaf[i] & leaf_idle));
+      want_above[i] = want[i] & above[i];
     end
 
   assign grant = (|want_above) ? lowest(want_above) : lowest(want);
 
+  // the entries above the last grant go first
+  // The mask is taken from the requests, which gives the same bits as from the
+  // pick, without waiting for it.
   always_ff @(posedge clk)
     if (local_reset)
-      pointer <= '0;
-    else if (|grant)
-      pointer <= encode(grant) + 1'b1;
+      above <= '1;
+    else if (|want)
+      above <= (|want_above) ? above_any(want_above) : above_any(want);
 
-  // the granted entry's state picks its channel
-  state_t granted_state;
+  // held grant
+  // A held grant is applied only to an entry whose state has not changed since
+  // the pick, which every entry's last state shows.
+  always_ff @(posedge clk)
+    if (local_reset) begin
+      held       <= '0;
+      held_slot  <= 1'b0;
+      held_key   <= 1'b0;
+      held_event <= 1'b0;
+      held_leaf  <= 1'b0;
+      held_read  <= 1'b0;
+    end else begin
+      held       <= grant;
+      held_slot  <= |(grant & asks_slot);
+      held_key   <= |(grant & (asks_key | asks_event));
+      held_event <= |(grant & asks_event);
+      held_leaf  <= |(grant & asks_leaf);
+      held_read  <= |(grant & asks_read);
+    end
+
+  always_ff @(posedge clk)
+    last_state <= state;
 
   always_comb begin
     logic [4:0] picked;
     picked = '0;
-    for (int i = 0; i < COUNT; i++)
-      picked = picked | ({5{grant[i]}} & state[i]);
-    granted_state = state_t'(picked);
+    for (int i = 0; i < COUNT; i++) begin
+      apply[i] = held[i] & (state[i] == last_state[i]);
+      picked   = picked | ({5{held[i]}} & state[i]);
+    end
+    applied_state = state_t'(picked);
   end
 
-  // issue stage: the granted entry's fields, a cycle later
+  assign apply_any    = |apply;
+  assign issuing_next = apply_any & held_read;
+
+  // issue stage: the granted entry's fields, a cycle after the grant is applied
   logic [COUNT-1:0]      issue;
   logic [ENTRY_BITS-1:0] issue_index;
   state_t                issue_state;
@@ -599,41 +685,57 @@ module mtt_tracker
     if (local_reset)
       read_issuing <= 1'b0;
     else
-      read_issuing <= (|grant) & ((granted_state == SLOT_READ) | (granted_state == PTE_READ));
+      read_issuing <= issuing_next;
 
   always_ff @(posedge clk)
     if (local_reset)
       issue <= '0;
     else
-      issue <= grant;
+      issue <= apply;
 
   always_ff @(posedge clk)
-    if (|grant) begin
-      issue_index  <= encode(grant);
-      issue_state  <= granted_state;
+    if (apply_any) begin
+      issue_index  <= encode(held);
+      issue_state  <= applied_state;
       issue_lookup <= ~leaf_available;
     end
 
-  always_comb begin
-    issue_key    = '0;
-    issue_page   = '0;
-    issue_leaf   = '0;
-    issue_data   = '0;
-    issue_flags  = '0;
-    issue_region = 1'b0;
-    for (int i = 0; i < COUNT; i++) begin
-      issue_key    = issue_key | ({9{issue[i]}} & key_index[i]);
-      issue_page   = issue_page | ({36{issue[i]}} & page[i]);
-      issue_leaf   = issue_leaf | ({9{issue[i]}} & leaf[i]);
-      issue_data   = issue_data | ({40{issue[i]}} & data[i]);
-      issue_flags  = issue_flags | ({3{issue[i]}} & {writes[i], waited[i]});
-      issue_region = issue_region | (issue[i] & hold_region[i]);
+  // The held entry's fields are registered while its grant is applied. An entry
+  // that asks for a grant loads no fields at that edge, and its waiter flags
+  // only matter for an event, whose entry takes no merges.
+  always_ff @(posedge clk)
+    if (|held) begin
+      logic [8:0]  picked_key;
+      logic [35:0] picked_page;
+      logic [8:0]  picked_leaf;
+      logic [39:0] picked_data;
+      logic [2:0]  picked_flags;
+      logic        picked_region;
+      picked_key    = '0;
+      picked_page   = '0;
+      picked_leaf   = '0;
+      picked_data   = '0;
+      picked_flags  = '0;
+      picked_region = 1'b0;
+      for (int i = 0; i < COUNT; i++) begin
+        picked_key    = picked_key | ({9{held[i]}} & key_index[i]);
+        picked_page   = picked_page | ({36{held[i]}} & page[i]);
+        picked_leaf   = picked_leaf | ({9{held[i]}} & leaf[i]);
+        picked_data   = picked_data | ({40{held[i]}} & data[i]);
+        picked_flags  = picked_flags | ({3{held[i]}} & {writes[i], waited[i]});
+        picked_region = picked_region | (held[i] & hold_region[i]);
+      end
+      issue_key    <= picked_key;
+      issue_page   <= picked_page;
+      issue_leaf   <= picked_leaf;
+      issue_data   <= picked_data;
+      issue_flags  <= picked_flags;
+      issue_region <= picked_region;
     end
-  end
 
   // slot channel
   logic                  slot_taken;
-  logic [ENTRY_BITS-1:0] slot_entry;
+  logic [COUNT-1:0]      slot_select;
   logic [39:0]           slot_base;
   logic                  result_found;
   logic                  result_pending;
@@ -651,7 +753,7 @@ module mtt_tracker
     else
       case (slot_phase)
         CHANNEL_IDLE:
-          if ((|grant) & ((granted_state == RESERVE) | (granted_state == CONFIRM) | (granted_state == RELEASE)))
+          if (apply_any & held_slot)
             slot_phase <= CHANNEL_ISSUE;
         CHANNEL_ISSUE:
           slot_phase <= CHANNEL_REQUEST;
@@ -671,7 +773,7 @@ module mtt_tracker
 
   always_ff @(posedge clk)
     if (slot_phase == CHANNEL_ISSUE) begin
-      slot_entry     <= issue_index;
+      slot_select    <= issue;
       slot_key_index <= issue_key;
       slot_region    <= issue_page[35:18];
       slot_base      <= issue_data;
@@ -684,6 +786,9 @@ module mtt_tracker
       endcase
     end
 
+  // the leaf that a result names, kept for the kill compare
+  logic [8:0] result_named;
+
   always_ff @(posedge clk)
     if (slot_done) begin
       result_found   <= slot_found;
@@ -691,18 +796,18 @@ module mtt_tracker
       result_full    <= slot_full;
       result_victim  <= slot_victim_valid;
       result_leaf    <= slot_result_leaf;
+      result_named   <= (slot_op == SLOT_CONFIRM) ? slot_leaf : slot_result_leaf;
+      reserved       <= (slot_op == SLOT_RESERVE) & ~slot_found & ~slot_pending & ~slot_full;
     end
 
   // A reclaim may kill the leaf that a pending result names before it is applied.
   always_ff @(posedge clk)
     if (slot_done)
-      result_killed <= 1'b0;
+      result_killed <= kill_valid & (kill_leaf == ((slot_op == SLOT_CONFIRM) ? slot_leaf : slot_result_leaf));
     else if (killed_now)
       result_killed <= 1'b1;
 
-  assign killed_now = (slot_op != SLOT_RELEASE) & (result_killed | (leaf_kill_valid
-                      & (leaf_kill == ((slot_op == SLOT_CONFIRM) ? slot_leaf : result_leaf))));
-  assign reserved   = (slot_op == SLOT_RESERVE) & ~result_found & ~result_pending & ~result_full;
+  assign killed_now = (slot_op != SLOT_RELEASE) & (result_killed | (kill_valid & (kill_leaf == result_named)));
 
   // leaf releases and set-full reclaim requests come from slot results
   always_ff @(posedge clk)
@@ -731,7 +836,7 @@ module mtt_tracker
 
   // key channel, shared by slot fetches (top_base) and events (pd, key tag)
   logic                  key_event;
-  logic [ENTRY_BITS-1:0] key_entry;
+  logic [COUNT-1:0]      key_select;
   logic [39:0]           key_top;
   logic                  bus_key;
 
@@ -741,7 +846,7 @@ module mtt_tracker
     else
       case (key_phase)
         CHANNEL_IDLE:
-          if ((|grant) & ((granted_state == KEY) | (granted_state == DONE)))
+          if (apply_any & held_key)
             key_phase <= CHANNEL_ISSUE;
         CHANNEL_ISSUE:
           key_phase <= CHANNEL_REQUEST;
@@ -757,7 +862,7 @@ module mtt_tracker
 
   always_ff @(posedge clk)
     if (key_phase == CHANNEL_ISSUE) begin
-      key_entry      <= issue_index;
+      key_select     <= issue;
       key_read_index <= issue_key;
       key_event      <= issue_state == DONE;
     end
@@ -768,7 +873,7 @@ module mtt_tracker
 
   // leaf channel
   logic                  leaf_writing;
-  logic [ENTRY_BITS-1:0] leaf_entry;
+  logic [COUNT-1:0]      leaf_select;
   logic [8:0]            leaf_key;
   logic [17:0]           leaf_region;
   logic [39:0]           leaf_base;
@@ -781,7 +886,7 @@ module mtt_tracker
     else
       case (leaf_phase)
         CHANNEL_IDLE:
-          if ((|grant) & ((granted_state == LEAF_WRITE) | (granted_state == LEAF_READ)))
+          if (apply_any & held_leaf)
             leaf_phase <= CHANNEL_ISSUE;
         CHANNEL_ISSUE:
           leaf_phase <= CHANNEL_REQUEST;
@@ -804,7 +909,7 @@ module mtt_tracker
 
   always_ff @(posedge clk)
     if (leaf_phase == CHANNEL_ISSUE) begin
-      leaf_entry      <= issue_index;
+      leaf_select     <= issue;
       leaf_key        <= issue_key;
       leaf_region     <= issue_page[35:18];
       leaf_writing    <= issue_state == LEAF_WRITE;
@@ -826,7 +931,7 @@ module mtt_tracker
   logic [8:0]  table_offset;
   logic [9:0]  table_low;
   logic [53:0] table_address;
-  logic        queue_slot;
+  logic [1:0]  queue_slot;
   logic        queue_carry;
   logic [30:0] queue_high;
 
@@ -835,8 +940,8 @@ module mtt_tracker
   assign table_address = (issue_state == PTE_READ)
                          ? {&issue_data[24:9], table_low[9], issue_data[39:9], table_low[8:0], issue_page[8:3], 6'd0}
                          : {&issue_data[24:9], table_low[9], issue_data[39:9], table_low[8:0], issue_page[26:20], 5'd0};
-  assign queue_slot    = read_count[0] ^ read_pop;
-  assign read_valid    = read_count != 2'd0;
+  assign queue_slot    = 2'(read_count - 3'(read_pop));
+  assign read_valid    = read_count != 3'd0;
   assign read_entry    = queue_entry[0];
   assign queue_carry   = queue_address[0][52];
   assign queue_high    = queue_address[0][51:21];
@@ -848,13 +953,19 @@ module mtt_tracker
     if (local_reset)
       read_count <= '0;
     else
-      read_count <= read_count + 2'(read_issuing) - 2'(read_pop);
+      read_count <= read_count + 3'(read_issuing) - 3'(read_pop);
+
+  always_ff @(posedge clk)
+    if (local_reset)
+      read_room <= 1'b1;
+    else
+      read_room <= (read_count + 3'(read_issuing) - 3'(read_pop) + 3'(issuing_next)) < 3'd3;
 
   always_ff @(posedge clk) begin
     if (read_pop) begin
-      queue_entry[0]   <= queue_entry[1];
-      queue_address[0] <= queue_address[1];
-      queue_group[0]   <= queue_group[1];
+      queue_entry[2:0]   <= queue_entry[3:1];
+      queue_address[2:0] <= queue_address[3:1];
+      queue_group[2:0]   <= queue_group[3:1];
     end
     if (read_issuing) begin
       queue_entry[queue_slot]   <= issue_index;
@@ -879,7 +990,7 @@ module mtt_tracker
     else
       case (event_phase)
         CHANNEL_IDLE:
-          if ((|grant) & (granted_state == DONE))
+          if (apply_any & held_event)
             event_phase <= CHANNEL_ISSUE;
         CHANNEL_ISSUE:
           event_phase <= CHANNEL_WAIT;
@@ -913,6 +1024,8 @@ module mtt_tracker
                        16'(event_entry), 5'd0, event_flags, event_region ? EVENT_REGION : EVENT_PAGE};
 
   // beat lookup by ID, and the fill one cycle later
+  // The ID alone selects the entry. beat_valid only enables the registers, so
+  // that its large fanout stays off the lookup.
   logic [COUNT-1:0] beat_select;
   logic [4:0]       beat_state;
   logic             beat_stale;
@@ -932,7 +1045,7 @@ module mtt_tracker
     beat_key           = '0;
     beat_leaf          = '0;
     for (int i = 0; i < COUNT; i++) begin
-      beat_select[i]     = beat_valid & (beat_id == 6'(i));
+      beat_select[i]     = beat_id == 6'(i);
       beat_state         = beat_state | ({5{beat_select[i]}} & state[i]);
       beat_stale         = beat_stale | (beat_select[i] & stale[i]);
       beat_direct        = beat_direct | (beat_select[i] & direct[i]);
@@ -947,11 +1060,10 @@ module mtt_tracker
   // station of the beat: the fill register also holds the four words for the entry update
   logic             word_valid;
   logic [COUNT-1:0] word_select;
+  logic [COUNT-1:0] word_holds;
   logic             word_last;
   logic             word_error;
   logic [1:0]       word_index;
-  logic [8:0]       word_key;
-  logic [17:0]      word_region;
 
   always_ff @(posedge clk)
     if (local_reset) begin
@@ -965,11 +1077,11 @@ module mtt_tracker
   always_ff @(posedge clk)
     if (beat_valid) begin
       word_select    <= beat_select;
+      for (int i = 0; i < COUNT; i++)
+        word_holds[i] <= page[i][2] == beat_last;
       word_last      <= beat_last;
       word_error     <= beat_error;
       word_index     <= (state_t'(beat_state) == SLOT_WAIT) ? beat_page[19:18] : beat_page[1:0];
-      word_key       <= beat_key;
-      word_region    <= beat_page[35:18];
       fill.high      <= beat_last;
       fill.key_index <= beat_key;
       fill.group     <= beat_page[35:3];
@@ -1019,8 +1131,34 @@ module mtt_tracker
       bus_key  <= ~beat_claims & ~slot_claims & ~leaf_claims & key_claims;
     end
 
-  assign bus_base = ~bus_beat & ~bus_slot & ~bus_leaf & ~bus_key & (|base_pinned);
-  assign load_slot = ~base_pinned[0];
+  // the region that the owner compares with every entry, registered with the owner
+  logic [8:0]  share_key;
+  logic [17:0] share_region;
+
+  always_ff @(posedge clk)
+    if (beat_claims) begin
+      share_key    <= beat_key;
+      share_region <= beat_page[35:18];
+    end else if (slot_claims) begin
+      share_key    <= slot_key_index;
+      share_region <= slot_region;
+    end else begin
+      share_key    <= leaf_key;
+      share_region <= leaf_region;
+    end
+
+  // The cached bases go out by last cycle's pins. A base that nobody takes is
+  // offered again, and a new pin waits a cycle.
+  logic [1:0] base_offer;
+
+  always_ff @(posedge clk)
+    if (local_reset)
+      base_offer <= '0;
+    else
+      base_offer <= base_pinned;
+
+  assign bus_base  = ~bus_beat & ~bus_slot & ~bus_leaf & ~bus_key & (|base_offer);
+  assign load_slot = ~base_offer[0];
 
   always_comb
     if (bus_beat)
@@ -1034,52 +1172,55 @@ module mtt_tracker
     else
       bus_data = base_value[load_slot];
 
-  // the finishing entry's flags, for what its region's waiters do
-  logic        finishing_leader;
-  logic        finishing_direct;
-  logic        finishing_restart;
-  result_t     finishing_result;
-  share_t      share;
-  logic [8:0]  share_key;
-  logic [17:0] share_region;
+  // what the waiters of a finishing leader do
+  // Each channel's finishing entry is known from its registered select, so the
+  // flags are picked before the bus owner is known. The entry waits on its
+  // channel, so the state terms of its marks and kills are left out, and a leaf
+  // read's kill is compared with the channel's own copy of the leaf.
+  logic        slot_leader;
+  logic        slot_direct;
+  result_t     slot_result;
+  logic        leaf_leader;
+  logic        leaf_direct;
+  logic        leaf_restart;
+  logic        share_leaf;
+  logic        share_fault;
+  logic        share_bus;
+  logic        share_retry;
+  logic        share_again;
   logic [8:0]  leaf_source;
 
   always_comb begin
-    logic [ENTRY_BITS-1:0] finishing;
-    logic [1:0]            picked_result;
-    finishing         = bus_slot ? slot_entry : leaf_entry;
-    finishing_leader  = 1'b0;
-    finishing_direct  = 1'b0;
-    finishing_restart = 1'b0;
-    picked_result     = '0;
+    logic [COUNT-1:0] redirect;
+    logic [1:0]       picked_result;
+    redirect      = direct | (whole_marked & ~owner) | (region_marked & owner);
+    slot_leader   = |(slot_select & leader);
+    slot_direct   = |(slot_select & redirect);
+    leaf_leader   = |(leaf_select & leader);
+    leaf_direct   = |(leaf_select & redirect);
+    leaf_restart  = |(leaf_select & restart)
+                    | (kill_valid & (kill_leaf == leaf_read_leaf) & |(leaf_select & ~owner & ~direct));
+    picked_result = '0;
     for (int i = 0; i < COUNT; i++)
-      if (finishing == ENTRY_BITS'(i)) begin
-        finishing_leader  = leader[i];
-        finishing_direct  = direct[i] | mark_whole[i] | mark_owner[i];
-        finishing_restart = restart[i] | kill_hit[i];
-        picked_result     = result[i];
-      end
-    finishing_result = result_t'(picked_result);
+      picked_result = picked_result | ({2{slot_select[i]}} & result[i]);
+    slot_result = result_t'(picked_result);
   end
 
   always_comb begin
-    share = SHARE_QUIET;
-    if (bus_slot & finishing_leader)
-      case (slot_op)
-        SLOT_CONFIRM:
-          share = (finishing_direct | killed_now) ? SHARE_AGAIN : SHARE_LEAF;
-        SLOT_RELEASE:
-          share = finishing_direct ? SHARE_AGAIN : (finishing_result == RESULT_FAULT) ? SHARE_FAULT : SHARE_BUS;
-        default:
-          if (~reserved & ~finishing_direct & ~result_found & ~result_pending)
-            share = SHARE_RETRY;
-      endcase
-    else if (bus_leaf & finishing_leader & ~finishing_direct & ~finishing_restart)
-      share = SHARE_LEAF;
+    logic slot_shares;
+    logic confirmed;
+    logic released;
+    slot_shares = bus_slot & slot_leader;
+    confirmed   = slot_op == SLOT_CONFIRM;
+    released    = slot_op == SLOT_RELEASE;
+    share_again = slot_shares & ((confirmed & (slot_direct | killed_now)) | (released & slot_direct));
+    share_fault = slot_shares & released & ~slot_direct & (slot_result == RESULT_FAULT);
+    share_bus   = slot_shares & released & ~slot_direct & (slot_result != RESULT_FAULT);
+    share_retry = slot_shares & ~confirmed & ~released & ~reserved & ~slot_direct & ~result_found & ~result_pending;
+    share_leaf  = (slot_shares & confirmed & ~slot_direct & ~killed_now)
+                  | (bus_leaf & leaf_leader & ~leaf_direct & ~leaf_restart);
   end
 
-  assign share_key    = bus_beat ? word_key : bus_slot ? slot_key_index : leaf_key;
-  assign share_region = bus_beat ? word_region : bus_slot ? slot_region : leaf_region;
   assign leaf_source  = bus_leaf ? leaf_read_leaf
                         : (((slot_op == SLOT_RESERVE) | (slot_op == SLOT_LOOKUP)) & ~reserved) ? result_leaf : slot_leaf;
 
@@ -1089,7 +1230,7 @@ module mtt_tracker
 
   always_comb
     for (int i = 0; i < COUNT; i++)
-      share_match[i] = busy[i] & (key_index[i] == share_key) & (page[i][35:18] == share_region);
+      share_match[i] = (key_index[i] == share_key) & (page[i][35:18] == share_region);
 
   assign region_held = |(share_match & hold & hold_region);
 
@@ -1100,7 +1241,7 @@ module mtt_tracker
 
   always_comb
     for (int i = 0; i < COUNT; i++)
-      leader_leaving[i] = (bus_slot & slot_ends_lead & (slot_entry == ENTRY_BITS'(i))) | (bus_leaf & (leaf_entry == ENTRY_BITS'(i)));
+      leader_leaving[i] = (bus_slot & slot_ends_lead & slot_select[i]) | (bus_leaf & leaf_select[i]);
 
   // cached bases: filled by leaf reads and confirms, dropped by leaf kills
   logic       insert;
@@ -1117,9 +1258,9 @@ module mtt_tracker
       base_busy[k] = base_pinned[k] | (station_valid[0] & base_hit[0][k]) | (station_valid[1] & base_hit[1][k]);
 
   assign insert_leaf = bus_leaf ? leaf_read_leaf : slot_leaf;
-  assign insert      = ((bus_slot & (slot_op == SLOT_CONFIRM) & ~finishing_direct & ~killed_now)
-                        | (bus_leaf & ~finishing_direct & ~finishing_restart))
-                       & ~(leaf_kill_valid & (leaf_kill == insert_leaf));
+  assign insert      = ((bus_slot & (slot_op == SLOT_CONFIRM) & ~slot_direct & ~killed_now)
+                        | (bus_leaf & ~leaf_direct & ~leaf_restart))
+                       & ~(kill_valid & (kill_leaf == insert_leaf));
 
   always_comb begin
     for (int k = 0; k < 2; k++)
@@ -1143,7 +1284,7 @@ module mtt_tracker
       replace    <= 1'b0;
     end else begin
       for (int k = 0; k < 2; k++)
-        if (leaf_kill_valid & (base_leaf[k] == leaf_kill))
+        if (kill_valid & (base_leaf[k] == kill_leaf))
           base_valid[k] <= 1'b0;
       if (insert & insert_possible & ~(|insert_match)) begin
         base_valid[insert_target] <= 1'b1;
@@ -1165,11 +1306,23 @@ module mtt_tracker
   logic                  complete_writable;
   result_t               complete_result;
   logic [1:0]            complete_need;
-  logic [1:0][COUNT-1:0] in_flight;
+  logic [1:0][COUNT-1:0] completion_select;
+
+  // Candidates are taken from a registered copy of the finished state, a cycle
+  // late. A finished entry with a waiter is still finished, because it is
+  // released only without waiters.
+  logic [COUNT-1:0] finished;
+
+  always_ff @(posedge clk)
+    if (local_reset)
+      finished <= '0;
+    else
+      for (int i = 0; i < COUNT; i++)
+        finished[i] <= state[i] == DONE;
 
   always_comb
     for (int i = 0; i < COUNT; i++)
-      complete_candidate[i] = (state[i] == DONE)
+      complete_candidate[i] = finished[i]
                               & ((need[i][0] & ~completion_valid[0]) | (need[i][1] & ~completion_valid[1]));
 
   assign complete_pick = lowest(complete_candidate);
@@ -1181,7 +1334,7 @@ module mtt_tracker
     complete_need     = '0;
     picked_result     = '0;
     for (int i = 0; i < COUNT; i++) begin
-      complete_pfn      = complete_pfn | ({40{complete_pick[i]}} & data[i]);
+      complete_pfn      = complete_pfn | ({40{complete_pick[i] & (result[i] == RESULT_OK)}} & data[i]);
       complete_writable = complete_writable | (complete_pick[i] & writable[i]);
       complete_need     = complete_need | ({2{complete_pick[i]}} & need[i]);
       picked_result     = picked_result | ({2{complete_pick[i]}} & result[i]);
@@ -1201,23 +1354,29 @@ module mtt_tracker
         else if (completion_ready[p])
           completion_valid[p] <= 1'b0;
 
+  // An empty completion register takes the pick every cycle, whether it is
+  // loaded or not, so that the pick does not drive its enables.
   always_ff @(posedge clk)
     for (int p = 0; p < 2; p++)
-      if (complete_load[p]) begin
+      if (~completion_valid[p]) begin
+        completion_select[p]   <= complete_pick;
         completion[p].entry    <= encode(complete_pick);
         completion[p].status   <= status_of(complete_result);
-        completion[p].pfn      <= (complete_result == RESULT_OK) ? complete_pfn : 40'd0;
+        completion[p].pfn      <= complete_pfn;
         completion[p].writable <= complete_writable;
       end
 
-  // An entry is not reused from the cycle its completion is loaded until that
-  // completion has left the port, because it would also cover the next waiter of
+  // An entry is freed from registered flags only, a cycle after its last
+  // completion, event or hold has gone. It is not reused while its completion
+  // waits at a port, because that completion would also cover the next waiter of
   // the same index.
+  logic [COUNT-1:0] releasing;
+
   always_comb
-    for (int p = 0; p < 2; p++)
-      for (int i = 0; i < COUNT; i++)
-        in_flight[p][i] = (completion_valid[p] & (completion[p].entry == ENTRY_BITS'(i)))
-                          | (complete_pick[i] & complete_load[p]);
+    for (int i = 0; i < COUNT; i++)
+      releasing[i] = (state[i] == DONE) & ~(|need[i]) & ~event_pending[i] & ~hold[i]
+                     & ~(completion_valid[0] & completion_select[0][i])
+                     & ~(completion_valid[1] & completion_select[1][i]);
 
   // entry updates
   state_t [COUNT-1:0]     state_next;
@@ -1246,7 +1405,6 @@ module mtt_tracker
       logic pte_in_beat;
       logic reading;
       logic granted;
-      logic merged;
       logic stale_in;
       logic restarting;
       logic redirected;
@@ -1274,11 +1432,11 @@ module mtt_tracker
       event_next[i]       = event_pending[i];
       base_slot_next[i]   = base_slot[i];
 
-      granted     = grant[i];
+      granted     = apply[i];
       in_beat     = word_valid & word_select[i];
-      pte_in_beat = page[i][2] == word_last;
-      mine_slot   = bus_slot & (slot_entry == ENTRY_BITS'(i));
-      mine_leaf   = bus_leaf & (leaf_entry == ENTRY_BITS'(i));
+      pte_in_beat = word_holds[i];
+      mine_slot   = bus_slot & slot_select[i];
+      mine_leaf   = bus_leaf & leaf_select[i];
       redirected  = ~granted & (mark_whole[i] | mark_owner[i]);
 
       // a read issued before a mark, a resume or a kill may return old data
@@ -1361,36 +1519,33 @@ module mtt_tracker
         endcase
 
       // the region's waiters follow their leader
-      if ((bus_slot | bus_leaf) & share_match[i] & (state[i] == WAIT_REGION) & ~redirected)
-        case (share)
-          SHARE_LEAF: begin
-            load_leaf[i]  = 1'b1;
-            load_data[i]  = 1'b1;
-            state_next[i] = PTE_READ;
-          end
-          SHARE_FAULT: begin
-            result_next[i] = RESULT_FAULT;
-            state_next[i]  = DONE;
-          end
-          SHARE_BUS: begin
-            result_next[i] = RESULT_BUS;
-            state_next[i]  = DONE;
-          end
-          SHARE_RETRY: begin
-            result_next[i] = RESULT_RETRY;
-            state_next[i]  = DONE;
-          end
-          SHARE_AGAIN:
-            state_next[i] = RESERVE;
-          default: ;
-        endcase
+      // A waiter takes the bus data whatever its leader's outcome, because only a
+      // shared leaf uses it and the load enable then waits for no outcome.
+      if ((bus_slot | bus_leaf) & share_match[i] & (state[i] == WAIT_REGION))
+        load_data[i] = 1'b1;
+      if (share_match[i] & (state[i] == WAIT_REGION) & ~redirected) begin
+        if (share_leaf) begin
+          load_leaf[i]  = 1'b1;
+          state_next[i] = PTE_READ;
+        end else if (share_fault) begin
+          result_next[i] = RESULT_FAULT;
+          state_next[i]  = DONE;
+        end else if (share_bus) begin
+          result_next[i] = RESULT_BUS;
+          state_next[i]  = DONE;
+        end else if (share_retry) begin
+          result_next[i] = RESULT_RETRY;
+          state_next[i]  = DONE;
+        end else if (share_again)
+          state_next[i] = RESERVE;
+      end
 
       // key, leaf write and leaf read results
-      if (bus_key & (key_entry == ENTRY_BITS'(i))) begin
+      if (bus_key & key_select[i]) begin
         load_data[i]  = 1'b1;
         state_next[i] = (owner[i] & direct_next[i]) ? RELEASE : SLOT_READ;
       end
-      if (leaf_written & (leaf_entry == ENTRY_BITS'(i)))
+      if (leaf_written & leaf_select[i])
         state_next[i] = direct_next[i] ? RELEASE : CONFIRM;
       if (mine_leaf) begin
         load_data[i]    = 1'b1;
@@ -1412,6 +1567,14 @@ module mtt_tracker
         state_next[i] = PTE_READ;
       end
 
+      // beats
+      // A beat's word is taken whenever it may be the entry's, so that the load
+      // enable does not wait for the word's flags. A word taken in error or from
+      // a read that answers nothing is never used, except that a stale slot
+      // beat must keep the table base for the read that follows it.
+      if (in_beat & (((state[i] == SLOT_WAIT) & ~stale_in) | ((state[i] == PTE_WAIT) & pte_in_beat)))
+        load_data[i] = 1'b1;
+
       // slot beats
       if (in_beat & (state[i] == SLOT_WAIT)) begin
         if (stale_in) begin
@@ -1430,10 +1593,8 @@ module mtt_tracker
             hold_region_next[i] = 1'b1;
             event_next[i]       = ~region_held;
           end
-        end else begin
-          load_data[i]  = 1'b1;
+        end else
           state_next[i] = owner[i] ? (direct_next[i] ? RELEASE : LEAF_WRITE) : PTE_READ;
-        end
       end
 
       // PTE beats
@@ -1442,7 +1603,6 @@ module mtt_tracker
           if (~stale_in & word_error)
             error_next[i] = 1'b1;
           else if (~stale_in & pte_in_beat) begin
-            load_data[i]     = 1'b1;
             present_next[i]  = word_present;
             writable_next[i] = word_writable;
           end
@@ -1464,10 +1624,8 @@ module mtt_tracker
           if (error[i] | word_error)
             result_next[i] = RESULT_BUS;
           else begin
-            if (pte_in_beat) begin
-              load_data[i]     = 1'b1;
+            if (pte_in_beat)
               writable_next[i] = word_writable;
-            end
             if (pte_in_beat ? word_present : present[i])
               result_next[i] = RESULT_OK;
             else begin
@@ -1481,10 +1639,8 @@ module mtt_tracker
       end
 
       // merges
-      merged = 1'b0;
       for (int p = 0; p < 2; p++)
         if (merge_vector[p][i]) begin
-          merged            = 1'b1;
           need_next[i][p]   = 1'b1;
           waited_next[i][p] = 1'b1;
           if (station_writes[p])
@@ -1493,12 +1649,11 @@ module mtt_tracker
 
       // completions sent
       for (int p = 0; p < 2; p++)
-        if (complete_pick[i] & complete_load[p])
+        if (complete_pick[i] & need[i][p] & ~completion_valid[p])
           need_next[i][p] = 1'b0;
 
       // a finished entry frees itself
-      if ((state[i] == DONE) & ~(|need_next[i]) & ~event_next[i] & ~hold_next[i]
-          & ~in_flight[0][i] & ~in_flight[1][i] & ~merged)
+      if (releasing[i])
         state_next[i] = FREE;
 
       // new entries
@@ -1513,9 +1668,9 @@ module mtt_tracker
         hold_next[i]        = 1'b0;
         hold_region_next[i] = 1'b0;
         event_next[i]       = 1'b0;
-        direct_next[i]      = covered[page_select[i]];
-        leader_next[i]      = new_leader[page_select[i]];
-        base_slot_next[i]   = new_slot[page_select[i]];
+        direct_next[i]      = copy_taken[i] ? covered[taken_port] : covered[copy_one[i]];
+        leader_next[i]      = copy_taken[i] ? new_leader[taken_port] : new_leader[copy_one[i]];
+        base_slot_next[i]   = copy_taken[i] ? new_slot[taken_port] : new_slot[copy_one[i]];
       end
       if (new_vector[0][i] | new_vector[1][i]) begin
         page_port[i]   = new_vector[1][i];
@@ -1526,8 +1681,8 @@ module mtt_tracker
       end
 
       // sequencer grant
-      // Every other move of an entry that asks for a grant happens only when it is
-      // not granted, so the grant is applied last, close to the state registers.
+      // Every other move of an entry that asks for a grant happens only when no
+      // grant is applied to it, so the grant is applied last.
       if (granted)
         case (state[i])
           RESERVE, CONFIRM, RELEASE: state_next[i] = SLOT_OP;
@@ -1539,11 +1694,45 @@ module mtt_tracker
         endcase
     end
 
+  assign busy_next = new_vector[0] | new_vector[1] | (busy & ~releasing);
+
+  // free picks for the next cycle, one set for each pair of takes
+  logic [3:0][COUNT-1:0] free_after;
+  logic [3:0][COUNT-1:0] low_after;
+  logic [3:0][COUNT-1:0] high_after;
+  logic [3:0]            any_after;
+  logic [3:0]            single_after;
+
+  always_comb
+    for (int k = 0; k < 4; k++) begin
+      free_after[k]   = (~busy | releasing) & ~(k[0] ? free_low : '0) & ~(k[1] ? free_high : '0);
+      low_after[k]    = lowest(free_after[k]);
+      high_after[k]   = highest(free_after[k]);
+      any_after[k]    = |free_after[k];
+      single_after[k] = low_after[k] == high_after[k];
+    end
+
   always_ff @(posedge clk)
-    if (local_reset)
+    if (local_reset) begin
+      free_low    <= COUNT'(1);
+      free_high   <= COUNT'(1) << (COUNT - 1);
+      free_any    <= 1'b1;
+      free_single <= 1'b0;
+    end else begin
+      free_low    <= low_after[takes_entry];
+      free_high   <= high_after[takes_entry];
+      free_any    <= any_after[takes_entry];
+      free_single <= single_after[takes_entry];
+    end
+
+  always_ff @(posedge clk)
+    if (local_reset) begin
       state <= {COUNT{FREE}};
-    else
+      busy  <= '0;
+    end else begin
       state <= state_next;
+      busy  <= busy_next;
+    end
 
   always_ff @(posedge clk)
     if (local_reset) begin
@@ -1576,11 +1765,11 @@ module mtt_tracker
       hold_region[i] <= hold_region_next[i];
       base_slot[i]   <= base_slot_next[i];
       if (~busy[i]) begin
-        key_index[i] <= station_key[page_select[i]];
-        page[i]      <= station_page[page_select[i]];
+        key_index[i] <= copy_taken[i] ? taken_key : station_key[copy_one[i]];
+        page[i]      <= copy_taken[i] ? taken_page : station_page[copy_one[i]];
       end
       if (~busy[i])
-        leaf[i] <= station_leaf[page_select[i]];
+        leaf[i] <= copy_taken[i] ? taken_leaf : station_leaf[copy_one[i]];
       else if (load_leaf[i])
         leaf[i] <= leaf_source;
       if (load_data[i])
@@ -1588,12 +1777,26 @@ module mtt_tracker
     end
 
   // entries in use
-  logic [7:0] busy_count;
+  // The count is summed over two cycles, by groups of four and then in total.
+  localparam int GROUPS = (COUNT + 3) / 4;
+
+  logic [GROUPS-1:0][2:0] group_count;
+  logic [7:0]             busy_count;
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [2:0] sum;
+      sum = '0;
+      for (int k = 0; k < 4; k++)
+        if (4 * g + k < COUNT)
+          sum = sum + 3'(busy[4 * g + k]);
+      group_count[g] <= sum;
+    end
 
   always_comb begin
     busy_count = '0;
-    for (int i = 0; i < COUNT; i++)
-      busy_count = busy_count + 8'(busy[i]);
+    for (int g = 0; g < GROUPS; g++)
+      busy_count = busy_count + 8'(group_count[g]);
   end
 
   always_ff @(posedge clk)
@@ -1602,12 +1805,12 @@ module mtt_tracker
     else
       entries_used <= busy_count;
 
-  // every beat belongs to an entry waiting for one, and the read queue holds two
+  // every beat belongs to an entry waiting for one, and the read queue holds four
   always_ff @(posedge clk)
     if (~local_reset) begin
       if (beat_valid)
         assert ((state_t'(beat_state) == SLOT_WAIT) | (state_t'(beat_state) == PTE_WAIT));
-      assert (read_count <= 2'd2);
+      assert ((read_count + 3'(read_issuing) + 3'(held_read)) <= 3'd4);
     end
 
   logic unused_miss;

@@ -18,7 +18,7 @@ module mtt_xbar
   output logic [1:0]          grant,
   output logic                hold,
 
-  // stage-1 access of each port
+  // stage-1 index and stage-2 tag of each port
   input  logic [1:0][7:0]     port_index,
   input  logic [1:0][15:0]    port_tag,
 
@@ -257,14 +257,17 @@ module mtt_xbar
         bank_index[b] <= probe_index;
       else if (fill_write[b])
         bank_index[b] <= fill_index;
-      else if (granted[1] & (granted_bank[1] == 3'(b))) begin
+      else if (granted[1] & (granted_bank[1] == 3'(b)))
         bank_index[b] <= port_index[1];
-        bank_tag[b]   <= port_tag[1];
-      end else begin
+      else
         bank_index[b] <= port_index[0];
-        bank_tag[b]   <= port_tag[0];
-      end
     end
+
+  // The tag follows the station a cycle later, when the request has reached
+  // stage 2 of its port, so it needs no station register of its own.
+  always_comb
+    for (int b = 0; b < BANK_COUNT; b++)
+      bank_tag[b] = bank_owner[b][1] ? port_tag[1] : port_tag[0];
 
   // fills still on their way to a bank
   logic fill_station_write;

@@ -57,6 +57,8 @@ module mtt_host
   bit hold_b = 0;
   bit reorder = 1;
   longint slow_address [longint unsigned];
+  // beats that a read of this address may return for now (0 holds it whole, 1 holds its second beat)
+  int beat_gate [longint unsigned];
 
   logic [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
 
@@ -141,6 +143,15 @@ module mtt_host
     for (int i = 0; i < history[word].size(); i++)
       if (history[word][i].stamp > low && history[word][i].stamp <= high)
         stamps.push_back(history[word][i].stamp);
+  endfunction
+
+  function automatic void values_until(logic [63:0] address, longint stamp, ref logic [63:0] values[$]);
+    longint unsigned word = address >> 3;
+    if (!history.exists(word))
+      return;
+    for (int i = 0; i < history[word].size(); i++)
+      if (history[word][i].stamp <= stamp)
+        values.push_back(history[word][i].value);
   endfunction
 
   function automatic longint last_change(logic [63:0] address);
@@ -361,8 +372,12 @@ module mtt_host
     reads.push_back(read);
   endfunction
 
+  function automatic bit gated(int index);
+    return beat_gate.exists(reads[index].address) && reads[index].sent >= beat_gate[reads[index].address];
+  endfunction
+
   function automatic bit eligible(int index);
-    if (reads[index].ready_at > cycle)
+    if (reads[index].ready_at > cycle || gated(index))
       return 1'b0;
     for (int i = 0; i < index; i++)
       if (reads[i].id == reads[index].id)
@@ -577,6 +592,9 @@ module mtt_host
           if (candidates.size() > 0)
             burst = reorder ? candidates[random_word() % candidates.size()] : candidates[0];
         end
+        // A gated read gives up the bus, so that other reads may return between its beats.
+        if (burst >= 0 && gated(burst))
+          burst = -1;
         if (burst >= 0 && !(reads[burst].sent > 0 && chance(r_gap_percent))) begin
           axi_rvalid <= 1'b1;
           axi_rid <= reads[burst].id;

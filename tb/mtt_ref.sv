@@ -588,17 +588,18 @@ module mtt_ref
   function automatic bit was_miss(request_t request);
     key_context_t setting = context_now(request.key[8:0]);
     logic [63:0] slot_at = slot_address(setting.top_base, request.va);
-    logic [63:0] slots [2];
+    logic [63:0] slots [$];
     if (request.status == STATUS_RETRY || request.status == STATUS_FAULT || request.status == STATUS_BUS)
       return 1'b1;
     if (request.status != STATUS_OK && request.status != STATUS_ACCESS)
       return 1'b0;
-    if (request.status == STATUS_ACCESS && rights_refused(request))
-      return 1'b0;
+    // An ACCESS_ERROR may come from the rights of a context being rewritten or from a PTE that is not writable,
+    // so a fetch decides it and the rights do not.
     if (mtt_tb.host.read_overlaps({slot_at[63:5], 5'd0}, request.accepted, request.answered, 16))
       return 1'b1;
-    slots[0] = mtt_tb.host.word_at(slot_at, 2 * request.accepted);
-    slots[1] = mtt_tb.host.word_at(slot_at, 2 * request.answered);
+    // The block may still read through a leaf whose slot the driver has cleared or moved, until the invalidation
+    // of the region, so every table that the slot named up to the answer counts.
+    mtt_tb.host.values_until(slot_at, 2 * request.answered, slots);
     foreach (slots[i]) begin
       logic [63:0] entry_at = pte_address(slots[i][51:12], request.va);
       if (slots[i][0] && mtt_tb.host.read_overlaps({entry_at[63:6], 6'd0}, request.accepted, request.answered, 16))

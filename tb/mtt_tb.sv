@@ -1390,6 +1390,30 @@ module mtt_tb;
              tx_port.covered_total - before_tx, rx_port.worst_latency, tx_port.worst_latency);
   endtask
 
+  // Ties at a bank alternate, so two equal same-bank streams end within a few cycles of each other.
+  function automatic longint last_acceptance(bit port, int unsigned after);
+    longint last = -1;
+    if (port) begin
+      foreach (tx_port.done_log[i])
+        if (tx_port.done_log[i].serial > after && tx_port.done_log[i].accepted > last)
+          last = tx_port.done_log[i].accepted;
+    end else begin
+      foreach (rx_port.done_log[i])
+        if (rx_port.done_log[i].serial > after && rx_port.done_log[i].accepted > last)
+          last = rx_port.done_log[i].accepted;
+    end
+    return last;
+  endfunction
+
+  function automatic void check_alternation(int unsigned rx_after, int unsigned tx_after);
+    longint rx_last = last_acceptance(0, rx_after);
+    longint tx_last = last_acceptance(1, tx_after);
+    $display("same-bank streams: last acceptance rx %0d, tx %0d", rx_last, tx_last);
+    if (rx_last - tx_last > 16 || tx_last - rx_last > 16)
+      fail($sformatf("same-bank streams of equal length ended at %0d (rx) and %0d (tx), so the ports did not alternate",
+                     rx_last, tx_last));
+  endfunction
+
   task automatic test_latency();
     int before_rx;
     int before_tx;
@@ -1419,6 +1443,8 @@ module mtt_tb;
     // same-bank streams: both ports address one bank in every cycle
     before_rx = rx_port.covered_total;
     before_tx = tx_port.covered_total;
+    rx_first = rx_port.serial;
+    tx_first = tx_port.serial;
     for (int i = 0; i < 600; i++) begin
       void'(send(0, latency_key(0), latency_va(0, (i / 8) % 8, i % 8), 16'd64, 3'd1, 0, allow(STATUS_OK)));
       void'(send(1, latency_key(1), latency_va(1, (i / 8 + 3) % 8, i % 8), 16'd64, 3'd0, 0, allow(STATUS_OK)));
@@ -1428,6 +1454,19 @@ module mtt_tb;
       void'(send(1, latency_key(2), latency_va(2, i % 8, 5), 16'd64, 3'd2, 0, allow(STATUS_OK)));
     end
     latency_phase("same-bank streams", before_rx, before_tx);
+    check_alternation(rx_first, tx_first);
+
+    // the same on one bank at a time, so that every bank's tie flag is seen to alternate
+    for (int bank = 0; bank < 8; bank++) begin
+      rx_first = rx_port.serial;
+      tx_first = tx_port.serial;
+      for (int i = 0; i < 64; i++) begin
+        void'(send(0, latency_key(0), latency_va(0, i % 8, bank), 16'd64, 3'd1, 0, allow(STATUS_OK)));
+        void'(send(1, latency_key(1), latency_va(1, (i + 3) % 8, bank), 16'd64, 3'd0, 0, allow(STATUS_OK)));
+      end
+      wait_idle();
+      check_alternation(rx_first, tx_first);
+    end
 
     // a new key in every request: even keys on both ports, then even against odd, then one key on both
     before_rx = rx_port.covered_total;
@@ -2357,39 +2396,29 @@ module mtt_tb;
     endcase
   endtask
 
-  task automatic test_random();
+  // Each round reseeds every source of randomness, so that one run covers seed and seed + 1.
+  task automatic random_round(int round_number, longint unsigned round_seed);
     int requests = 1000;
     longint last_tail = 0;
     int unsigned rx_first;
     int unsigned tx_first;
 
-    watchdog_cycles = 40000;
-    start_block(5);
-    setup_key(30, 15'h01e0, 12'h1e0);
-    write_key(31, make_context(15'h01f1, 12'h1f1, top_base_of(31), '0, 27'h7ff, 5'b00101, 1'b1));
-    setup_key(32, 15'h0200, 12'h200);
-    map_region(30, 18'd1, 60);
-    map_region(30, 18'd2, 61);
-    map_region(31, 18'd0, 62);
-    map_region(32, 18'd3, 63);
-    standby_leaf[{37'd0, 9'd30, 18'd2}] = 64;
-    host.allow_leaf(leaf_base_of(64));
-    host.allow_leaf(leaf_base_of(65));
+    random_state = 64'h1234_5678_9abc_def1 ^ (64'(round_seed) * 64'h9e37_79b9_7f4a_7c15);
+    host.seed(64'(round_seed) + 64'd17);
+    rx_port.seed(64'(round_seed));
+    tx_port.seed(64'(round_seed));
     for (int leaf = 60; leaf < 66; leaf++)
       for (int page = 0; page < 64; page++)
-        set_pte(leaf, 18'(page), pfn_for(leaf, 18'(page), 1), chance(60), chance(80));
-    host.mark_error(pte_address(leaf_base_of(63), va_of(0, 18'd56)));
-    host.mark_error(pte_address(leaf_base_of(63), va_of(0, 18'd56)) + 64'd32);
-    host.read_latency_min = 2;
-    host.read_latency_max = 40;
-    host.ar_ready_percent = 85;
-    host.aw_ready_percent = 90;
-    host.w_ready_percent = 90;
-    host.r_gap_percent = 10;
-    host.b_latency_min = 1;
-    host.b_latency_max = 20;
+        set_pte(leaf, 18'(page), pfn_for(leaf, 18'(page), 1 + round_number), chance(60), chance(80));
     wait_cycles(2);
-    model.epoch = cycle;
+    if (round_number == 0)
+      model.epoch = cycle;
+    else begin
+      void'(invalidate(key_of(30, 15'h01e0), 36'd0, '1));
+      void'(invalidate(key_of(31, 15'h01f1), 36'd0, '1));
+      void'(invalidate(key_of(32, 15'h0200), 36'd0, '1));
+      wait_commands();
+    end
 
     // one page per group of every mapped region first
     rx_first = rx_port.serial;
@@ -2404,8 +2433,8 @@ module mtt_tb;
     drain_events();
 
     // even seeds keep rsp_ready high, so that the latency bound covers the hits among random traffic
-    rx_port.ready_percent = seed % 2 ? 85 : 100;
-    tx_port.ready_percent = seed % 2 ? 85 : 100;
+    rx_port.ready_percent = round_seed % 2 ? 85 : 100;
+    tx_port.ready_percent = round_seed % 2 ? 85 : 100;
     for (int i = 0; i < requests; i++) begin
       random_request(0);
       random_request(1);
@@ -2444,6 +2473,719 @@ module mtt_tb;
     expect_idle_status();
   endtask
 
+  task automatic test_random();
+    int rounds = 2;
+
+    void'($value$plusargs("rounds=%d", rounds));
+    watchdog_cycles = 40000 * rounds;
+    start_block(5);
+    setup_key(30, 15'h01e0, 12'h1e0);
+    write_key(31, make_context(15'h01f1, 12'h1f1, top_base_of(31), '0, 27'h7ff, 5'b00101, 1'b1));
+    setup_key(32, 15'h0200, 12'h200);
+    map_region(30, 18'd1, 60);
+    map_region(30, 18'd2, 61);
+    map_region(31, 18'd0, 62);
+    map_region(32, 18'd3, 63);
+    standby_leaf[{37'd0, 9'd30, 18'd2}] = 64;
+    host.allow_leaf(leaf_base_of(64));
+    host.allow_leaf(leaf_base_of(65));
+    host.mark_error(pte_address(leaf_base_of(63), va_of(0, 18'd56)));
+    host.mark_error(pte_address(leaf_base_of(63), va_of(0, 18'd56)) + 64'd32);
+    host.read_latency_min = 2;
+    host.read_latency_max = 40;
+    host.ar_ready_percent = 85;
+    host.aw_ready_percent = 90;
+    host.w_ready_percent = 90;
+    host.r_gap_percent = 10;
+    host.b_latency_min = 1;
+    host.b_latency_max = 20;
+    for (int round = 0; round < rounds; round++)
+      random_round(round, seed + longint'(round));
+  endtask
+
+  // protocol cases: one region, leaf table and set of banks (va[22:15]) per case
+  localparam int PROTOCOL_KEY = 40;
+  localparam logic [14:0] PROTOCOL_TAG = 15'h0280;
+
+  function automatic logic [23:0] protocol_key();
+    return key_of(PROTOCOL_KEY, PROTOCOL_TAG);
+  endfunction
+
+  function automatic logic [17:0] case_region(int number);
+    return 18'(4 * number);
+  endfunction
+
+  function automatic int case_leaf(int number);
+    return 70 + number;
+  endfunction
+
+  // first page of the case's PTE groups, so that no two cases share a bank entry
+  function automatic logic [17:0] case_page(int number, int group, int slot = 0);
+    return 18'((16 * number + group) * 8 + slot);
+  endfunction
+
+  function automatic logic [63:0] group_address(int leaf, logic [17:0] page);
+    logic [63:0] address = pte_address(leaf_base_of(leaf), va_of('0, page));
+    return {address[63:6], 6'd0};
+  endfunction
+
+  function automatic logic [63:0] slot_beat(int key_index, logic [17:0] region);
+    logic [63:0] address = slot_address(top_base_of(key_index), va_of(region, '0));
+    return {address[63:5], 5'd0};
+  endfunction
+
+  // the nth read of an address accepted at or after an edge, as an index into the host's log
+  function automatic int nth_read(logic [63:0] address, longint from, int nth);
+    int seen = 0;
+    if (!host.reads_by_address.exists(address))
+      return -1;
+    for (int i = 0; i < host.reads_by_address[address].size(); i++) begin
+      int index = host.reads_by_address[address][i];
+      if (host.read_log[index].accepted >= from) begin
+        if (seen == nth)
+          return index;
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int beats_sent(logic [63:0] address);
+    foreach (host.reads[i])
+      if (host.reads[i].address == address)
+        return host.reads[i].sent;
+    return -1;
+  endfunction
+
+  function automatic longint accepted_at(logic [7:0] tag);
+    for (int i = model.commands.size() - 1; i >= 0; i--)
+      if (model.commands[i].tag == tag)
+        return model.commands[i].accepted;
+    return -1;
+  endfunction
+
+  function automatic longint done_at(logic [7:0] tag);
+    for (int i = model.commands.size() - 1; i >= 0; i--)
+      if (model.commands[i].tag == tag)
+        return model.commands[i].done;
+    return -1;
+  endfunction
+
+  int protocol_failures [string];
+
+  function automatic void case_fail(string name, string message);
+    protocol_failures[name] = 1;
+    fail($sformatf("%s: %s", name, message));
+  endfunction
+
+  task automatic wait_read(string name, logic [63:0] address, longint from, int count = 1, int limit = 2000);
+    longint start = cycle;
+    while (host.reads_of(address, from, cycle) < count && cycle - start < limit)
+      @(posedge core_clk);
+    if (host.reads_of(address, from, cycle) < count)
+      case_fail(name, $sformatf("no read %0d of %h within %0d cycles", count, address, limit));
+  endtask
+
+  task automatic wait_accepted(string name, logic [7:0] tag);
+    longint start = cycle;
+    while (accepted_at(tag) < 0 && cycle - start < 2000)
+      @(posedge core_clk);
+    if (accepted_at(tag) < 0)
+      case_fail(name, $sformatf("command tag %0d not accepted within 2000 cycles", tag));
+  endtask
+
+  function automatic void expect_pfn(string name, string what, request_t result, logic [39:0] pfn);
+    if (result.status != STATUS_OK || result.pa != {pfn, result.va[11:0]})
+      case_fail(name, $sformatf("%s got %s %h, expected OK with PFN %h", what, status_name(result.status), result.pa, pfn));
+  endfunction
+
+  function automatic void expect_fault(string name, string what, request_t result);
+    if (result.status != STATUS_FAULT)
+      case_fail(name, $sformatf("%s got %s, expected FAULT", what, status_name(result.status)));
+  endfunction
+
+  // A stale read is issued once more with the same ID after its last beat.
+  function automatic void expect_read_again(string name, logic [63:0] address, longint from);
+    int first = nth_read(address, from, 0);
+    int second = nth_read(address, from, 1);
+    if (first < 0 || second < 0)
+      case_fail(name, $sformatf("%0d reads of %h, expected a second one after the old beats",
+                                host.reads_of(address, from, cycle), address));
+    else if (host.read_log[second].id != host.read_log[first].id
+             || host.read_log[second].accepted <= host.read_log[first].finished)
+      case_fail(name, $sformatf("second read of %h has ID %0d at %0d, the first ID %0d finished at %0d", address,
+                                host.read_log[second].id, host.read_log[second].accepted, host.read_log[first].id,
+                                host.read_log[first].finished));
+  endfunction
+
+  function automatic int region_events(int key_index, logic [17:0] region, int from);
+    int count = 0;
+    for (int i = from; i < model.events.size(); i++)
+      if (model.events[i].kind == 8'd2 && model.events[i].key[8:0] == 9'(key_index) && model.events[i].va[47:30] == region)
+        count++;
+    return count;
+  endfunction
+
+  // a request that warms a region's leaf and one group of its translations
+  task automatic warm(logic [17:0] region, logic [17:0] page);
+    request_t result;
+    translate(0, protocol_key(), va_of(region, page), 16'd8, 3'd0, allow(STATUS_OK), result);
+  endtask
+
+  // C1 and C2: a resume while the read of the page or the slot is still on the bus
+  task automatic case_resume(bit region_fault);
+    string name = region_fault ? "C2" : "C1";
+    int number = region_fault ? 2 : 1;
+    logic [17:0] region = case_region(number);
+    int leaf = case_leaf(number);
+    logic [17:0] page = case_page(number, 2);
+    logic [63:0] address = region_fault ? slot_beat(PROTOCOL_KEY, region) : group_address(leaf, page);
+    logic [39:0] pfn = pfn_for(leaf, page, region_fault ? 1 : 2);
+    longint start;
+    logic [7:0] tag;
+    int unsigned rx_number;
+    int unsigned tx_number;
+    request_t rx_result;
+    request_t tx_result;
+
+    if (region_fault)
+      map_region(PROTOCOL_KEY, region, leaf, 1'b0);
+    else
+      warm(region, case_page(number, 3));
+    wait_cycles(2);
+    start = cycle;
+    host.beat_gate[address] = 0;
+    rx_number = send(0, protocol_key(), va_of(region, page), 16'd8, 3'd0);
+    wait_read(name, address, start);
+    if (region_fault)
+      map_region(PROTOCOL_KEY, region, leaf);
+    else
+      set_pte(leaf, page, pfn, 1'b1, 1'b1);
+    wait_cycles(2);
+    tag = resume(protocol_key(), page_number(region, page), region_fault);
+    wait_command(tag, 2000);
+    tx_number = send(1, protocol_key(), va_of(region, page, 12'h040), 16'd8, 3'd0);
+    wait_cycles(30);
+    host.beat_gate.delete(address);
+    wait_result(0, rx_number, rx_result, 3000);
+    wait_result(1, tx_number, tx_result, 3000);
+    if (rx_result.status != STATUS_FAULT)
+      expect_pfn(name, "rx request", rx_result, pfn);
+    expect_pfn(name, "tx request after the resume", tx_result, pfn);
+    expect_read_again(name, address, start);
+    $display("%s: rx %s, tx %s %h, %0d reads of %h", name, status_name(rx_result.status), status_name(tx_result.status),
+             tx_result.pa, host.reads_of(address, start, cycle), address);
+  endtask
+
+  // C3: a one-page invalidation lands between the two beats of a group
+  task automatic case_split_group(int variant);
+    string name = "C3";
+    int number = 3;
+    logic [17:0] region = case_region(number);
+    int leaf = case_leaf(number);
+    logic [17:0] first = case_page(number, 2 + 2 * variant);
+    logic [17:0] changed = first + 18'd5;
+    logic [63:0] address = group_address(leaf, first);
+    logic [7:0] tag;
+    longint start;
+    longint released;
+    int unsigned rx_number;
+    request_t rx_result;
+    request_t result;
+
+    if (variant == 0)
+      warm(region, case_page(number, 1));
+    start = cycle;
+    host.beat_gate[address] = 1;
+    rx_number = send(0, protocol_key(), va_of(region, first), 16'd8, 3'd0);
+    while (beats_sent(address) < 1 && cycle - start < 2000)
+      @(posedge core_clk);
+    set_pte(leaf, changed, pfn_for(leaf, changed, 2), 1'b1, 1'b1);
+    wait_cycles(2);
+    tag = invalidate(protocol_key(), page_number(region, changed), page_number(region, changed));
+    wait_accepted(name, tag);
+    if (variant == 1)
+      wait_cycles(40);
+    released = cycle;
+    host.beat_gate.delete(address);
+    wait_result(0, rx_number, rx_result, 3000);
+    wait_command(tag, 3000);
+    translate(1, protocol_key(), va_of(region, changed), 16'd8, 3'd0, ALLOW_ANY, result);
+    expect_pfn(name, "rx request to the first page", rx_result, pfn_for(leaf, first, 1));
+    expect_pfn(name, "request to the changed page after the completion", result, pfn_for(leaf, changed, 2));
+    $display("%s: beat 1 released %0d cycles after A, rx %s, changed page %s %h", name, released - accepted_at(tag),
+             status_name(rx_result.status), status_name(result.status), result.pa);
+  endtask
+
+  // C4: the slot is cleared and the region invalidated while a group read is on the bus
+  task automatic case_slot_cleared();
+    string name = "C4";
+    int number = 4;
+    logic [17:0] region = case_region(number);
+    int leaf = case_leaf(number);
+    logic [17:0] page = case_page(number, 2, 1);
+    logic [63:0] address = group_address(leaf, page);
+    logic [63:0] slot = slot_beat(PROTOCOL_KEY, region);
+    logic [7:0] tag;
+    longint start;
+    int events_before;
+    int first;
+    int unsigned rx_number;
+    int unsigned tx_number;
+    request_t rx_result;
+    request_t tx_result;
+    request_t result;
+
+    warm(region, case_page(number, 3));
+    events_before = model.events.size();
+    start = cycle;
+    host.beat_gate[address] = 0;
+    rx_number = send(0, protocol_key(), va_of(region, page), 16'd8, 3'd0);
+    wait_read(name, address, start);
+    map_region(PROTOCOL_KEY, region, leaf, 1'b0);
+    wait_cycles(2);
+    tag = invalidate(protocol_key(), page_number(region, 18'd0), page_number(region, 18'h3ffff));
+    wait_accepted(name, tag);
+    tx_number = send(1, protocol_key(), va_of(region, page), 16'd8, 3'd0);
+    wait_cycles(30);
+    host.beat_gate.delete(address);
+    wait_result(0, rx_number, rx_result, 3000);
+    wait_result(1, tx_number, tx_result, 3000);
+    wait_command(tag, 3000);
+    expect_fault(name, "tx request accepted after A", tx_result);
+    first = nth_read(address, start, 0);
+    if (first < 0 || host.reads_of(slot, host.read_log[first].finished + 1, cycle) == 0)
+      case_fail(name, "no slot read after the old group's beats");
+    if (nth_read(address, start, 1) >= 0)
+      case_fail(name, "the group was read again through the old leaf context");
+    for (int group = 4; group < 7; group++) begin
+      translate(group % 2, protocol_key(), va_of(region, case_page(number, group, 3)), 16'd8, 3'd0, ALLOW_ANY, result);
+      expect_fault(name, "request after the completion", result);
+    end
+    wait_cycles(300);
+    if (region_events(PROTOCOL_KEY, region, events_before) != 1)
+      case_fail(name, $sformatf("%0d region fault events, expected 1", region_events(PROTOCOL_KEY, region, events_before)));
+    $display("%s: rx %s, tx %s, %0d slot reads, %0d region events", name, status_name(rx_result.status),
+             status_name(tx_result.status), host.reads_of(slot, start, cycle), region_events(PROTOCOL_KEY, region, events_before));
+  endtask
+
+  // C5: two slot reads of one cleared region, one stale from before A and one of I4 after it
+  task automatic case_two_slot_reads();
+    string name = "C5";
+    int number = 5;
+    logic [17:0] region = case_region(number);
+    int leaf = case_leaf(number);
+    logic [63:0] slot = slot_beat(PROTOCOL_KEY, region);
+    logic [7:0] tag;
+    longint start;
+    int events_before;
+    int unsigned rx_number;
+    int unsigned tx_number;
+    request_t rx_result;
+    request_t tx_result;
+
+    map_region(PROTOCOL_KEY, region, leaf, 1'b0);
+    wait_cycles(2);
+    events_before = model.events.size();
+    start = cycle;
+    host.beat_gate[slot] = 0;
+    rx_number = send(0, protocol_key(), va_of(region, case_page(number, 2)), 16'd8, 3'd0);
+    wait_read(name, slot, start);
+    tag = invalidate(protocol_key(), page_number(region, 18'd0), page_number(region, 18'h3ffff));
+    wait_accepted(name, tag);
+    tx_number = send(1, protocol_key(), va_of(region, case_page(number, 3, 2)), 16'd8, 3'd0);
+    wait_read(name, slot, start, 2, 300);
+    wait_cycles(10);
+    host.beat_gate.delete(slot);
+    wait_result(0, rx_number, rx_result, 3000);
+    wait_result(1, tx_number, tx_result, 3000);
+    wait_command(tag, 3000);
+    expect_fault(name, "rx request accepted before A", rx_result);
+    expect_fault(name, "tx request accepted after A", tx_result);
+    wait_cycles(300);
+    if (region_events(PROTOCOL_KEY, region, events_before) != 1)
+      case_fail(name, $sformatf("%0d region fault events, expected 1", region_events(PROTOCOL_KEY, region, events_before)));
+    $display("%s: rx %s, tx %s, %0d slot reads, %0d region events", name, status_name(rx_result.status),
+             status_name(tx_result.status), host.reads_of(slot, start, cycle), region_events(PROTOCOL_KEY, region, events_before));
+  endtask
+
+  // An I4 miss reads the slot afresh and installs no table base, so a region sharing its slot-cache set keeps its own.
+  task automatic case_direct_base();
+    string name = "I4";
+    logic [17:0] neighbour = {10'd1, 8'h55};
+    logic [17:0] region = {10'd2, 8'h55};
+    logic [17:0] page = case_page(11, 2);
+    logic [7:0] tag;
+    request_t result;
+
+    warm(neighbour, case_page(11, 0));
+    warm(region, case_page(11, 1));
+    map_region(PROTOCOL_KEY, region, 98);
+    wait_cycles(2);
+    tag = invalidate(protocol_key(), page_number(region, 18'd0), page_number(region, 18'h3ffff));
+    wait_accepted(name, tag);
+    wait_cycles(40);
+    translate(1, protocol_key(), va_of(region, page), 16'd8, 3'd0, ALLOW_ANY, result);
+    expect_pfn(name, "request during the invalidation of its region", result, pfn_for(98, page, 1));
+    wait_command(tag, 3000);
+    for (int group = 3; group < 5; group++) begin
+      translate(0, protocol_key(), va_of(neighbour, case_page(11, group, 1)), 16'd8, 3'd0, ALLOW_ANY, result);
+      expect_pfn(name, "request to the neighbouring region", result, pfn_for(96, case_page(11, group, 1), 1));
+    end
+    $display("%s: direct miss answered %s, neighbouring region translated from its own table", name,
+             status_name(result.status));
+  endtask
+
+  // A set whose four ways are all pending answers RETRY to a fifth region at once, from whichever entry takes the
+  // miss. Slot reads held at the host keep the ways pending, and held group reads of a filler region keep the
+  // entries below the next one busy.
+  function automatic logic [17:0] pending_region(int half, int number);
+    return {10'(number + 1), 8'h83 + 8'(half)};
+  endfunction
+
+  task automatic case_pending_set(int half);
+    string name = "pending set";
+    bit leaders = half[0];
+    bit probe = !half[0];
+    logic [17:0] filler = {10'd0, 8'h90};
+    logic [63:0] gates [$];
+    int unsigned probes [12];
+    request_t result;
+
+    // held faults of earlier cases would keep entries
+    serve_events();
+    wait_commands();
+    warm(filler, case_page(12, 12));
+    for (int number = 0; number < 4; number++) begin
+      gates.push_back(slot_beat(PROTOCOL_KEY, pending_region(half, number)));
+      host.beat_gate[gates[number]] = 0;
+      void'(send(leaders, protocol_key(), va_of(pending_region(half, number), case_page(12, 14)), 16'd8, 3'd0));
+      wait_read(name, gates[number], cycle - 20);
+    end
+
+    // responses leave in order, so the probes are judged once the held reads return
+    for (int entry = 0; entry < 12; entry++) begin
+      logic [17:0] page = case_page(12 + half, entry);
+      logic [63:0] address = group_address(110, page);
+      probes[entry] = send(probe, protocol_key(), va_of(pending_region(half, 4), case_page(12, 15)), 16'd8, 3'd0);
+      wait_cycles(30);
+      gates.push_back(address);
+      host.beat_gate[address] = 0;
+      void'(send(probe, protocol_key(), va_of(filler, page), 16'd8, 3'd0));
+      wait_read(name, address, cycle - 20);
+    end
+    foreach (gates[i])
+      host.beat_gate.delete(gates[i]);
+    wait_idle();
+    for (int entry = 0; entry < 12; entry++) begin
+      result = probe ? tx_port.result(probes[entry]) : rx_port.result(probes[entry]);
+      if (result.status != STATUS_RETRY)
+        case_fail(name, $sformatf("a fifth region with %0d entries held got %s, expected RETRY", 4 + entry,
+                                  status_name(result.status)));
+    end
+    $display("%s: %s port answered RETRY from every free entry while the %s port's leaders held the set",
+             name, probe ? "tx" : "rx", leaders ? "tx" : "rx");
+  endtask
+
+  // C6: the old group returns after A + 2 with a hit queued behind its miss
+  task automatic case_refetch(int variant);
+    string name = "C6";
+    int number = 6;
+    logic [17:0] region = case_region(number);
+    int leaf = case_leaf(number);
+    logic [17:0] page = case_page(number, 2 + 2 * variant, 2);
+    logic [17:0] other = case_page(number, 3 + 2 * variant, 3);
+    logic [63:0] address = group_address(leaf, page);
+    logic [7:0] tag;
+    longint start;
+    int unsigned miss_number;
+    int unsigned hit_number;
+    request_t miss_result;
+    request_t hit_result;
+
+    warm(region, other);
+    if (variant == 1) begin
+      host.read_latency_min = 100;
+      host.read_latency_max = 100;
+    end
+    start = cycle;
+    if (variant == 0)
+      host.beat_gate[address] = 0;
+    miss_number = send(0, protocol_key(), va_of(region, page), 16'd8, 3'd0);
+    hit_number = send(0, protocol_key(), va_of(region, other), 16'd8, 3'd0, 2);
+    wait_read(name, address, start);
+    set_pte(leaf, page, pfn_for(leaf, page, 2), 1'b1, 1'b1);
+    wait_cycles(2);
+    tag = invalidate(protocol_key(), page_number(region, page), page_number(region, page));
+    wait_accepted(name, tag);
+    if (variant == 0) begin
+      while (cycle < accepted_at(tag) + 3)
+        @(posedge core_clk);
+      host.beat_gate.delete(address);
+    end
+    wait_result(0, miss_number, miss_result, 3000);
+    wait_result(0, hit_number, hit_result, 3000);
+    wait_command(tag, 3000);
+    host.read_latency_min = 4;
+    host.read_latency_max = 12;
+    expect_pfn(name, "miss", miss_result, pfn_for(leaf, page, 2));
+    if (hit_result.answered <= miss_result.answered)
+      case_fail(name, "the hit behind the miss was answered first");
+    if (done_at(tag) <= hit_result.answered)
+      case_fail(name, $sformatf("completion at %0d, before the hit's handshake at %0d", done_at(tag), hit_result.answered));
+    $display("%s: %s, miss %s at %0d, hit at %0d, completion at %0d, %0d reads of the group", name,
+             variant ? "all reads 100 cycles" : "old group held to A + 3", status_name(miss_result.status),
+             miss_result.answered, hit_result.answered, done_at(tag), host.reads_of(address, start, cycle));
+  endtask
+
+  // C7: hits just before A with rsp_ready low past the bank pass
+  task automatic case_drain(int lead);
+    string name = "C7";
+    int number = 7;
+    logic [17:0] region = case_region(number);
+    int leaf = case_leaf(number);
+    logic [17:0] page = case_page(number, 2 + lead, 4);
+    logic [7:0] tag;
+    int unsigned numbers [4];
+    request_t results [4];
+
+    warm(region, page);
+    set_pte(leaf, page, pfn_for(leaf, page, 2), 1'b1, 1'b1);
+    wait_cycles(2);
+    rx_port.hold_ready_low = 1'b1;
+    for (int i = 0; i < 4; i++)
+      numbers[i] = send(0, protocol_key(), va_of(region, page, 12'(16 * i)), 16'd8, 3'd0);
+    wait_cycles(lead);
+    tag = invalidate(protocol_key(), page_number(region, page), page_number(region, page));
+    wait_accepted(name, tag);
+    wait_cycles(200);
+    rx_port.hold_ready_low = 1'b0;
+    for (int i = 0; i < 4; i++)
+      wait_result(0, numbers[i], results[i], 3000);
+    wait_command(tag, 3000);
+    for (int i = 0; i < 4; i++)
+      if (done_at(tag) <= results[i].answered)
+        case_fail(name, $sformatf("completion at %0d, before the handshake at %0d of a request accepted at %0d (A %0d)",
+                                  done_at(tag), results[i].answered, results[i].accepted, accepted_at(tag)));
+    $display("%s: A %0d, requests accepted at %0d to %0d (%s, %s), completion at %0d after the last handshake at %0d", name,
+             accepted_at(tag), results[0].accepted, results[3].accepted, status_name(results[0].status),
+             status_name(results[3].status), done_at(tag), results[3].answered);
+  endtask
+
+  // C8: the invalidation and a request to its page accepted at one edge
+  task automatic case_same_edge();
+    string name = "C8";
+    int number = 8;
+    logic [17:0] region = case_region(number);
+    int leaf = case_leaf(number);
+    bit aligned = 1'b0;
+
+    for (int attempt = 0; attempt < 4 && !aligned; attempt++) begin
+      logic [17:0] page = case_page(number, 2 + attempt, 6);
+      logic [63:0] address = group_address(leaf, page);
+      logic [7:0] tag;
+      int unsigned rx_number;
+      request_t result;
+      warm(region, page);
+      set_pte(leaf, page, pfn_for(leaf, page, 2), 1'b1, 1'b1);
+      wait_cycles(2);
+      @(posedge core_clk);
+      tag = invalidate(protocol_key(), page_number(region, page), page_number(region, page));
+      rx_number = send(0, protocol_key(), va_of(region, page), 16'd8, 3'd0);
+      wait_result(0, rx_number, result, 3000);
+      wait_command(tag, 3000);
+      if (result.accepted != accepted_at(tag)) begin
+        $display("%s: request accepted at %0d, invalidation at %0d, trying again", name, result.accepted, accepted_at(tag));
+        continue;
+      end
+      aligned = 1'b1;
+      expect_pfn(name, "request accepted at A", result, pfn_for(leaf, page, 2));
+      if (host.reads_of(address, result.accepted, result.answered) == 0)
+        case_fail(name, "no read of the group for the request accepted at A");
+      $display("%s: request and invalidation accepted at %0d, %s %h", name, result.accepted, status_name(result.status),
+               result.pa);
+    end
+    if (!aligned)
+      case_fail(name, "the request and the invalidation were never accepted at one edge");
+  endtask
+
+  // C9: a group waits in the fill stations behind streams of hits while its invalidation arrives
+  task automatic case_fill_race(int delay);
+    string name = "C9";
+    int number = 9;
+    logic [17:0] region = case_region(number);
+    int leaf = case_leaf(number);
+    logic [17:0] page = case_page(number, 2 + delay, 1);
+    logic [17:0] changed = case_page(number, 2 + delay, 6);
+    logic [63:0] address = group_address(leaf, page);
+    logic [7:0] tag;
+    longint start;
+    longint released;
+    int record;
+    int unsigned rx_number;
+    request_t result;
+
+    start = cycle;
+    host.beat_gate[address] = 0;
+    rx_number = send(0, protocol_key(), va_of(region, page), 16'd8, 3'd0);
+    wait_read(name, address, start);
+    set_pte(leaf, changed, pfn_for(leaf, changed, 2), 1'b1, 1'b1);
+    wait_cycles(2);
+
+    // hits on every bank from both ports
+    for (int i = 0; i < 120; i++) begin
+      void'(send(0, protocol_key(), va_of(region, case_page(number, 0, i % 8)), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+      void'(send(1, protocol_key(), va_of(region, case_page(number, 1, (i + 4) % 8)), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    end
+    wait_cycles(20);
+    released = cycle;
+    host.beat_gate.delete(address);
+    wait_cycles(delay);
+    tag = invalidate(protocol_key(), page_number(region, changed), page_number(region, changed));
+    for (int i = 0; i < 40; i++) begin
+      void'(send(i % 2, protocol_key(), va_of(region, case_page(number, i % 2, i % 8)), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+      if (i % 4 == 3)
+        void'(send(i % 2, protocol_key(), va_of(region, changed), 16'd8, 3'd0));
+    end
+    wait_result(0, rx_number, result, 3000);
+    wait_command(tag, 3000);
+    wait_idle();
+    translate(0, protocol_key(), va_of(region, changed), 16'd8, 3'd0, ALLOW_ANY, result);
+    expect_pfn(name, "request after the completion", result, pfn_for(leaf, changed, 2));
+    record = nth_read(address, start, 0);
+    $display("%s: last beat at %0d, A at %0d, completion at %0d, changed page %s %h", name,
+             record >= 0 ? host.read_log[record].finished : -1, accepted_at(tag), done_at(tag), status_name(result.status),
+             result.pa);
+  endtask
+
+  // C10: the leaf of a read in flight is reclaimed, by the idle sweep or by a set-full miss
+  function automatic logic [17:0] crowded_protocol_region(int number);
+    return {10'(number + 1), 8'h81};
+  endfunction
+
+  task automatic case_reclaim(bit set_full);
+    string name = "C10";
+    logic [17:0] region = set_full ? crowded_protocol_region(0) : case_region(10);
+    int leaf = set_full ? 90 : case_leaf(10);
+    logic [17:0] page = case_page(10, 2, 3);
+    logic [17:0] warmed = case_page(10, 3, 1);
+    logic [63:0] address = group_address(leaf, page);
+    logic [63:0] slot = slot_beat(PROTOCOL_KEY, region);
+    longint start;
+    longint freed;
+    int first;
+    int unsigned rx_number;
+    request_t result;
+
+    warm(region, warmed);
+    if (set_full)
+      for (int number = 1; number < 4; number++)
+        warm(crowded_protocol_region(number), case_page(10, 4, number));
+    start = cycle;
+    host.beat_gate[address] = 0;
+    rx_number = send(0, protocol_key(), va_of(region, page), 16'd8, 3'd0);
+    wait_read(name, address, start);
+    if (set_full) begin
+      // the first set-full reclaim of the run takes way 0, the way that the first region of the set took
+      translate(1, protocol_key(), va_of(crowded_protocol_region(4), case_page(10, 4, 4)), 16'd8, 3'd0, ALLOW_ANY, result);
+      if (result.status != STATUS_RETRY)
+        case_fail(name, $sformatf("a fifth region of a full set got %s, expected RETRY", status_name(result.status)));
+      wait_cycles(600);
+    end else begin
+      ring_write(REG_IDLE_LIMIT, 32'd1);
+      ring_write(REG_SWEEP_PERIOD, 32'd64);
+      wait_cycles(1200);
+      ring_write(REG_SWEEP_PERIOD, 32'd0);
+      ring_write(REG_IDLE_LIMIT, 32'd4);
+    end
+    freed = cycle;
+    host.beat_gate.delete(address);
+    wait_result(0, rx_number, result, 3000);
+    expect_pfn(name, "request whose leaf was reclaimed under its read", result, pfn_for(leaf, page, 1));
+    first = nth_read(address, start, 0);
+    if (first < 0 || host.reads_of(slot, host.read_log[first].finished + 1, result.answered) == 0)
+      case_fail(name, "no slot read after the old group's beats");
+    else if (nth_read(address, host.read_log[first].finished + 1, 0) < 0)
+      case_fail(name, "no new group read after the old group's beats");
+    translate(1, protocol_key(), va_of(region, warmed), 16'd8, 3'd0, allow(STATUS_OK), result);
+    if (host.reads_of(group_address(leaf, warmed), freed, cycle) == 0)
+      case_fail(name, "a page cached under the reclaimed leaf hit without a read");
+    $display("%s: %s, %0d slot reads and %0d group reads after the reclaim", name, set_full ? "set-full miss" : "idle sweep",
+             host.reads_of(slot, freed, cycle), host.reads_of(address, freed, cycle));
+  endtask
+
+  task automatic test_protocol();
+    logic [23:0] key = protocol_key();
+
+    watchdog_cycles = 40000;
+    start_block();
+    setup_key(PROTOCOL_KEY, PROTOCOL_TAG, 12'h280);
+    for (int number = 1; number <= 10; number++) begin
+      map_region(PROTOCOL_KEY, case_region(number), case_leaf(number));
+      for (int group = 0; group < 16; group++)
+        for (int slot = 0; slot < 8; slot++) begin
+          logic [17:0] page = case_page(number, group, slot);
+          set_pte(case_leaf(number), page, pfn_for(case_leaf(number), page, 1), 1'b1, !(number == 1 && group == 2 && slot == 0));
+        end
+    end
+    for (int number = 0; number < 5; number++) begin
+      map_region(PROTOCOL_KEY, crowded_protocol_region(number), 90 + number);
+      for (int group = 2; group < 5; group++)
+        for (int slot = 0; slot < 8; slot++) begin
+          logic [17:0] page = case_page(10, group, slot);
+          set_pte(90 + number, page, pfn_for(90 + number, page, 1), 1'b1, 1'b1);
+        end
+    end
+    map_region(PROTOCOL_KEY, {10'd1, 8'h55}, 96);
+    map_region(PROTOCOL_KEY, {10'd2, 8'h55}, 97);
+    host.allow_leaf(leaf_base_of(98));
+    for (int leaf = 96; leaf < 99; leaf++)
+      for (int group = 0; group < 5; group++)
+        for (int slot = 0; slot < 8; slot++)
+          set_pte(leaf, case_page(11, group, slot), pfn_for(leaf, case_page(11, group, slot), 1), 1'b1, 1'b1);
+    map_region(PROTOCOL_KEY, {10'd0, 8'h90}, 110);
+    for (int half = 0; half < 2; half++)
+      for (int number = 0; number < 5; number++)
+        map_region(PROTOCOL_KEY, pending_region(half, number), 100 + 5 * half + number);
+    for (int leaf = 100; leaf < 111; leaf++)
+      for (int group = 0; group < 32; group++)
+        set_pte(leaf, case_page(12, group), pfn_for(leaf, case_page(12, group), 1), 1'b1, 1'b1);
+    wait_cycles(2);
+    model.epoch = cycle;
+
+    // The sweep reclaims one leaf at a time in index order, so C10 comes first and its leaf is the lowest.
+    case_reclaim(1'b0);
+    case_reclaim(1'b1);
+    case_resume(1'b0);
+    case_resume(1'b1);
+    case_split_group(0);
+    case_split_group(1);
+    case_slot_cleared();
+    case_two_slot_reads();
+    case_direct_base();
+    case_pending_set(0);
+    case_pending_set(1);
+    case_refetch(0);
+    case_refetch(1);
+    for (int lead = 0; lead < 4; lead++)
+      case_drain(lead);
+    case_same_edge();
+    warm(case_region(9), case_page(9, 0));
+    warm(case_region(9), case_page(9, 1));
+    for (int group = 0; group < 2; group++)
+      for (int slot = 0; slot < 8; slot++)
+        void'(send(slot % 2, key, va_of(case_region(9), case_page(9, group, slot)), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    wait_idle();
+    for (int delay = 0; delay < 6; delay++)
+      case_fill_race(delay);
+
+    wait_idle();
+    serve_events();
+    wait_commands();
+    foreach (protocol_failures[name])
+      $display("case %s failed", name);
+  endtask
+
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2467,6 +3209,7 @@ module mtt_tb;
       "slot_set": test_slot_set();
       "inval_miss": test_inval_miss();
       "random": test_random();
+      "protocol": test_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
