@@ -12,7 +12,7 @@ all: final
 test: ci-signoff ci-flow early
 
 ci-signoff:
-	$(SIGNOFF) run signoff/mtt.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+	$(SIGNOFF) run signoff/mtt.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
 
 bench:
 	$(SIGNOFF) run signoff/mtt.toml --only design,bench -j $(THREADS) --out build/signoff/bench

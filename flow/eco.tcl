@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 global_connect
 

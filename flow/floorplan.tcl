@@ -32,13 +32,14 @@ set utilization 0.54
 odb::dbDoubleProperty_create $block synthesized_area [expr {$cell_area + $macro_area}]
 set core_height [expr {0.54 * round(sqrt(($cell_area + $macro_area) / $utilization / 2) / 0.54)}]
 set core_width [expr {2 * $core_height}]
+# The die keeps the core's shape, so its east and west margins are twice the north and south ones.
 set margin 2.16
-set x0 $margin
+set x0 [expr {2 * $margin}]
 set y0 $margin
-set x1 [expr {$margin + $core_width}]
-set y1 [expr {$margin + $core_height}]
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+  -die_area [list 0 0 [expr {$x1 + $x0}] [expr {$y1 + $y0}]] \
   -core_area [list $x0 $y0 $x1 $y1]
 source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \

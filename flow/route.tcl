@@ -13,24 +13,30 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # global route, then repair on its parasitics
 # Timing-driven global routing took over an hour in its maze passes, so the router works on
 # congestion alone and repair follows on its parasitics.
+step "global route"
 global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion -verbose \
   -congestion_report_file $reports/5_route.congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+step "repair"
 repair_design
-repair_timing -setup -repair_tns 20 -max_passes 5
+step "setup repair"
+repair_timing -setup -repair_tns 20 -max_passes 3 -skip_last_gasp
+step "hold repair"
 repair_timing -hold -hold_margin 20 -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental
 global_connect
 estimate_parasitics -global_routing
 report_stage 5_global_route
+write_db $build/5_1_global_route.odb
 
 # detailed route
-detailed_route -output_drc $reports/5_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+step "detailed route"
+detailed_route -output_drc $reports/5_route.drc.rpt \
   -droute_end_iter 64 -verbose 1
 
-# router violations, wire by layer and the core_clk trunk's layers
+# router violations and wire by layer
 set violations 0
 if {[file exists $reports/5_route.drc.rpt]} {
   set drc [open $reports/5_route.drc.rpt]
@@ -39,7 +45,6 @@ if {[file exists $reports/5_route.drc.rpt]} {
 }
 puts "route: $violations router violations"
 report_wire_length -summary -detailed_route
-report_wire_length -net clock_trunk* -detailed_route -verbose -file $reports/5_route.trunk.rpt
 
 # fill
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

@@ -96,9 +96,11 @@ proc read_constraints {} {
   set test_pins [get_ports {scan_en test_mode}]
   unset_case_analysis $test_pins
   set_input_delay {*}[at_mean_arrival core_clk] 0 $test_pins
-  # The test pins change only between shift cycles of 10 ns, so their paths get ten core periods.
+  # The test pins change only between shift cycles of 10 ns, so their paths get ten core periods,
+  # also where they reach ring_clk flops, which the crossing bound would otherwise hold to one.
   set_multicycle_path 10 -setup -from $test_pins
   set_multicycle_path 9 -hold -from $test_pins
+  set_max_delay 10000 -from $test_pins -to [get_clocks ring_clk]
 }
 
 proc load_stage {odb} {
@@ -241,4 +243,9 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 5 -scenes ss -format full_clock_expanded -fields {slew cap fanout} > $reports/$stage.setup.rpt
   report_checks -path_delay min -group_path_count 5 -scenes ff -format full_clock_expanded > $reports/$stage.hold.rpt
   puts [exec cat $file]
+}
+
+# wall-clock time of a step, for the logs
+proc step {name} {
+  puts "[clock format [clock seconds] -format %H:%M:%S] step: $name"
 }
