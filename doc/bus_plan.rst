@@ -1,229 +1,443 @@
 Bus plan
 ========
 
-The core is 286 um wide (run 03), and most of its traffic runs east and west.
-The ports sit in a 15 um strip at the east edge with the translation banks
-beside them, the AXI pins over the key column in the middle of the north edge,
-and the command port, the invalidation engine and the ring node at the west
-end. This plan lists every bus longer than 60 um, with its route, layers,
-registers at each end and repeaters, and the cycles it adds to a hit. Only the
-bank wants, the two crossbars and the refill path lie on the hit path. Every
-other bus runs in cycles that no hit waits for.
+The core is 288 um wide and 144 um tall, with the macros in a north and a
+south row and the middle band between them. The ports, the translation banks
+and the crossbar sit at the east end and the slot cache west of the banks.
+The key table stands in the southwest corner, the leaf table in the north row
+just east of it, and the AXI pins come down through the gap between the leaf
+table and the slot cache (see section Floorplan of the Specification chapter).
+Most buses therefore run east and west through the band, and the longest ones
+end at the key table. This plan lists every bus that crosses more than 60 um,
+with its stations, route, layers and repeaters, and the cycles it adds to a
+hit. Only the bank wants, the request and return crossbars, the bank stations,
+the tag and the refill path lie on the hit path. Every other bus runs in
+cycles that no hit waits for.
 
-The lengths are estimates taken from the macro positions of run 03 (the column
-table in section Floorplan of the Specification chapter), as the Manhattan
-distance from the launching register to the farthest sink, including the
-climb up a macro channel to the pins. They have not been measured on the
-placed design yet, and the layers below are a plan that no routing has
-checked.
+Measurements
+------------
 
-Layers follow the ASAP7 preferred directions. M4 and M6 run east and west,
-M5 and M7 north and south, and M8 and M9 carry only power. Macros obstruct M1
-to M4, and a bus that crosses a macro uses M5 to M7. We plan repeaters at about
-one per 75 um of wire, which keeps each segment near 50 ps and its slew far
-below the 320 ps limit of the SS library.
+Every figure was measured on the placed database of run 04 (RTL of the
+working tree at 22:45, with the refill station in the key table), after
+placement repair and before the clock tree. Run 05 (commit ce37718) has the
+same stations and bits except in two rows, the invalidation range and the
+ring crossing, whose bits and, for the range, length come from run 05's
+placement. The lengths are those of real cell positions, which differ a lot
+from the macro columns. The placer spreads a unit's registers towards their
+loads, so a station is often 100 um wide. For example, the context fields of
+the rx port lie from x = 61 um to x = 218 um, mostly near the key table.
+
+A bus is named by its stations, the registers (or macros, or input pins) that
+launch it and the registers or macros that capture it. A name is written as in
+the RTL hierarchy without bit indices, and ``*`` matches any text. For each bus
+we follow the logic from every launching register through buffers and gates to
+the capturing station. The bits are the data pins of the capturing station
+(flip-flop D pins and SRAM inputs) that the launching station reaches within
+one cycle. The length is the Manhattan distance from a launching pin to the
+farthest capture pin it reaches, and the repeaters are the buffers and
+inverters on the path to that pin. The layers are those on which global routing
+(M2 to M7, as in the route stage) put at least 5% of the bus wire, either on
+this database or on the clock-tree database built from it (SHA-256
+``b0bf4f25``). Wire on M1 to M3 no longer than 3 um counts as pin access and is
+left out. Slacks are at SS with ideal clocks, as the placement reports them.
+
+Layers follow the ASAP7 preferred directions. M2, M4 and M6 run east and
+west, M3, M5 and M7 north and south, and M8 and M9 carry only power. Macros
+obstruct M1 to M4, so a bus that crosses a macro rises to M5 to M7 there.
+Global routing spreads nearly every long bus over M2 to M6, and only M7 and
+the lowest layers tell the buses apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 11 19 8 16 14 8 10
+   :widths: 12 6 30 20 7 9 7 9
 
    * - bus
      - bits
-     - from, to
+     - stations
+     - route
      - length (um)
-     - route, layers
-     - registers
-     - repeaters per bit
+     - layers
+     - repeaters
      - hit latency (cycles)
    * - bank wants and grants
-     - 2 x 5 out, 2 x 1 back
-     - context compare at the east pins to the crossbar's arbitration in
-       the band, and the grant back to stage 1
-     - 2 x 90
-     - M6
-     - port pins, stage 1 and crossbar grant registers
+     - 12
+     - ``rx_req_*``, ``tx_req_*`` to ``xbar.granted``, ``xbar.tie_winner``,
+       ``*_port.s1_bank_granted``
+     - request pins at the east edge west to the crossbar's arbitration, grant
+       back to stage 1
+     - 92
+     - M2, M3, M4, M6
      - 1
      - 0 (cycle to t0)
    * - request crossbar
-     - 2 x 24 (index, tag)
-     - stage 1 of each port to the bank stations of all eight banks
-     - 110
-     - M4 along the band, M5 into the channels
-     - stage 1, bank station
-     - 2
-     - 1 (cycle to t0 + 1)
+     - 64
+     - ``*_port.s1_va`` to ``xbar.bank_index``
+     - stage 1 of both ports west along the band to the bank stations
+     - 78
+     - M2 to M5
+     - 0
+     - 1 (to t0 + 1)
    * - bank station to SRAM
-     - 8 x (8 index, 64 data, enables)
-     - bank station at the channel mouth to the pins at the macro's far end
-     - 45
-     - M5 up the channel
-     - bank station, SRAM
+     - 544
+     - ``xbar.bank_index``, ``xbar.bank_wdata``, ``xbar.bank_valid``,
+       ``xbar.bank_write`` to ``translation[*].bank.memory``
+     - bank stations in the band up the channels to the far-end pins of the
+       eight banks
+     - 93
+     - M2 to M5
      - 1
-     - 1 (cycle to t0 + 2)
-   * - return crossbar
-     - 8 x 43 (hit per port, PFN, writable)
-     - bank result register to stage 4 and the output register of both
-       ports
-     - 155 (TC0 to tx, TC4 to rx)
-     - M7 out of the channels, M6 east
-     - bank result register, output register
+     - 1 (to t0 + 2)
+   * - tag to the banks
+     - 128
+     - ``*_port.s2_leaf``, ``*_port.s2_page`` to
+       ``translation[*].bank.read_tag``
+     - stage 2 of both ports to the tag register beside each bank
+     - 164
+     - M2 to M6
      - 2
-     - 1 (cycle to t0 + 4)
+     - 0 (with the SRAM address)
+   * - return crossbar
+     - 324
+     - ``translation[*].bank.result_pfn``,
+       ``translation[*].bank.result_writable``,
+       ``translation[*].bank.result_hit`` to ``*_port.rob.rsp_pa``,
+       ``*_port.rob.spare_pa``, ``*_port.rob.rsp_status``,
+       ``*_port.rob.spare_status``, ``*_port.rob.memory``
+     - bank result registers east to the output registers and the
+       reorder-buffer macros
+     - 165
+     - M2 to M5
+     - 0
+     - 1 (to t0 + 4)
    * - refill request
-     - 2 x 27 (key index, region)
-     - stage 1 of each port to the key-table banks and the four slot-cache
-       macros, through the slot cache's registered grant
-     - 220 (tx to SLOT0)
-     - M4 west, M5 up and down
-     - stage 1, SRAM inputs
-     - 3
+     - 77
+     - ``*_port.s1_key``, ``*_port.s1_va`` to ``key_table.bank[*].memory``,
+       ``slot_cache.way[*].memory``, ``slot_cache.compare_key``,
+       ``slot_cache.compare_region``
+     - stage 1 west along the band to the slot cache and on to the key table in
+       the southwest corner
+     - 178
+     - M2 to M6
+     - 1
+     - 1 on a refill
+   * - key-table refill station
+     - 75
+     - ``key_table.bank[*].memory`` to ``key_table.refill_context``
+     - key-table read pins to the refill station
+     - 238
+     - M2 to M7
+     - 0
+     - 1 on a refill
+   * - slot-cache refill result
+     - 10
+     - ``slot_cache.way[*].memory``, ``slot_cache.compare_key``,
+       ``slot_cache.compare_region`` to ``slot_cache.refill_leaf``,
+       ``slot_cache.result_live``
+     - slot-cache read pins of both rows to the result register in the band
+     - 94
+     - M2 to M7
+     - 0
      - 1 on a refill
    * - refill return
-     - 2 x 86 (key fields, leaf, hit)
-     - key table outputs and slot-cache compare to the context cache of
-       each port
-     - 240 (KEY0 to rx)
-     - M7 north, M6 east over the slot column
-     - SRAM outputs, context cache
-     - 3
+     - 688
+     - ``key_table.refill_context``, ``slot_cache.refill_leaf``,
+       ``slot_cache.result_valid``, ``slot_cache.result_live`` to
+       ``*_port.context_fields``, ``*_port.context_leaf``,
+       ``*_port.context_leaf_valid``, ``*_port.context_valid``
+     - refill station and slot-cache result to the context caches of both ports
+     - 81
+     - M2 to M6
+     - 1
      - 1 on a refill
-   * - fill, north leg
-     - 266 (``rdata``, ``rid``, ``rresp``, ``rlast``, valid)
-     - AXI input register at the north pins to the tracker's fill register
-       in the band
-     - 90
-     - M5 down, M6 west
-     - AXI input register, tracker fill register
+   * - fill from the AXI input register
+     - 220
+     - ``axi.beat_data``, ``axi.beat_id``, ``axi.beat_last``,
+       ``axi.beat_error``, ``axi.beat_valid`` to ``tracker.fill``,
+       ``tracker.fill_valid``
+     - AXI input register under the north pins down into the tracker
+     - 136
+     - M2 to M7
      - 1
      - 0
    * - fill to the crossbar
-     - 4 x 43 PTE fields, group, leaf, key, high
-     - tracker fill register to the crossbar's held beat and fill register
-     - 100
-     - M6 east
-     - tracker fill register, crossbar fill register
+     - 398
+     - ``tracker.fill``, ``tracker.fill_valid`` to ``xbar.held_entry``,
+       ``xbar.held_group``, ``xbar.held_present``, ``xbar.fill_entry``,
+       ``xbar.fill_index``
+     - tracker fill register east to the crossbar's held beat and fill register
+     - 183
+     - M2 to M6
      - 1
      - 0
-   * - fill to the banks
-     - 8 x 58 entry bits, index, enables
-     - crossbar fill register to the bank stations of all eight banks
-     - 110
-     - M6 east, M5 into the channels
-     - crossbar fill register, bank station
-     - 2
+   * - fill to the bank stations
+     - 492
+     - ``xbar.held_entry``, ``xbar.fill_entry``, ``xbar.fill_index`` to
+       ``xbar.bank_wdata``, ``xbar.bank_index``
+     - held beat and fill register to the stations of all eight banks
+     - 156
+     - M2 to M6
+     - 1
      - 0
    * - invalidation range
-     - 2 x 82 (valid, key index, first and last page)
-     - engine to the range copies of both ports, the crossbar and the
-       tracker
-     - 270
-     - M6 east over the key table, M7 north and south
-     - engine, each unit's copy
-     - 4
+     - 154
+     - ``inval.inval_range`` to ``xbar.range_copy``, ``tracker.covered``
+     - engine's range register east to the crossbar's copy, which stage 3 of
+       both ports reads (synthesis merges the ports' equal copies into it),
+       and to the tracker
+     - 65
+     - M2 to M6
+     - 0
      - 0
    * - purge probes
-     - 40 out, 144 back
-     - engine to the crossbar's probe inputs, and the read entries back
-     - 180
-     - M6, M7
-     - engine, bank station, bank result register
+     - 544
+     - ``inval.request_index``, ``inval.request_write``,
+       ``inval.request_leaf``, ``inval.request_mask``, ``inval.request_valid``
+       to ``xbar.bank_index``, ``xbar.bank_valid``, ``xbar.bank_write``,
+       ``xbar.bank_wdata``
+     - probe request register to the bank stations
+     - 86
+     - M2 to M5
      - 3
      - 0
-   * - miss
-     - 2 x 62 (reorder slot, key index, page, access, leaf, valid)
-     - each port's miss register to the tracker's station
-     - 200
-     - M6 west
-     - miss register, tracker station
+   * - probe results
+     - 67
+     - ``translation[*].bank.result_leaf``,
+       ``translation[*].bank.result_va_high``,
+       ``translation[*].bank.result_entry_valid`` to ``inval.queue_count``,
+       ``inval.queue_index``, ``inval.queue_mask``
+     - bank result registers back to the purge queue
+     - 46
+     - M2 to M5
      - 3
      - 0
-   * - answer and completion
-     - 2 x 14 and 2 x 49 (slot, entry, status, PFN, writable, valid)
-     - tracker to both reorder buffers
-     - 200
-     - M6 east
-     - tracker answer and completion registers, port
-     - 3
+   * - slot-cache purges
+     - 89
+     - ``inval.job_*``, ``inval.list_leaf``, ``inval.cursor`` to
+       ``slot_cache.op_first``, ``slot_cache.op_last``, ``slot_cache.op_key``,
+       ``slot_cache.op_set``
+     - engine's job registers to the slot cache's operation register
+     - 100
+     - M2 to M6
+     - 1
+     - 0
+   * - leaf kill
+     - 24
+     - ``inval.leaf_kill_valid`` to ``*_port.context_valid``,
+       ``*_port.context_leaf_valid``, ``*_port.s2_leaf_valid``,
+       ``*_port.s3_leaf_valid``, ``*_port.s4_leaf_valid``, ``*_port.s4_lookup``
+     - engine to the context caches and stage flags of both ports
+     - 53
+     - M2 to M6
+     - 4
+     - 0
+   * - key drop
+     - 16
+     - ``cfg.key_cfg_index``, ``cfg.key_cfg_write``, ``cfg.key_request`` to
+       ``*_port.context_valid``, ``*_port.context_leaf_valid``
+     - configuration's key write east to the context caches of both ports
+     - 207
+     - M2 to M7
+     - 1
      - 0
    * - used marks
-     - 2 x 10 (leaf, valid)
-     - each port to the used array in the engine
-     - 250
-     - M6 west
-     - port used register, used array
-     - 3
-     - 0
-   * - leaf kill and key drop
-     - 10 each (index, valid)
-     - engine and key table to both context caches, the slot cache and the
-       tracker
-     - 250
-     - M6 east
-     - engine, key table, context cache
-     - 3
-     - 0
-   * - key-table access
-     - 139 out, 129 back
-     - configuration registers to the key table, and the read data back
-     - 110
-     - M7 north, M6 east
-     - configuration registers, SRAM, staging registers
+     - 512
+     - ``*_port.used_leaf``, ``*_port.used_valid`` to ``inval.used``
+     - each port's used register to the used array
+     - 56
+     - M2 to M5
      - 1
+     - 0
+   * - miss
+     - 190
+     - ``*_port.miss``, ``*_port.miss_valid`` to ``tracker.station_*``,
+       ``tracker.early_page``, ``tracker.early_region``, ``tracker.same_page``,
+       ``tracker.same_region``
+     - each port's miss register west to the tracker's station and merge
+       compare
+     - 101
+     - M2 to M6
+     - 2
+     - 0
+   * - answer
+     - 640
+     - ``tracker.answer``, ``tracker.answer_valid`` to ``*_port.rob.entry``,
+       ``*_port.rob.status``, ``*_port.rob.ready``, ``*_port.rob.waiting``,
+       ``*_port.rob.hold_mask``
+     - tracker's answer register to both reorder buffers
+     - 62
+     - M2 to M5
+     - 5
+     - 0
+   * - completion
+     - 464
+     - ``tracker.completion``, ``tracker.completion_valid`` to
+       ``*_port.rob.status``, ``*_port.rob.ready``, ``*_port.rob.waiting``,
+       ``*_port.rob.hold_mask``, ``*_port.rob.hold_pfn``
+     - tracker's completion register east to both reorder buffers
+     - 126
+     - M2 to M5
+     - 6
+     - 0
+   * - tracker key read
+     - 18
+     - ``tracker.key_read_index``, ``tracker.key_phase`` to
+       ``key_table.bank[*].memory``
+     - tracker's key channel west to the key table
+     - 129
+     - M2 to M6
+     - 1
+     - 0
+   * - key context to the tracker
+     - 67
+     - ``key_table.bank[*].memory`` to ``tracker.key_top``,
+       ``tracker.event_pd``, ``tracker.event_key_tag``
+     - key-table read pins north to the tracker's table and event registers
+     - 159
+     - M2 to M7
+     - 0
+     - 0
+   * - slot-cache operations
+     - 47
+     - ``tracker.slot_op``, ``tracker.slot_key_index``,
+       ``tracker.slot_region``, ``tracker.slot_leaf``, ``tracker.slot_phase``
+       to ``slot_cache.op_*``
+     - tracker's slot channel east to the slot cache's operation register
+     - 109
+     - M3 to M6
+     - 0
+     - 0
+   * - leaf-table access
+     - 116
+     - ``tracker.leaf_write_base``, ``tracker.leaf_write_set``,
+       ``tracker.leaf_read_leaf``, ``tracker.leaf_phase``,
+       ``tracker.leaf_writing`` to ``leaf_table.bank[*].memory``
+     - tracker's leaf channel to the leaf-table pins in the north row
+     - 148
+     - M2 to M7
+     - 1
+     - 0
+   * - table reads
+     - 114
+     - ``tracker.queue_address``, ``tracker.queue_entry``,
+       ``tracker.queue_group`` to ``axi.skid_*``, ``axi.axi_ar*``
+     - tracker's read queue to the AR registers under the north pins
+     - 28
+     - M2 to M4
+     - 2
+     - 0
+   * - fault events
+     - 161
+     - ``tracker.event_*`` to ``axi.axi_awaddr``, ``axi.axi_wdata``,
+       ``axi.event_busy``
+     - tracker's event registers to the AW and W registers under the north pins
+     - 81
+     - M2 to M6
+     - 3
+     - 0
+   * - ring to configuration
+     - 282
+     - ``ring.ring_wdata``, ``ring.ring_address``, ``ring.ring_write``,
+       ``ring.ring_req`` to ``cfg.*``
+     - ring node near the south pins to the configuration registers, which
+       spread to their users
+     - 169
+     - M2 to M7
+     - 1
+     - 0
+   * - configuration read-back
+     - 33
+     - ``cfg.cfg_rdata``, ``cfg.cfg_ack``, ``cfg.cfg_busy`` to ``ring.*``
+     - read data back to the ring node
+     - 162
+     - M2 to M7
+     - 0
+     - 0
+   * - key-table writes
+     - 276
+     - ``cfg.key_data``, ``cfg.key_cfg_index``, ``cfg.key_cfg_write``,
+       ``cfg.key_request`` to ``key_table.bank[*].memory``
+     - configuration's key registers to the key-table pins
+     - 165
+     - M2 to M7
+     - 2
+     - 0
+   * - key-table read-back
+     - 128
+     - ``key_table.bank[*].memory`` to ``cfg.key_data``
+     - key-table read pins to the key data register
+     - 115
+     - M2 to M7
+     - 0
      - 0
    * - register values
-     - 124 out, 10 back
-     - configuration registers to the tracker, the AXI master and the
-       engine, and status back
-     - 115
-     - M7 north, M6 east
-     - none
-     - 1
-     - 0
-   * - tracker to AXI master
-     - 2 x 60 (read address, ID, length) and 256 (event body)
-     - tracker's read queue and event register to the AXI output registers
-       at the north pins
-     - 90
-     - M5 north
-     - read queue, AR skid and output registers
-     - 1
+     - 35
+     - ``cfg.sweep_period``, ``cfg.idle_limit`` to ``inval.*``,
+       ``leaf_table.*``
+     - sweep and idle settings to the engine and the leaf table
+     - 150
+     - M2 to M7
+     - 2
      - 0
 
-Altogether this is some 4,000 repeaters, or about 400 um2 of cells, which the
-repair step adds on top of the synthesized area.
+The probe results, the leaf kill, the used marks and the table reads are
+shorter than 60 um on this placement. They stay in the table so that the check
+keeps their stations.
 
 Hit path
 --------
 
-A hit crosses three buses. The bank wants leave the port's context compare at
-the pins and the grant returns to stage 1 in the cycle before acceptance,
-which is why the ports' registers and the crossbar's arbitration sit close to
-the east pins. The request crossbar is the cycle to t0 + 1, from stage 1 to the
-bank station at the mouth of each bank channel, about 110 um for tx to the
-TC0 and TC1 channel. The station then drives the SRAM pins at the far end of
-the macro, about 45 um up the channel, in the cycle to t0 + 2. The return
-crossbar is the whole cycle to t0 + 4, about 155 um from a bank result
-register to the other port's output register, with the 8-to-1 select and the
-reorder-buffer bypass.
+A hit crosses five buses. The bank wants leave the request pins and reach the
+crossbar's grant registers and stage 1 in the cycle before acceptance, 92 um
+from the east pins, with 19 ps of slack. The request crossbar is the cycle to
+t0 + 1 and reaches 78 um from stage 1 to a bank station. In the cycle to
+t0 + 2 the station drives the SRAM pins, up to 93 um away at the far end of a
+channel, and stage 2 of the port sends the tag to the bank's tag register, up
+to 164 um away with 261 ps of slack. The return crossbar is the whole cycle to
+t0 + 4. It reaches the output registers of both ports 135 um from a bank
+result register, and the reorder buffers' register files 165 um away, beyond
+the 130 um that the Timing budget section of the Specification chapter allows
+for it. Its worst path (bank 5's hit into the rx output register) has 125 ps
+of slack.
 
-A context-cache refill adds the refill request (the stage-1 cycle) and the
-refill return (the cycle after). The return is the longest bus on any hit
-path, about 240 um from the key table's read pins in the south row to the rx
-context cache. With the 240 ps SRAM read and the four-way compare it needs
-about 600 ps, so it stays in one cycle without a register.
+A context-cache refill adds the refill request in the stage-1 cycle and two
+cycles of return. The request reaches 178 um from stage 1 to the key table,
+with 133 ps of slack. In the next cycle the key-table read goes to the refill
+station and the slot-cache read to its result register. The refill station is
+meant to sit beside the key table, and most of its 75 registers do, but some
+were placed as far east as x = 214 um. The key-table read therefore still
+drives 238 um in its cycle, without a repeater, and has 295 ps of slack. In
+the last cycle the refill return reaches the context caches, 81 um away.
 
 Other buses
 -----------
 
-The fill path has three registers between the AXI pins and the banks: the
-tracker's fill register, which also feeds the entry's own PTE, the crossbar's
-fill register, which holds the first beat of a group until the second, and
-the bank station. The invalidation range reaches every copy a cycle after
-the engine loads it, which the Specification chapter relies on (section
-Invalidation). The miss, answer, completion, used-mark and kill buses cross
-the band above the key table between the west and east halves.
+The fill path has three stations between the AXI input register and the
+banks: the tracker's fill register, the crossbar's held beat and fill
+register, and the bank station. Each leg is a full cycle of 136 to 183 um,
+because the placer spreads the held and fill entries along the whole band.
+The invalidation range goes straight from the engine to stage 3 of both ports,
+175 um away, because the ports keep no copy of it. The key drop from
+the configuration reaches the context caches 207 um away with 72 ps of slack.
+The miss, completion and used-mark buses cross the band between the tracker
+in the west half and the ports in the east half, and the tracker's own
+channels reach the key table, the slot cache, the leaf table and the AXI
+registers under the north pins.
 
-The clock is not a bus, but its trunk is also long. It runs about 210 um from
-the southwest corner north through the west strip, east through the band and
-to the centre of the core, through three large buffers. It has not been built
-yet.
+The ring node sits near the south pins and its registers run on ``ring_clk``.
+Its write data reach the configuration registers 169 um away, through the
+handshake into ``core_clk``, which holds the data stable for several cycles,
+and the read data come back 162 um. The key-table accesses of the
+configuration and the register values that it sends to the engine and the
+leaf table run up to 165 um.
+
+Check
+-----
+
+``make check-bus-plan`` reads the routed database and this table. For every
+row it finds the stations by name, counts the capture bits that the launching
+station reaches within one cycle, and fails when the count differs from the
+bits column, so that a register added or lost on the way shows up. It then
+adds up the routed wire of the bus nets per layer. Wire on M1 to M3 up to 3 um
+long is pin access and is left out, and the bus fails when more than 10% of
+the rest lies on layers outside its row. A station that matches nothing, a
+database without routed wire or a row that cannot be read also fails.

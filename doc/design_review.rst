@@ -28,7 +28,7 @@ now. The protocol models are not yet written.
        by a registered hold on both ports, and ring accesses taking cycles
        that no refill uses.
      - bench ``latency`` run (same-bank streams, simultaneous refills, fills
-       and ring writes during hits, worst 9 on both ports) and ``workload``
+       and ring writes during hits, worst 10 on both ports) and ``workload``
        run
    * - R2
      - An entry fetching pages P to P + 7 was compared with P alone, so an
@@ -155,5 +155,6 @@ now. The protocol models are not yet written.
        miss are exempt. A port accepts nothing while stage 1 holds a refill,
        which leaves it at most one refill, and accepts a request only while
        at most 8 older responses are inside. The budget is
-       5 + 2 + 1 + 1 + 1.
+       5 + 3 + 1 + 1, with the station beside the key table in the
+       refill.
      - bench ``latency`` and ``workload`` runs

@@ -221,13 +221,12 @@ bound of 10 is built from these parts.
      - cycles
    * - hit pipeline
      - 5
-   * - context-cache refill (key table and slot cache read, compare, refill)
-     - 2
+   * - context-cache refill (key table and slot cache read, station beside
+       the key table, compare, refill)
+     - 3
    * - one lost arbitration for the refill slot
      - 1
    * - one lost arbitration at a translation bank
-     - 1
-   * - spare
      - 1
    * - bound
      - 10
@@ -262,9 +261,10 @@ These rules keep the hits inside these parts.
    (``ROB_AHEAD_LIMIT``), or up to 32 while one of them is a translation miss
    still waiting to leave. Such a request is exempt from the bound.
 
-A refilled hit with nothing else in its way responds at t0 + 7. The bench's
+A refilled hit with nothing else in its way responds at t0 + 8. The bench's
 ``latency`` run (same-bank streams, simultaneous refills, fills and ring
-writes during hits) measures a worst case of 9 on both ports.
+writes during hits) measures a worst case of 10 on both ports, exactly at
+the bound, so the budget has no spare cycle left.
 
 The bound applies to every request whose status is decided without the fault
 tracker (a hit, or an error found by the checks), after at most one refill,
@@ -288,10 +288,12 @@ Context-cache refill
 
 A refill slot is granted in the cycle before t0. In the stage-1 cycle the port
 reads the key-table bank of its ``key[0]`` and all four slot-cache ways at set
-``key[7:0] ^ va[37:30]``. In the next cycle the slot cache compares the ways
-and the port writes the context and the leaf into its context cache, and asks
-for a bank slot. The request then runs the hit pipeline from stage 1 and
-responds at t0 + 7. A key context that is not valid gives KEY_ERROR, and a
+``key[7:0] ^ va[37:30]``. The key context is registered in a station beside
+the key table, about 200 um from the ports, and the slot cache compares the
+ways and registers its result in step, so both arrive two cycles after the
+read. The port then writes the context and the leaf into its context cache
+and asks for a bank slot. The request then runs the hit pipeline from stage 1 and
+responds at t0 + 8. A key context that is not valid gives KEY_ERROR, and a
 slot-cache miss, or a leaf being killed in that cycle, makes the request a
 translation miss.
 

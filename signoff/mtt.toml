@@ -1,6 +1,9 @@
 include = "signoff/mtt.limits.toml"
 design = "design.json"
 
+# a flat block of about 85,000 cells after repair: every tool gets three times its time-out
+patience = 3
+
 [files]
 synth = "build/mtt/1_synth.v"
 odb = "build/mtt/6_final.odb"
