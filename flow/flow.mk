@@ -19,6 +19,7 @@ export MTT_BUILD
 export MTT_LIBS := $(LIBS)
 export MTT_REPORTS := $(REPORTS)
 export MTT_PLATFORM := $(PLATFORM_DIR)
+export MTT_ROUTE_ITERATIONS
 
 .PHONY: synth floorplan place cts route final views ci-flow check-floorplan FORCE
 
@@ -53,7 +54,8 @@ $(eval $(call stamp,floorplan,$(MTT_BUILD)/1_synth.v $(FLOW_TCL) flow/floorplan.
 $(eval $(call stamp,global,$(MTT_BUILD)/2_floorplan.odb $(FLOW_TCL) flow/global_place.tcl flow/scan.tcl $(SDC)))
 $(eval $(call stamp,place,$(MTT_BUILD)/3_1_global.odb $(FLOW_TCL) flow/place.tcl $(SDC)))
 $(eval $(call stamp,cts,$(MTT_BUILD)/3_place.odb $(FLOW_TCL) flow/cts.tcl $(SDC)))
-$(eval $(call stamp,route,$(MTT_BUILD)/4_cts.odb $(FLOW_TCL) flow/route.tcl $(SDC)))
+$(eval $(call stamp,global_route,$(MTT_BUILD)/4_cts.odb $(FLOW_TCL) flow/global_route.tcl $(SDC)))
+$(eval $(call stamp,route,$(MTT_BUILD)/5_1_global_route.odb $(FLOW_TCL) flow/detail_route.tcl $(SDC),$(MTT_ROUTE_ITERATIONS)))
 $(eval $(call stamp,final,$(MTT_BUILD)/5_route.odb $(FLOW_TCL) flow/final.tcl flow/gds.py $(SDC)))
 
 # run-time copy of the kit's Liberty, unpacked for ABC
@@ -86,8 +88,11 @@ $(MTT_BUILD)/3_place.png: $(MTT_BUILD)/3_place.odb flow/image.tcl
 $(MTT_BUILD)/4_cts.odb: $(STAMPS)/cts.sum | $(LIB_FILES)
 	$(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
 
+$(MTT_BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.sum | $(LIB_FILES)
+	$(OPENROAD_RUN) flow/global_route.tcl > $(LOGS)/5_1_global_route.log 2>&1 || { tail -20 $(LOGS)/5_1_global_route.log; exit 1; }
+
 $(MTT_BUILD)/5_route.odb: $(STAMPS)/route.sum | $(LIB_FILES)
-	$(OPENROAD_RUN) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+	$(OPENROAD_RUN) flow/detail_route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
 
 $(MTT_BUILD)/6_final.odb: $(STAMPS)/final.sum | $(LIB_FILES)
 	$(OPENROAD_RUN) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }

@@ -1,4 +1,4 @@
-# Illkirch-MTT routing: global route with repair, detailed route and fill
+# Illkirch-MTT global route, then repair on its parasitics
 
 source flow/setup.tcl
 set ::clock_tree_built 1
@@ -30,25 +30,3 @@ global_connect
 estimate_parasitics -global_routing
 report_stage 5_global_route
 write_db $build/5_1_global_route.odb
-
-# detailed route
-step "detailed route"
-detailed_route -output_drc $reports/5_route.drc.rpt \
-  -droute_end_iter 64 -verbose 1
-
-# router violations and wire by layer
-set violations 0
-if {[file exists $reports/5_route.drc.rpt]} {
-  set drc [open $reports/5_route.drc.rpt]
-  set violations [regexp -all {violation type} [read $drc]]
-  close $drc
-}
-puts "route: $violations router violations"
-report_wire_length -summary -detailed_route
-
-# fill
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
-global_connect
-check_placement -verbose
-
-write_db $build/5_route.odb

@@ -1,0 +1,32 @@
+# Illkirch-MTT detailed route and fill
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage $build/5_1_global_route.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# detailed route
+step "detailed route"
+# MTT_ROUTE_ITERATIONS bounds the router's passes; the default is the router's own limit.
+set iterations 64
+if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne ""} {
+  set iterations $::env(MTT_ROUTE_ITERATIONS)
+}
+detailed_route -output_drc $reports/5_route.drc.rpt -droute_end_iter $iterations -verbose 1
+
+# router violations and wire by layer
+set violations 0
+if {[file exists $reports/5_route.drc.rpt]} {
+  set drc [open $reports/5_route.drc.rpt]
+  set violations [regexp -all {violation type} [read $drc]]
+  close $drc
+}
+puts "route: $violations router violations"
+report_wire_length -summary -detailed_route
+
+# fill
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+write_db $build/5_route.odb
