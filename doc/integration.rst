@@ -4,16 +4,18 @@ Integration notes
 Illkirch-MTT is delivered as one flat hard block. It sits between the NIC's
 two DMA engines on its east edge, the host interface on its north edge, the
 command processor on its west edge and the register ring on its south edge.
-In run 03 its core is 286.20 x 143.10 um and its die 290.52 x 147.42 um. The
-outline follows the synthesized area, so it is final only with the RTL, and
-the LEF gives it. Nothing may be routed over the block, because it uses every
+In run 05 its core is 288.36 x 144.18 um and its die 297.00 x 148.50 um,
+both twice as wide as tall. The outline follows the synthesized area, so it
+is final only with the RTL, and the LEF gives it. Nothing may be routed over the block, because it uses every
 metal layer up to M9.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database of one clean build.
-The block has not been routed yet, so none of these views exists so far.
+The Makefile builds every view from the routed database of one clean build
+(``make views``, into ``build/mtt/views``). The views of run 05 come from a
+database whose detailed routing was stopped after its first pass, so they
+carry its routing violations and are not for use.
 
 .. list-table::
    :header-rows: 1
@@ -31,14 +33,16 @@ The block has not been routed yet, so none of these views exists so far.
      - outline, signal pins, supply pins on M9, obstructions
      - abstract for chip placement and routing
    * - Liberty
-     - timing model of the block, one file per corner (SS, TT, FF)
+     - timing model of the block, one file per corner (SS and FF), each
+       written in a session of its own
      - arcs through the memories are estimates, because they rest on
        typical-only SRAM models with a 10% derate
    * - netlist
      - routed Verilog netlist with the scan chains
      - for chip simulation, equivalence and timing
    * - SPEF
-     - extracted parasitics, one file per corner
+     - extracted parasitics (one set of extraction rules serves both
+       corners)
      - for flat chip timing
    * - SDC
      - constraints of the two modes, ``func`` and ``shift``

@@ -26,8 +26,8 @@ Units and memories
 The SystemVerilog package ``mtt_pkg`` holds the parameters and the field
 widths. ``TRACKER_ENTRIES`` is 16 (see `Sizing`_). The cell counts are those of
 run 01, a per-unit synthesis at 16 tracker entries of the RTL as it stood
-then. The whole design synthesized flat in run 03 has 67,452 cells, and
-68,649 after placement.
+then. The whole design synthesized flat in run 05 has 68,961 cells and 18
+macros, and 70,181 cells after placement.
 
 .. list-table::
    :header-rows: 1
@@ -706,18 +706,23 @@ synchronizers, get the same bound, and there is no other exception.
 
 ``core_clk`` enters at the southwest corner, where the NIC's clock spine ends.
 That corner is farthest from the east end, where the ports and the banks they
-serve sit. The clock-tree script carries the clock on three large buffers
-(``BUFx24``) north through the west strip, east through the middle band above
-the key table and to the centre of the core, about 210 um on the floorplan of
-run 03, and builds the tree from there. Each SRAM clock pin gets a leaf buffer
-of its own on the register tree. The budget is 350 ps of insertion delay and
-80 ps of skew at SS. No clock tree has been built yet, so neither is
-measured. ``ring_clk`` enters on the south edge near the ring pins and feeds
-only the ring node.
+serve sit. The tree builder places the root buffer at the centre of the
+registers, about 220 um from the pin, and the wire between them gets
+repeaters, which the clock-tree script makes the largest buffer
+(``BUFx24``). The tree below is built in SLVT buffers, balanced level by
+level against the gated branches. Each SRAM clock pin gets a leaf buffer of
+its own on the register tree. The budget is 350 ps of insertion delay and
+80 ps of skew at SS. Run 05 measures 391 ps and 131 ps after the tree, on
+estimated wires, so both are missed (run 05 record). ``ring_clk`` enters on
+the south edge near the ring pins and feeds only the ring node.
 
 The RTL has no clock gate of its own. Synthesis inserts ICG cells
-(``ICGx1``) on groups of at least eight flip-flops with a common enable, 200
-of them in run 03, and ties each gate's SE pin to ``test_mode``.
+(``ICGx1``) on groups of at least eight flip-flops with a common enable, 192
+of them in run 05, and ties each gate's SE pin to ``test_mode``. Before the
+tree is built, each gate is split by location: every group of at least eight
+of its registers on a 30 um grid gets its own copy of the gate at the
+group's centre, on the same enable, sized for its load (368 gates in
+run 05).
 
 Test
 ----
@@ -729,8 +734,8 @@ are nine chains, eight on ``core_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``)
 and one on ``ring_clk`` (``scan_in[8]``, ``scan_out[8]``), and no chain ends
 on the first stage of a synchronizer. Each ``core_clk`` chain takes a column
 of equal flop count, runs north and back south, and has both ends at its own
-pins on the south edge. Run 03 swapped 13,405 flip-flops and stitched eight
-chains of 1,659 to 1,660 and one of 132. In the shift mode both clocks run at
+pins on the south edge. Run 05 swapped 13,621 flip-flops and stitched eight
+chains of 1,686 to 1,687 and one of 132. In the shift mode both clocks run at
 100 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` forces every
 clock gate open, and all scan flip-flops shift. The macros are not in the
 chains.
@@ -768,12 +773,13 @@ follows.
      -
      - 12,844.6
 
-In run 03 the synthesized cells take 9,296 um2, so the core needs
-(9,296 + 12,845) / 0.54 = 41,002 um2. A rectangle of twice its height has a
-height of sqrt(41,002 / 2) = 143.2 um, which rounds to 143.10 um (530 rows of
-0.27 um). The core is 286.20 x 143.10 um (40,955 um2) at 54.1%, and the die
-adds a 2.16 um margin on each side. After placement, with taps and repair
-cells, run 03 reports 57.5%.
+In run 05 the synthesized cells take 9,534 um2, so the core needs
+(9,534 + 12,845) / 0.54 = 41,443 um2. A rectangle of twice its height has a
+height of sqrt(41,443 / 2) = 143.95 um, which rounds to 144.18 um (534 rows of
+0.27 um). The core is 288.36 x 144.18 um (41,576 um2) at 53.8%. The die adds
+margins of 4.32 um east and west and 2.16 um north and south, so that it is
+twice as wide as tall too (297.00 x 148.50 um). After placement, with taps
+and repair cells, run 05 reports 57.3%.
 
 The drawing shows the core with north up, not to scale. The macro rows are
 42 um tall. The key table is 84 um tall and stands at the west end of the
@@ -1033,12 +1039,12 @@ their address, data and enable inputs get hold buffers where the launching
 register is close. Synthesis maps to LVT and RVT cells, and repair may use
 SLVT up to 35% of the cells.
 
-The design does not meet this yet. After placement with ideal clocks, run 03
-has a setup WNS of -274.9 ps and a TNS of -62.7 ns at SS, a hold WNS of
--12.0 ps at FF before the tree, and 3.5% SLVT cells. The worst paths are the
-ports' stage-3 range compare into stage 4, the tracker's entry state and its
-read queue address, and the ring register decode into the crossing (14 ps
-over its 1.0 ns bound).
+The design does not meet this yet. After placement with ideal clocks, run 05
+has a setup WNS of -49.0 ps and a TNS of -0.44 ns at SS. After the clock
+tree, global routing and repair it has -48.1 ps and -1.74 ns at SS, a hold
+WNS of +0.7 ps at FF and 6.4% SLVT cells. The worst paths are the engine's
+resume range into the tracker's hit compare, the tracker's entry state, and
+the engine's table passes into the leaf table.
 
 Sizing
 ------
@@ -1049,6 +1055,7 @@ the block absorbs without RETRY, scales with it. Run 01 synthesized the
 design per unit at 32 and at 16 entries: 81,825 and 64,041 cells, with the
 tracker at 39,886 and 22,276, or about 1,100 cells an entry. The parameter is
 therefore 16, the lowest accepted value and the nearest to the planned 50,000
-cells. The block stays over that plan (67,452 cells synthesized in run 03).
+cells. The block stays over that plan (70,181 cells placed in run 05, and
+86,271 after the tree and hold repair, 12,115 of them delay cells).
 Spreading the tracker's range compare over several cycles is the next area
 step.

@@ -48,3 +48,23 @@ taps and macros.
      - not routed
      - 23,539
      - ``03_retiming.rst``
+   * - 04
+     - 7e0087c, RTL of the working tree at 22:45
+     - clock tree
+     - -82.2 placed, -377.7 after the tree
+     - -1,237 placed, -76,597 after the tree
+     - -26.3 (FF, margin 20)
+     - 1 (global-route probe of the placement)
+     - not routed
+     - 25,420
+     - ``04_key_table_and_tree.rst``
+   * - 05
+     - ce37718 (RTL), 8614e7d (flow)
+     - detailed routing, first pass
+     - -49.0 placed, -48.1 after global routing and repair
+     - -441 placed, -1,737 after global routing and repair
+     - +0.7 (FF, after global routing)
+     - 0
+     - 48,577 router violations after the first pass
+     - 26,065
+     - ``05_first_full_pass.rst``
