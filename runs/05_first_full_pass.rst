@@ -137,6 +137,13 @@ exists.
    make check-reset
    PASS 12 control outputs known for 2000 core cycles after reset
 
+   make check-scan
+   PASS scan chain 0: 1686 flops, 258 bits shifted through
+   ...
+   PASS scan chain 7: 1687 flops, 257 bits shifted through
+   PASS scan chain 8: 132 flops, 1812 bits shifted through
+   PASS every scan chain shifts
+
 The routing-layer target needs detailed wires, so it stays unmeasured.
 
 .. list-table:: Before and after

@@ -39,7 +39,7 @@ from a report, a review or a failing test.
 | size | about 50,000 cells | 68,961 synthesized, 70,181 placed, 86,271 after the tree and hold repair (12,115 of them delay cells); 16 tracker entries | run 05 |
 | SLVT share | at most 35% | 6.4% after global routing | run 05, `make check-targets` |
 | outline | twice as wide as tall, 54% | core 288.36 x 144.18 um at 53.8%, die 297.00 x 148.50 um | run 05, `make check-targets` |
-| scan | full scan, 9 chains | 13,621 scan flops, 8 chains of 1,686 to 1,687 and one of 132 | run 05 |
+| scan | full scan, 9 chains | 13,621 scan flops, 8 chains of 1,686 to 1,687 and one of 132; every chain shifts in `make check-scan` on the netlist after global routing | run 05 |
 | insertion delay at SS / FF | at most 350 ps | 372.9 / 276.6 ps after global routing (wires estimated from placement) | run 05, `make check-targets` |
 | skew at SS / FF | at most 80 ps | 99.2 / 75.6 ps, same database | run 05, `make check-targets` |
 | global route overflow | none | 0 | run 05 |
