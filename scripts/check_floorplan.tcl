@@ -4,7 +4,7 @@ set database build/mtt/3_place.odb
 if {[info exists ::env(MTT_CHECK_ODB)]} {
   set database $::env(MTT_CHECK_ODB)
 }
-set route_script flow/route.tcl
+set route_scripts {flow/global_route.tcl flow/detail_route.tcl}
 set failures 0
 proc fail {message} {
   incr ::failures
@@ -334,18 +334,23 @@ foreach net {VDD VSS} {
     pass "supply $net on [lsort [dict keys $found]], block pins on M9"
   }
 }
-set script [open $route_script]
-set text [read $script]
-close $script
-set settings [regexp -all -inline {set_routing_layers\s+-signal\s+M(\d)-M(\d)\s+-clock\s+M(\d)-M(\d)} $text]
-if {![llength $settings]} {
-  fail "$route_script sets no signal and clock routing layers"
-}
-foreach {all signal_low signal_high clock_low clock_high} $settings {
-  if {$signal_high > 7 || $clock_high > 7 || $signal_low < 1} {
-    fail "$route_script routes signals on M$signal_low-M$signal_high and clocks on M$clock_low-M$clock_high"
-  } else {
-    pass "routing on M$signal_low-M$signal_high for signals and M$clock_low-M$clock_high for clocks"
+foreach route_script $route_scripts {
+  if {[catch {open $route_script} script]} {
+    fail "no route script $route_script"
+    continue
+  }
+  set text [read $script]
+  close $script
+  set settings [regexp -all -inline {set_routing_layers\s+-signal\s+M(\d)-M(\d)\s+-clock\s+M(\d)-M(\d)} $text]
+  if {![llength $settings]} {
+    fail "$route_script sets no signal and clock routing layers"
+  }
+  foreach {all signal_low signal_high clock_low clock_high} $settings {
+    if {$signal_high > 7 || $clock_high > 7 || $signal_low < 1} {
+      fail "$route_script routes signals on M$signal_low-M$signal_high and clocks on M$clock_low-M$clock_high"
+    } else {
+      pass "$route_script: routing on M$signal_low-M$signal_high for signals and M$clock_low-M$clock_high for clocks"
+    }
   }
 }
 
