@@ -24,8 +24,12 @@ if {[file exists $reports/5_route.drc.rpt]} {
 puts "route: $violations router violations"
 report_wire_length -summary -detailed_route
 
-# fill
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# The routed database is kept before fill, so that a failure there loses no routing.
+write_db $build/5_route.unfilled.odb
+
+# fill, in every threshold flavour, since the rows take the implant of their neighbours
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -47,7 +47,8 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 
 write_db $::env(MTT_ECO_OUT)
