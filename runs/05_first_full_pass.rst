@@ -98,8 +98,18 @@ again by hand from the saved ``5_1_global_route.odb``, with
    [INFO DRT-0195] Start 1st optimization iteration.
 
 The router counts its passes from 0, so a limit of 1 lets two passes run.
-That run was still in its second pass when this record was written. No
-routed database, GDS or whole sign-off run exists from run 05.
+The second pass ended with 12,162 violations, and the fill after it then
+stopped, since its list held only the RVT fillers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12162.
+   route: 12162 router violations
+   [ERROR DPL-0050] No fillers found for LVTN.
+
+The database was written only after the fill, so the routing was lost.
+Commit 275836e writes it before the fill and lists the fillers of every
+flavour. No routed database, GDS or whole sign-off run exists from run 05.
 
 What was not run
 ----------------
