@@ -35,7 +35,7 @@ early: build/mtt/3_1_global.odb
 # recorded into runs/signoff.csv, and our own checks; every part runs, and any failure fails
 signoff: views
 	status=0; \
-	$(SIGNOFF) run signoff/mtt.toml -j $(THREADS) --record || status=1; \
+	$(SIGNOFF) run signoff/mtt.toml -D build=$(MTT_BUILD) -j $(THREADS) --record || status=1; \
 	for check in check-scan check-reset check-targets check-bus-plan; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -1,6 +1,7 @@
 # Illkirch-MTT clock trees: register trees, SRAM clocks on them, then repair
 
 source flow/setup.tcl
+source flow/scan.tcl
 load_stage $build/3_place.odb
 
 set block [ord::get_db_block]
@@ -124,6 +125,9 @@ foreach {iterm root} $sram_clocks {
   }
   $iterm connect [dict get $sram_leaves $inst]
 }
+
+# scan chains ordered by clock leaf, so that few scan hops cross from leaf to leaf
+restitch_scan_by_leaf
 detailed_placement
 write_db $build/4_1_tree.odb
 
@@ -132,12 +136,11 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# hold at both corners with margin
-# The SRAM views are typical only and their pins need about 50 ps of hold, hence the margin.
+# hold at both corners with the flow's margin
 # Setup waits for global routing: on the tree's estimates its first pass had not ended after
 # 16 minutes, with the clock-gate enables as the worst endpoints.
 step "hold repair"
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 global_connect

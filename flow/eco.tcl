@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 source $::env(MTT_ECO)
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin $::hold_margin
 
 # legalize new and resized cells only
 foreach inst [$block getInsts] {

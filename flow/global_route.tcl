@@ -8,7 +8,13 @@ load_stage $build/4_cts.odb
 # Signals take M2 to M7 (M1 holds the cell pins) and clocks M4 to M7. M8 and M9 carry only
 # the power mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Run 05's detailed routing left most of its violations on M2 (end-of-line keep-out, shorts)
+# and M3 (spacing), in the densest logic east of the key table, while global routing had
+# used 30% of the capacity at 0.25 on every layer. M2 and M3 now keep more of their tracks
+# free for pin access.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
 
 # global route, then repair on its parasitics
 # Timing-driven global routing took over an hour in its maze passes, so the router works on
@@ -23,7 +29,7 @@ repair_design
 step "setup repair"
 repair_timing -setup -repair_tns 20 -max_passes 3 -skip_last_gasp
 step "hold repair"
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental
 global_connect

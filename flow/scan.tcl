@@ -224,3 +224,133 @@ proc stitch_scan_chains {} {
     puts "scan: chain $index on $domain, [llength $chain] flops, ends at [[lindex $chain end] getName]"
   }
 }
+
+# Chains re-ordered by clock leaf once the tree is built
+# Stitched by location, a chain hops between leaves at every few flops, and the arrivals of
+# neighbouring leaves differ by up to 80 ps where one is behind a clock gate. Each hop that
+# goes to a later leaf then needs hold delay. Inside each chain the flops are grouped by the
+# net at their clock pin, the groups taken in the order of their mean place in the chain, so
+# that the chain keeps its course and crosses from leaf to leaf only once a group. The head
+# and tail stay where they are, so that the ports and the rule on synchronizers' first stages
+# hold unchanged. Buffers left driving nothing are removed.
+proc chain_flops {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm scan_in\[$index\]] getNet]
+  set flops {}
+  set seen {}
+  while {1} {
+    # loads of the net, through buffers, up to the next scan input
+    set frontier [list $net]
+    set next ""
+    for {set depth 0} {$depth < 16 && $next eq "" && [llength $frontier]} {incr depth} {
+      set further {}
+      foreach n $frontier {
+        foreach iterm [$n getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            set next $inst
+          } elseif {[regexp {^(BUF|HB)} $master]} {
+            lappend further [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set frontier $further
+    }
+    if {$next eq ""} break
+    if {[dict exists $seen $next]} {
+      error "scan: chain $index loops at [$next getName]"
+    }
+    dict set seen $next 1
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $flops
+}
+
+proc restitch_scan_by_leaf {} {
+  global scan_core_chains
+  set block [ord::get_db_block]
+  set removed 0
+  set hops_before 0
+  set hops_after 0
+  for {set index 0} {$index <= $scan_core_chains} {incr index} {
+    set flops [chain_flops $index]
+    if {[llength $flops] < 3} {
+      error "scan: chain $index has [llength $flops] flops"
+    }
+    set head [lindex $flops 0]
+    set tail [lindex $flops end]
+    set middle [lrange $flops 1 end-1]
+    set groups {}
+    set position 0
+    foreach inst $middle {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend groups $leaf [list $position $inst]
+      incr position
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+      set sum 0
+      foreach member $members { incr sum [lindex $member 0] }
+      lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set order [list $head]
+    foreach group [lsort -real -index 0 $keyed] {
+      foreach member [lindex $group 1] { lappend order [lindex $member 1] }
+    }
+    lappend order $tail
+    # leaf changes along the chain, before and after
+    foreach {list counter} [list $flops hops_before $order hops_after] {
+      for {set i 1} {$i < [llength $list]} {incr i} {
+        if {[[[lindex $list $i] findITerm CLK] getNet] ne [[[lindex $list [expr {$i - 1}]] findITerm CLK] getNet]} {
+          incr $counter
+        }
+      }
+    }
+    # reconnect every scan input after the head to its new predecessor's output
+    set old_nets {}
+    foreach inst [lrange $order 1 end] {
+      set si [$inst findITerm SI]
+      lappend old_nets [$si getNet]
+      $si disconnect
+    }
+    for {set i 1} {$i < [llength $order]} {incr i} {
+      set previous [[lindex $order [expr {$i - 1}]] findITerm QN]
+      if {[$previous getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block scan_leaf_net_${index}_$i]
+        $previous connect $net
+      }
+      [[lindex $order $i] findITerm SI] connect [$previous getNet]
+    }
+    # buffers that fed only old scan inputs
+    set frontier $old_nets
+    while {[llength $frontier]} {
+      set next {}
+      foreach net [lsort -unique $frontier] {
+        if {[catch {$net getName}]} continue
+        if {[llength [$net getBTerms]]} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads} continue
+        set driver [net_driver $net]
+        if {$driver ne "NULL"} {
+          set inst [$driver getInst]
+          if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+          lappend next [[$inst findITerm A] getNet]
+          odb::dbInst_destroy $inst
+          incr removed
+        }
+        odb::dbNet_destroy $net
+      }
+      set frontier $next
+    }
+    if {[llength [chain_flops $index]] != [llength $flops]} {
+      error "scan: chain $index lost flops in re-ordering"
+    }
+  }
+  puts "scan: chains re-ordered by clock leaf, leaf changes $hops_before -> $hops_after, $removed buffers removed"
+}

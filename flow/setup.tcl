@@ -11,6 +11,12 @@ file mkdir $reports
 set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_32x46}
 set func_sdc constraints/mtt_func.sdc
 
+# Hold repair margin, in ps, on top of the constraints' own 10 ps of hold uncertainty and the
+# doubled derate of the typical-only SRAM views. At 20 ps, nearly every scan hop took a delay
+# cell (12,115 in run 05); at 5 ps and with chains ordered by clock leaf, 406 scan inputs
+# were short before repair (run 06 probe on run 05's tree).
+set hold_margin 5
+
 # technology, cells and macros
 proc read_physical_views {} {
   global platform macro_masters

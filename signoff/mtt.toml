@@ -4,10 +4,14 @@ design = "design.json"
 # a flat block of about 85,000 cells after repair: every tool gets three times its time-out
 patience = 3
 
+# the flow's build folder; make passes its own with -D build=...
+[vars]
+build = "build/mtt"
+
 [files]
-synth = "build/mtt/1_synth.v"
-odb = "build/mtt/6_final.odb"
-gds = "build/mtt/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
