@@ -132,18 +132,24 @@ proc snake {flops band ascending} {
   return $ordered
 }
 
-proc connect_chain {index flops} {
+# each flop's scan input from the output of the one before it
+proc link_chain {flops prefix} {
   set block [ord::get_db_block]
-  set head [port_net scan_in\[$index\]]
-  [[lindex $flops 0] findITerm SI] connect $head
   for {set i 1} {$i < [llength $flops]} {incr i} {
     set previous [[lindex $flops [expr {$i - 1}]] findITerm QN]
     if {[$previous getNet] eq "NULL"} {
-      set net [odb::dbNet_create $block scan_net_${index}_$i]
+      set net [odb::dbNet_create $block ${prefix}_$i]
       $previous connect $net
     }
     [[lindex $flops $i] findITerm SI] connect [$previous getNet]
   }
+}
+
+proc connect_chain {index flops} {
+  set block [ord::get_db_block]
+  set head [port_net scan_in\[$index\]]
+  [[lindex $flops 0] findITerm SI] connect $head
+  link_chain $flops scan_net_$index
   set tail [[lindex $flops end] findITerm QN]
   if {[$tail getNet] eq "NULL"} {
     $tail connect [odb::dbNet_create $block scan_net_${index}_tail]
@@ -316,14 +322,7 @@ proc restitch_scan_by_leaf {} {
       lappend old_nets [$si getNet]
       $si disconnect
     }
-    for {set i 1} {$i < [llength $order]} {incr i} {
-      set previous [[lindex $order [expr {$i - 1}]] findITerm QN]
-      if {[$previous getNet] eq "NULL"} {
-        set net [odb::dbNet_create $block scan_leaf_net_${index}_$i]
-        $previous connect $net
-      }
-      [[lindex $order $i] findITerm SI] connect [$previous getNet]
-    }
+    link_chain $order scan_leaf_net_$index
     # buffers that fed only old scan inputs
     set frontier $old_nets
     while {[llength $frontier]} {
