@@ -1,13 +1,13 @@
 # Clock gates beside their registers
-# Synthesis gives each enable one gate, however far apart its registers are placed, and the
-# tree under a gate then spans the die. Each gate is split by location: its registers are
-# grouped on a grid, every group of at least min_group registers gets a copy of the gate at its
-# centre, on the same enable, and smaller groups join the nearest copy. A copy is sized for
-# its load.
-proc split_clock_gates {grid min_group} {
+# Synthesis gives each enable one gate, however far apart its registers are placed. Each gate is
+# split so that every copy drives its own small group of registers directly, as the leaf of
+# the tree: a gate's registers are halved across the longer side of their bounding box until a
+# group holds at most max_sinks registers within max_span um. Every group, however small, gets a
+# copy of the gate at its centre on the same enable, sized for its load. The gated nets are
+# returned so that the tree builder leaves them alone.
+proc split_clock_gates {max_sinks max_span} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set step [expr {int($grid * $dbu)}]
+  set span [expr {int($max_span * [$block getDbUnitsPerMicron])}]
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -15,50 +15,20 @@ proc split_clock_gates {grid min_group} {
     }
   }
   set copies 0
+  set gated_nets {}
   foreach gate $gates {
-    set gated [[$gate findITerm GCLK] getNet]
-    set groups {}
-    foreach iterm [$gated getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [$iterm getAvgXY] found x y
-      dict lappend groups "[expr {$x / $step}] [expr {$y / $step}]" $iterm
-    }
-    # groups big enough for a gate of their own, the largest first
-    set kept {}
-    set small {}
-    foreach key [lsort -command [list compare_groups $groups] [dict keys $groups]] {
-      if {![llength $kept] || [llength [dict get $groups $key]] >= $min_group} {
-        dict set kept $key [dict get $groups $key]
-      } else {
-        lappend small $key
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
       }
-    }
-    foreach key $small {
-      lassign $key gx gy
-      set best ""
-      foreach other [dict keys $kept] {
-        lassign $other ox oy
-        set distance [expr {abs($ox - $gx) + abs($oy - $gy)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $other
-          set best_distance $distance
-        }
-      }
-      dict set kept $best [concat [dict get $kept $best] [dict get $groups $key]]
     }
     set first 1
-    dict for {key sinks} $kept {
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x [expr {int($x)}]
-        incr sum_y [expr {int($y)}]
-      }
-      set x [expr {$sum_x / [llength $sinks]}]
-      set y [expr {$sum_y / [llength $sinks]}]
+    foreach group [split_group $sinks $max_sinks $span] {
       if {$first} {
         set copy $gate
+        set net [[$gate findITerm GCLK] getNet]
         set first 0
       } else {
         set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split_[incr copies]]
@@ -68,20 +38,43 @@ proc split_clock_gates {grid min_group} {
         set net [odb::dbNet_create $block [$copy getName]_gclk]
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
-        foreach iterm $sinks {
+        foreach sink $group {
+          set iterm [lindex $sink 2]
           $iterm disconnect
           $iterm connect $net
         }
       }
-      set load [llength $sinks]
-      set size [expr {$load > 24 ? "x4" : ($load > 8 ? "x2" : "x1")}]
-      $copy swapMaster [[ord::get_db] findMaster ICG${size}_ASAP7_75t_SL]
-      $copy setLocation $x $y
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
+      }
+      # ICGx2 at least, because an ICGx1 took 69 ps to reach three registers 28 um away
+      set load [llength $group]
+      set size [expr {min(5, 2 + $load / 6)}]
+      $copy swapMaster [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_SL]
+      $copy setLocation [expr {$sum_x / $load}] [expr {$sum_y / $load}]
       $copy setPlacementStatus PLACED
+      lappend gated_nets $net
     }
   }
   puts "clock gates: [llength $gates] gates, $copies copies added"
+  return $gated_nets
 }
-proc compare_groups {groups a b} {
-  return [expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}]
+
+# groups of {x y iterm} by halving at the median of the longer side
+proc split_group {sinks max_sinks span} {
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $max_sinks && $width <= $span && $height <= $span} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $span] \
+    [split_group [lrange $sorted $half end] $max_sinks $span]]
 }

@@ -28,18 +28,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock gates beside their registers
+# clock gates as leaves
+# Each gate copy drives its registers directly, so the tree builder must leave the gated nets
+# unbuffered. set_cts_config -skip_nets fails in this OpenROAD build (a typo in its Tcl), so
+# the nets are handed over one by one. An enable now reaches up to a few dozen gate copies
+# across the die, so repair_design buffers the enables before the tree is built.
 source flow/clock_gates.tcl
-split_clock_gates 30 8
+set gated_nets [split_clock_gates 16 20]
+estimate_parasitics -placement
+repair_design
 detailed_placement
+foreach net $gated_nets {
+  cts::set_skip_clock_nets $net
+}
 
 # register trees
-# One tree from each clock pin, balanced level by level against the gated branches, in SLVT
-# buffers. A trunk of our own, built first, left each gate's branch to a tree of its own that
-# nothing balanced, and skew came out at 288 ps.
+# One tree from each clock pin, in SLVT buffers. The tool gives the gates a tree of their own
+# beside that of the free registers, from the same root. Clusters of eight gates within 40 um
+# keep the gate tree one level shorter than the register tree, so that a gated register, one
+# gate further down, is clocked with the free ones. A trunk of our own, built first, left each
+# gate's branch to a tree of its own that nothing balanced, and skew came out at 288 ps.
 step "tree"
+set_cts_config -macro_clustering_size 8 -macro_clustering_max_diameter 40
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -dont_use_dummy_load
 repair_clock_nets
 
@@ -64,8 +76,11 @@ while {$net ne "NULL"} {
 puts "cts: trunk repeaters $trunk"
 
 # SRAM clocks
-# Each SRAM gets a leaf buffer of its own, a twin of the nearest register leaf and fed from the
-# same net, so that it is clocked with the flops around it without loading their leaf.
+# Each SRAM gets a branch of its own: a small twin of the buffer above the nearest register
+# leaf, beside it and on the same input net, drives the wire to a leaf buffer at the SRAM.
+# This clocks the SRAMs with the median register, where a buffer on the leaf's own input net
+# clocked them 12 ps late. Only a leaf that drives flops counts, because a leaf of the gate
+# tree is clocked a gate ahead of its registers.
 proc leaf_drivers {net} {
   set leaves {}
   set frontier [list $net]
@@ -78,7 +93,7 @@ proc leaf_drivers {net} {
         set master [[$iterm getInst] getMaster]
         if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
           lappend next [[[$iterm getInst] findITerm Y] getNet]
-        } else {
+        } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
           set feeds_register 1
         }
       }
@@ -112,16 +127,32 @@ foreach {iterm root} $sram_clocks {
     if {$best eq "" || [$best findITerm A] eq "NULL"} {
       error "cts: no register leaf found for [$inst getName]"
     }
+    set branch ""
+    foreach other [[[$best findITerm A] getNet] getITerms] {
+      if {[$other isOutputSignal] && [regexp {^BUF} [[[$other getInst] getMaster] getName]]} {
+        set branch [$other getInst]
+      }
+    }
+    if {$branch eq ""} {
+      error "cts: leaf [$best getName] has no branch buffer above it"
+    }
     set index [dict size $sram_leaves]
-    set twin [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
-    [$twin findITerm A] connect [[$best findITerm A] getNet]
+    set twin [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] sram_clock_branch_$index]
+    [$twin findITerm A] connect [[$branch findITerm A] getNet]
+    set wire [odb::dbNet_create $block sram_clock_wire_$index]
+    $wire setSigType CLOCK
+    [$twin findITerm Y] connect $wire
+    $twin setLocation {*}[$branch getLocation]
+    $twin setPlacementStatus PLACED
+    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
+    [$buffer findITerm A] connect $wire
     set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK
-    [$twin findITerm Y] connect $net
-    $twin setLocation [expr {int($x)}] [expr {int($y)}]
-    $twin setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
     dict set sram_leaves $inst $net
-    puts "cts: [$inst getName] on a twin of [$best getName]"
+    puts "cts: [$inst getName] on a twin of [$branch getName] above [$best getName]"
   }
   $iterm connect [dict get $sram_leaves $inst]
 }
