@@ -15,13 +15,7 @@ if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne
 detailed_route -output_drc $reports/5_route.drc.rpt -droute_end_iter $iterations -verbose 1
 
 # router violations and wire by layer
-set violations 0
-if {[file exists $reports/5_route.drc.rpt]} {
-  set drc [open $reports/5_route.drc.rpt]
-  set violations [regexp -all {violation type} [read $drc]]
-  close $drc
-}
-puts "route: $violations router violations"
+puts "route: [router_violations $reports/5_route.drc.rpt] router violations"
 report_wire_length -summary -detailed_route
 
 # The routed database is kept before fill, so that a failure there loses no routing.

@@ -23,16 +23,20 @@ step "global route"
 global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion -verbose \
   -congestion_report_file $reports/5_route.congestion.rpt
 estimate_parasitics -global_routing
-global_route -start_incremental
-step "repair"
-repair_design
-step "setup repair"
-repair_timing -setup -repair_tns 20 -max_passes 3 -skip_last_gasp
-step "hold repair"
-repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 20
-detailed_placement
-global_route -end_incremental
+
+# Repair runs twice. Nets that the first round changed are routed only at its end, and in
+# run 06 those routes took setup from -29.7 ps at the end of repair to -132.1 ps.
+foreach round {1 2} {
+  global_route -start_incremental
+  step "repair, round $round"
+  repair_design
+  repair_timing -setup -repair_tns 20 -max_passes 3 -skip_last_gasp
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 20
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "repair, round %d: setup ss wns %.1f ps" $round [expr {1e12 * [sta::worst_slack_scene ss max]}]]
+}
 global_connect
-estimate_parasitics -global_routing
 report_stage 5_global_route
 write_db $build/5_1_global_route.odb

@@ -251,6 +251,17 @@ proc report_stage {stage} {
   puts [exec cat $file]
 }
 
+# violations in a detailed router's report
+proc router_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set drc [open $report]
+  set violations [regexp -all {violation type} [read $drc]]
+  close $drc
+  return $violations
+}
+
 # wall-clock time of a step, for the logs
 proc step {name} {
   puts "[clock format [clock seconds] -format %H:%M:%S] step: $name"
