@@ -2,10 +2,12 @@
 
 read_db $::env(MTT_IMAGE_ODB)
 
-# cells and macros only, without the power grid and wires
+# cells and macros, with the signal wires where MTT_IMAGE_ROUTES is 1, without the power grid
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/*" visible false
+if {![info exists ::env(MTT_IMAGE_ROUTES)] || $::env(MTT_IMAGE_ROUTES) ne "1"} {
+  gui::set_display_controls "Layers/*" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 
 set block [ord::get_db_block]
