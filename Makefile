@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all test bench lock model signoff ci-signoff early clean
+.PHONY: all test bench lock model signoff own-checks ci-signoff early clean
 
 all: final
 
@@ -33,13 +33,16 @@ early: build/mtt/3_1_global.odb
 
 # full rebuild from a clean checkout to GDS and the hand-off views, then the whole sign-off,
 # recorded into runs/signoff.csv, and our own checks; every part runs, and any failure fails
+# The own checks run beside the sign-off run, and print after it.
 signoff: views
 	status=0; \
+	$(MAKE) --no-print-directory -k -j 4 own-checks > $(MTT_BUILD)/own_checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) run signoff/mtt.toml -D build=$(MTT_BUILD) -j $(THREADS) --record || status=1; \
-	for check in check-scan check-reset check-targets check-bus-plan; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	wait $$checks || status=1; \
+	cat $(MTT_BUILD)/own_checks.log; \
 	exit $$status
+
+own-checks: check-scan check-reset check-targets check-bus-plan
 
 clean:
 	rm -rf build/*

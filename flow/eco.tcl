@@ -1,13 +1,18 @@
-# Illkirch-MTT ECO round on the final database
-# MTT_ECO names the edit script (cell swaps, buffers, reconnections) and MTT_ECO_OUT the new
-# database. Cells that were there before stay where they are; only new and resized ones move.
+# Illkirch-MTT ECO on the routed database: repair on extracted parasitics, then routing again
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/6_final.odb
+load_stage $build/5_route.odb
+
+# extracted parasitics at both corners
+step "extraction"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_eco.in.spef
 foreach scene {ss ff} {
-  read_spef -corner $scene $build/6_final.spef
+  read_spef -corner $scene $build/5_2_eco.in.spef
 }
+report_stage 5_2_eco.in
 
 set block [ord::get_db_block]
 set before {}
@@ -15,13 +20,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 
-# edits inside an incremental global route
+# repair inside an incremental global route
+# Global routing's estimates missed long detours between the tracker and the ports by up to
+# 100 ps, so setup is repaired again here. MTT_ECO may name a script of further edits.
+step "repair"
 remove_fillers
 global_route -start_incremental
-source $::env(MTT_ECO)
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 5 -skip_last_gasp
 repair_timing -hold -hold_margin $::hold_margin
+if {[info exists ::env(MTT_ECO)] && $::env(MTT_ECO) ne ""} {
+  source $::env(MTT_ECO)
+}
 
-# legalize new and resized cells only
+# Cells that were there before stay where they are; only new and resized ones move.
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [$inst getMaster]} {
     $inst setPlacementStatus LOCKED
@@ -35,9 +47,11 @@ foreach inst [$block getInsts] {
 }
 
 # Nets whose pins changed or moved lose their wires, so that the router connects them anew.
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
+  incr touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -45,10 +59,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: $touched cells new, resized or moved"
 global_route -end_incremental
-detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+
+# routing and fill
+step "detailed route"
+detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter 16 -verbose 1
+puts "eco: [router_violations $reports/5_2_eco.drc.rpt] router violations"
+write_db $build/5_2_eco.unfilled.odb
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
+check_placement -verbose
 
-write_db $::env(MTT_ECO_OUT)
+write_db $build/5_2_eco.odb

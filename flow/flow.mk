@@ -20,14 +20,16 @@ export MTT_LIBS := $(LIBS)
 export MTT_REPORTS := $(REPORTS)
 export MTT_PLATFORM := $(PLATFORM_DIR)
 export MTT_ROUTE_ITERATIONS
+export MTT_ECO
 
-.PHONY: synth floorplan place cts route final views ci-flow check-floorplan FORCE
+.PHONY: synth floorplan place cts route eco final views ci-flow check-floorplan FORCE
 
 synth: $(MTT_BUILD)/1_synth.v
 floorplan: $(MTT_BUILD)/2_floorplan.odb
 place: $(MTT_BUILD)/3_place.odb $(MTT_BUILD)/3_place.png
 cts: $(MTT_BUILD)/4_cts.odb
 route: $(MTT_BUILD)/5_route.odb
+eco: $(MTT_BUILD)/5_2_eco.odb
 final: $(MTT_BUILD)/6_final.gds
 views: $(MTT_BUILD)/views/mtt_ff.lib
 
@@ -56,6 +58,7 @@ $(eval $(call stamp,place,$(MTT_BUILD)/3_1_global.odb $(FLOW_TCL) flow/place.tcl
 $(eval $(call stamp,cts,$(MTT_BUILD)/3_place.odb $(FLOW_TCL) flow/cts.tcl flow/clock_gates.tcl flow/scan.tcl $(SDC)))
 $(eval $(call stamp,global_route,$(MTT_BUILD)/4_cts.odb $(FLOW_TCL) flow/global_route.tcl $(SDC)))
 $(eval $(call stamp,route,$(MTT_BUILD)/5_1_global_route.odb $(FLOW_TCL) flow/detail_route.tcl $(SDC),$(MTT_ROUTE_ITERATIONS)))
+$(eval $(call stamp,eco,$(MTT_BUILD)/5_route.odb $(FLOW_TCL) flow/eco.tcl $(SDC) $(MTT_ECO),$(MTT_ECO)))
 $(eval $(call stamp,final,$(MTT_BUILD)/5_route.odb $(FLOW_TCL) flow/final.tcl flow/gds.py $(SDC)))
 
 # run-time copy of the kit's Liberty, unpacked for ABC
@@ -93,6 +96,10 @@ $(MTT_BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.sum | $(LIB_FILES)
 
 $(MTT_BUILD)/5_route.odb: $(STAMPS)/route.sum | $(LIB_FILES)
 	$(OPENROAD_RUN) flow/detail_route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+
+# repair on the extracted routed database, not yet in the chain to the final stage
+$(MTT_BUILD)/5_2_eco.odb: $(STAMPS)/eco.sum | $(LIB_FILES)
+	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || { tail -20 $(LOGS)/5_2_eco.log; exit 1; }
 
 $(MTT_BUILD)/6_final.odb: $(STAMPS)/final.sum | $(LIB_FILES)
 	$(OPENROAD_RUN) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
