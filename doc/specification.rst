@@ -709,27 +709,39 @@ That corner is farthest from the east end, where the ports and the banks they
 serve sit. The tree builder places the root buffer at the centre of the
 registers, about 220 um from the pin, and the wire between them gets
 repeaters, which the clock-tree script makes the largest buffer
-(``BUFx24``). The tree below is built in SLVT buffers, balanced level by
-level against the gated branches. Each SRAM clock pin gets a leaf buffer of
-its own on the register tree. The budget is 350 ps of insertion delay and
-80 ps of skew at SS. Run 05 measures 391 ps and 131 ps after the tree, on
-estimated wires, so both are missed (run 05 record). ``ring_clk`` enters on
-the south edge near the ring pins and feeds only the ring node.
+(``BUFx24``). The tree below is built in SLVT buffers. Clock gates are the
+leaves of the gated branches: each gate copy drives its registers directly,
+and the gates get a tree of their own from the same root, one level shorter
+than the free registers' tree, so that a gated register, one gate further
+down, is clocked with the free ones. Each SRAM clock pin gets a branch of its
+own, a buffer beside the one above the nearest register leaf driving a leaf
+buffer at the SRAM, which clocks it with the median register. The budget is
+350 ps of insertion delay and 80 ps of skew at SS. The tree of run 06,
+before these changes, measures 390.7 ps and 121.7 ps on the routed and
+extracted design, so both are missed. The present tree measures 342.4 ps and
+64.8 ps on run 06's placement with estimated wires (run 06 record, run 07
+probe), and has not been routed yet. ``ring_clk`` enters on the south edge
+near the ring pins and feeds only the ring node.
 
 The RTL has no clock gate of its own. Synthesis inserts ICG cells
 (``ICGx1``) on groups of at least eight flip-flops with a common enable, 192
 of them in run 05, and ties each gate's SE pin to ``test_mode``. Before the
-tree is built, each gate is split by location: every group of at least eight
-of its registers on a 30 um grid gets its own copy of the gate at the
-group's centre, on the same enable, sized for its load (368 gates in
-run 05).
+tree is built, each gate is split: its registers are halved across the
+longer side of their bounding box until a group holds at most 16 registers
+within 20 um, and every group gets its own copy of the gate at its centre, on
+the same enable, at least ``ICGx2`` and sized for its load (1,051 gates on
+run 06's placement). The enables are then repaired, since one enable may
+reach a few dozen copies.
 
 Test
 ----
 
 The design has full scan. The scan ports stand in the RTL with their outputs
 tied low, and the flow swaps every flip-flop for its scan twin after the
-floorplan and stitches the chains by location after global placement. There
+floorplan and stitches the chains by location after global placement. Once
+the clock tree is built, each chain is re-ordered by clock leaf, so that it
+crosses from leaf to leaf once a group and scan hops need little hold delay.
+There
 are nine chains, eight on ``core_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``)
 and one on ``ring_clk`` (``scan_in[8]``, ``scan_out[8]``), and no chain ends
 on the first stage of a synchronizer. Each ``core_clk`` chain takes a column
