@@ -4,6 +4,14 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage $build/5_route.odb
 
+# views
+# They are written ahead of extraction, which drops the router's patches: run 06 wrote them
+# after it, and its GDS lost 16 wire pieces while the sign-off router check found 13,000
+# corner-spacing and end-of-line markers that the router had not left.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
 # parasitics
 # One set of extraction rules serves both corners.
 define_process_corner -ext_model_index 0 X
@@ -20,7 +28,3 @@ report_clock_skew -setup -scenes ss > $reports/6_final.skew.rpt
 report_clock_skew -hold -scenes ff >> $reports/6_final.skew.rpt
 puts [exec cat $reports/6_final.skew.rpt]
 
-# views
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
