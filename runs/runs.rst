@@ -68,3 +68,23 @@ taps and macros.
      - 48,577 router violations after the first pass
      - 26,065
      - ``05_first_full_pass.rst``
+   * - 06
+     - ce37718 (RTL), 0c36feb (flow)
+     - routed, extracted, GDS, whole sign-off run
+     - -132.1 after global routing and repair, -212.0 extracted
+     - -5,404 after global routing and repair, -22,617 extracted
+     - -14.0 (FF, extracted)
+     - 0
+     - 0 router violations after nine passes
+     - 25,002
+     - ``06_scan_order_and_route.rst``
+   * - 07 (probe)
+     - 517859a, 6b590ef (flow), on run 06's placement
+     - global routing
+     - -18.4 after two repair rounds
+     - -51
+     - +5.1 (FF)
+     - 0
+     - not routed
+     - 24,609
+     - ``06_scan_order_and_route.rst``
