@@ -21,12 +21,12 @@ protocol as the Murphi models in `model/` check it (`make model`).
 Not signed off. Run 06 is the first run routed to the end, through
 extraction, the GDS, the hand-off views and a whole sign-off run; its misses
 stand in `signoff/pending` with their figures and causes, and in the run 06
-record. The flow has changed since in three places that run 06 has not
+record. The flow has changed since in four places that run 06 has not
 routed: the clock tree (gate copies as leaves, SRAM clocks on their own
-branch), repair in two rounds after global routing, and an ECO stage on the
-extracted database (`make eco`, `flow/eco.tcl`, whose output the final stage does not take yet). The
-first two were judged at global routing on run 06's placement (run 07
-probe).
+branch), repair in two rounds after global routing, the final views written
+before extraction, and an ECO stage on the extracted database (`make eco`,
+`flow/eco.tcl`, whose output the final stage does not take yet). The first
+two were judged at global routing on run 06's placement (run 07 probe).
 
 RTL freeze: the RTL of commit ce37718 is frozen. The die is 297.00 x 148.50 um
 and the core 288.36 x 144.18 um (runs 05 and 06). Later RTL changes need a
@@ -46,7 +46,9 @@ reason from a report, a review or a failing test.
 | insertion delay at SS / FF | at most 350 ps | 390.7 / 289.5 ps extracted; 342.4 / 259.2 ps with the present tree on estimated wires | run 06; run 07 probe, `make check-targets` |
 | skew at SS / FF | at most 80 ps | 121.7 / 91.0 ps extracted; 64.8 / 58.3 ps with the present tree on estimated wires | run 06; run 07 probe |
 | global route overflow | none | 0 | run 06 |
-| detailed routing | clean | 0 router violations | run 06 |
+| detailed routing | clean | 0 router violations; the sign-off router check found about 13,300 corner-spacing markers on the final database, which was written after extraction | run 06 |
+| DRC, LVS | clean | V1.M2.EN.2 25,369, M3.S.6 2,842, M2.S.6 596 and 25 others; 16 M2 pieces missing from the GDS | run 06 |
+| static IR drop | 2% per rail | 4.99% on VDD, 5.11% on VSS, at the rx reorder register file | run 06 |
 | bus plan | stations and layers | 29 of 33 buses pass; 4 put 11 to 14% of their wire above the plan's layers | run 06, `make check-bus-plan` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; slack, electrical, clocks, ir, routing, drc and lvs fail; structure and crossings failed on the configuration and pass since it lists the interface's constant ports and the ring handshake | run 06, `runs/signoff.csv` |
 
