@@ -5,9 +5,9 @@ set ::clock_tree_built 1
 load_stage $build/5_route.odb
 
 # views
-# They are written ahead of extraction, which drops the router's patches: run 06 wrote them
-# after it, and its GDS lost 16 wire pieces while the sign-off router check found 13,000
-# corner-spacing and end-of-line markers that the router had not left.
+# They are written ahead of extraction, which drops the router's patches. Written after it in
+# run 06, they gave about 13,300 router-check markers, 28,800 deck errors and 16 wires lost in
+# the GDS, all gone once they came first.
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v

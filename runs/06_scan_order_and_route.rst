@@ -249,9 +249,12 @@ cycle and counts as scheme ``other``, which the tool takes on its reason.
 
 The sign-off tool's documentation states that extract_parasitics drops the
 router's patches, and ``flow/final.tcl`` wrote the final database, DEF and
-netlist after extraction. That fits the router check's 13,000 markers where
-the router had left none, and it writes them before extraction now (commit
-b74989b). The 16 missing wires are 3 nm jogs of M2 with no end extension in the routed
+netlist after extraction. It writes them before extraction now (commit
+b74989b). Run again that way on run 06's routed database (``build/mtt6f``),
+the GDS stream-out gave no warning (17 before), and ``signoff run --only
+routing,drc,lvs`` found nothing: every item passed but the pending rows,
+which it asked to remove. So the router check's 13,300 markers, the deck's
+28,832 errors and the 16 lost wires all came from the dropped patches. The 16 missing wires are 3 nm jogs of M2 with no end extension in the routed
 DEF, such as ``( 80940 * ) ( 80937 * 0 )``; KLayout's DEF reader joins them
 with a warning (17 in the GDS log) and the shapes are lost, with
 ``joined_paths`` on or off. The via-enclosure errors sit on the M2 tracks

@@ -75,7 +75,7 @@ taps and macros.
      - -5,404 after global routing and repair, -22,617 extracted
      - -14.0 (FF, extracted)
      - 0
-     - 0 router violations after nine passes
+     - 0 router violations after nine passes; sign-off routing, DRC and LVS clean with the final views written before extraction
      - 25,002
      - ``06_scan_order_and_route.rst``
    * - 07 (probe)

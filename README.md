@@ -46,11 +46,11 @@ reason from a report, a review or a failing test.
 | insertion delay at SS / FF | at most 350 ps | 390.7 / 289.5 ps extracted; 342.4 / 259.2 ps with the present tree on estimated wires | run 06; run 07 probe, `make check-targets` |
 | skew at SS / FF | at most 80 ps | 121.7 / 91.0 ps extracted; 64.8 / 58.3 ps with the present tree on estimated wires | run 06; run 07 probe |
 | global route overflow | none | 0 | run 06 |
-| detailed routing | clean | 0 router violations; the sign-off router check found about 13,300 corner-spacing markers on the final database, which was written after extraction | run 06 |
-| DRC, LVS | clean | V1.M2.EN.2 25,369, M3.S.6 2,842, M2.S.6 596 and 25 others; 16 M2 pieces missing from the GDS | run 06 |
+| detailed routing | clean | 0 router violations; the sign-off router check passes on the final database written before extraction | run 06, final stage of commit b74989b |
+| DRC, LVS | clean | pass, on the same database and its GDS | run 06, final stage of commit b74989b |
 | static IR drop | 2% per rail | 4.99% on VDD, 5.11% on VSS, at the rx reorder register file | run 06 |
 | bus plan | stations and layers | 29 of 33 buses pass; 4 put 11 to 14% of their wire above the plan's layers | run 06, `make check-bus-plan` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; slack, electrical, clocks, ir, routing, drc and lvs fail; structure and crossings failed on the configuration and pass since it lists the interface's constant ports and the ring handshake | run 06, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; slack, electrical, clocks and ir fail; routing, drc and lvs failed because the final database was written after extraction, and pass with the final stage of commit b74989b; structure and crossings failed on the configuration and pass since it lists the interface's constant ports and the ring handshake | run 06, `runs/signoff.csv` |
 
 ## Layout
 
