@@ -300,4 +300,4 @@ if {$failed} {
   write_db $build/4_cts.failed.odb
   error "cts: $failed failures"
 }
-write_db $build/4_cts.odb
+save_db $build/4_cts.odb

@@ -71,4 +71,4 @@ filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
 global_connect
 check_placement -verbose
 
-write_db $build/5_2_eco.odb
+save_db $build/5_2_eco.odb

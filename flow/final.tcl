@@ -8,7 +8,7 @@ load_stage $build/5_2_eco.odb
 # They are written ahead of extraction, which drops the router's patches. Written after it in
 # run 06, they gave about 13,300 router-check markers, 28,800 deck errors and 16 wires lost in
 # the GDS, all gone once they came first.
-write_db $build/6_final.odb
+write_db $build/6_final.odb.part
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
@@ -28,3 +28,5 @@ report_clock_skew -setup -scenes ss > $reports/6_final.skew.rpt
 report_clock_skew -hold -scenes ff >> $reports/6_final.skew.rpt
 puts [exec cat $reports/6_final.skew.rpt]
 
+# The database is the stage's target: it takes its name only once the SPEF and reports exist.
+file rename -force $build/6_final.odb.part $build/6_final.odb

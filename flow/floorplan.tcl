@@ -198,4 +198,4 @@ if {$failed} {
   write_db $build/2_floorplan.failed.odb
   error "floorplan: $failed failures"
 }
-write_db $build/2_floorplan.odb
+save_db $build/2_floorplan.odb

@@ -2,13 +2,18 @@
 
 MTT_BUILD ?= build/mtt
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# Thread counts are pinned, so that a run repeats exactly. The detailed router, which is most of
+# the run's time, takes 14 of the machine's 15 cores; the other stages take 8, leaving room
+# beside them.
 FLOW_THREADS := 8
+ROUTE_THREADS := 14
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
-OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+OPENROAD_RUN = MTT_THREADS=$(FLOW_THREADS) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+OPENROAD_ROUTE = MTT_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
 
 STAMPS := $(MTT_BUILD)/stamps
 LIBS := $(MTT_BUILD)/lib
@@ -96,14 +101,14 @@ $(MTT_BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.sum | $(LIB_FILES)
 	$(OPENROAD_RUN) flow/global_route.tcl > $(LOGS)/5_1_global_route.log 2>&1 || { tail -20 $(LOGS)/5_1_global_route.log; exit 1; }
 
 $(MTT_BUILD)/5_route.odb: $(STAMPS)/route.sum | $(LIB_FILES)
-	$(OPENROAD_RUN) flow/detail_route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+	$(OPENROAD_ROUTE) flow/detail_route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
 
 # repair on the extracted routed database; the extraction runs in a session of its own
 $(MTT_BUILD)/5_route.spef: $(STAMPS)/extract.sum | $(LIB_FILES)
 	$(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/5_route_extract.log 2>&1 || { tail -20 $(LOGS)/5_route_extract.log; exit 1; }
 
 $(MTT_BUILD)/5_2_eco.odb: $(STAMPS)/eco.sum | $(LIB_FILES)
-	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || { tail -20 $(LOGS)/5_2_eco.log; exit 1; }
+	$(OPENROAD_ROUTE) flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || { tail -20 $(LOGS)/5_2_eco.log; exit 1; }
 
 $(MTT_BUILD)/6_final.odb: $(STAMPS)/final.sum | $(LIB_FILES)
 	$(OPENROAD_RUN) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }

@@ -30,5 +30,6 @@ for cell in layout.each_cell():
 if missing:
     raise RuntimeError("cells without layout: " + ", ".join(sorted(missing)[:10]))
 
-layout.write(os.path.join(build, "6_final.gds"))
+layout.write(os.path.join(build, "6_final.part.gds"))
+os.replace(os.path.join(build, "6_final.part.gds"), os.path.join(build, "6_final.gds"))
 print("gds: %s, %d cells" % (os.path.join(build, "6_final.gds"), layout.cells()))

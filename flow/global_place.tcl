@@ -28,4 +28,4 @@ if {$failed} {
   write_db $build/3_1_global.failed.odb
   error "global placement: $failed failures"
 }
-write_db $build/3_1_global.odb
+save_db $build/3_1_global.odb

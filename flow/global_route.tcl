@@ -40,4 +40,4 @@ foreach round {1 2} {
 }
 global_connect
 report_stage 5_global_route
-write_db $build/5_1_global_route.odb
+save_db $build/5_1_global_route.odb

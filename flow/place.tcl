@@ -38,4 +38,4 @@ if {$failed} {
   write_db $build/3_place.failed.odb
   error "place: $failed failures"
 }
-write_db $build/3_place.odb
+save_db $build/3_place.odb

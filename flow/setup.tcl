@@ -1,6 +1,7 @@
 # Illkirch-MTT flow settings and the steps that every stage repeats
 
-set_thread_count 8
+# The thread count is pinned, so that a run repeats exactly: flow.mk sets it for each stage.
+set_thread_count [expr {[info exists ::env(MTT_THREADS)] ? $::env(MTT_THREADS) : 8}]
 
 set platform $::env(MTT_PLATFORM)
 set build $::env(MTT_BUILD)
@@ -115,6 +116,13 @@ proc read_constraints {} {
 # netlist of 2,556 more cells, so its own effect on the router is not known yet.
 proc set_cell_padding {} {
   set_placement_padding -global -left 1 -right 1
+}
+
+# A stage writes its database under a temporary name and renames it when complete, so that a
+# stage stopped part way leaves nothing that passes for finished output.
+proc save_db {path} {
+  write_db $path.part
+  file rename -force $path.part $path
 }
 
 proc load_stage {odb} {

@@ -80,4 +80,5 @@ foreach lib [concat $cell_libs $macro_libs] {
   lappend stat_libs -liberty $lib
 }
 tee -o $reports/synth_stat.txt stat {*}$stat_libs
-write_verilog -noattr -noexpr -nohex -nodec $out
+write_verilog -noattr -noexpr -nohex -nodec $out.part
+file rename -force $out.part $out
