@@ -44,7 +44,7 @@ signoff: views
 	cat $(MTT_BUILD)/own_checks.log; \
 	exit $$status
 
-own-checks: check-scan check-reset check-targets check-bus-plan
+own-checks: check-scan check-reset check-targets check-bus-plan check-views
 
 clean:
 	rm -rf build/*

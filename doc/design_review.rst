@@ -6,7 +6,9 @@ case, and the change that closed it. Rows R1 to R10 come from the review of
 the first plan, and rows S1 to S5 from the review of the architecture after
 those fixes. The Specification chapter describes the design as built. The last
 column names the bench run, the run record or the check that covers each row
-now. The protocol models are not yet written.
+now. The two protocol models (chapter Protocol) run with ``make model``
+outside CI, and their counterexamples are the bench's directed cases C1 to
+C11.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +43,9 @@ now. The protocol models are not yet written.
        active or waiting invalidation, and the bank pass waits until no fill
        checked before the mark can still reach a bank. Neither bank entries
        nor leaf contexts carry a generation.
-     - bench ``race`` and ``inval_miss`` runs (protocol model not yet
-       written)
+     - pipeline model (fill stations and purge, with a broken copy that
+       checks the stale mark at F1 only), message model (group compare),
+       bench ``race`` and ``inval_miss`` runs and case C3
    * - R3
      - Every entry held a fault, a miss to a present page stalled its port,
        and an invalidation waited for that miss while the resumes that would
@@ -50,7 +53,8 @@ now. The protocol models are not yet written.
      - serious
      - A miss with no free entry or leaf is answered RETRY at once, and
        resumes are decoded while an invalidation runs.
-     - bench ``retry_full`` run (protocol model not yet written)
+     - message model (stuck-state check, RETRY with no free entry) and
+       bench ``retry_full`` run
    * - R4
      - Hits never touch the leaf table, and a leaf under a steady stream
        aged out. Its region still mapped to it, and after reuse by another
@@ -74,8 +78,10 @@ now. The protocol models are not yet written.
      - serious
      - Trunk of about 210 um to the centre on large buffers, clock gates
        placed up their branch to balance gated and free registers.
-     - nothing yet: no clock tree has been built, and insertion delay and
-       skew are not measured
+     - ``make check-targets`` on each clock tree. Run 08 (estimates before
+       detailed routing) gives 293.0 / 203.6 ps of insertion and 80.3 /
+       59.7 ps of skew at SS / FF, so SS skew still misses, and no routed
+       figure of the present tree exists yet
    * - R7
      - The key table and the leaf table in one west column left 9 um for
        4,000 cells. The fill bus and the crossbar were about 50 um longer
@@ -84,7 +90,8 @@ now. The protocol models are not yet written.
      - The key table moved to the south row under the AXI master, and the
        lengths were restated.
      - floorplan and placement of run 03 with the floorplan check. The bus
-       lengths are not yet remeasured after placement.
+       lengths were remeasured on the placements of runs 04 and 05 (chapter
+       Bus plan), not yet on a routed design.
    * - R8
      - A 63-bit response does not fit the 46-bit reorder-buffer macro, and a
        completion cannot search a macro for its waiting slots.
@@ -99,7 +106,8 @@ now. The protocol models are not yet written.
        block about 55,000 before scan.
      - minor
      - ``TRACKER_ENTRIES`` is 16, the lowest accepted value. The block is
-       still over plan (64,041 cells in run 01, 67,452 in run 03).
+       still over plan (64,041 cells in run 01, 67,452 in run 03, 71,912
+       synthesized and 78,364 after global routing in run 08).
      - run 01 (81,825 cells at 32 entries, 64,041 at 16)
    * - R10
      - Two misses to one page from both ports in one cycle took two entries
@@ -115,7 +123,8 @@ now. The protocol models are not yet written.
      - serious
      - The miss is answered RETRY, and the victim way's leaf is reclaimed by
        the purge-by-leaf path. Every leaf is named by one way or is free.
-     - bench ``slot_set`` run (protocol model not yet written)
+     - message model (set-full reclaim and the one-way-per-leaf rule L1),
+       bench ``slot_set`` run and case C10
    * - S2
      - An invalidation overlapped an older miss. Its re-fetch was marked
        stale again while the invalidation ran, and the completion waited for
@@ -124,8 +133,8 @@ now. The protocol models are not yet written.
      - Only reads issued before the invalidation reached the tracker are
        stale. Later reads answer their requests, and their fill is dropped
        while the invalidation is active.
-     - bench ``inval_miss`` and ``race`` runs (protocol models not yet
-       written)
+     - message model, with a broken copy that marks the re-fetch stale
+       again, bench ``inval_miss`` and ``race`` runs and case C6
    * - S3
      - A reset asserted asynchronously but sampled synchronously elsewhere
        could clear part of a register in the cycle of a configuration

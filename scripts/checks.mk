@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 CELL_MODELS := $(CHECKS)/cells.v
 SRAM_MODELS := $(sort $(wildcard models/*.v))
 
-.PHONY: check-scan check-reset check-targets check-cases
+.PHONY: check-scan check-reset check-targets check-views check-cases
 
 # A check prints its PASS, FAIL and NOTE lines and keeps the whole log. One that stops without
 # a FAIL line of its own still fails, with a line pointing at the log.
@@ -49,12 +49,21 @@ check-targets:
 	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) scripts/check_targets.tcl > $(CHECKS)/targets.log 2>&1; \
 	$(call report,$(CHECKS)/targets.log)
 
+# hand-off views against the final DEF, the netlist and the committed constraints
+VIEWS ?= $(MTT_BUILD)/views
+DEF ?= $(MTT_BUILD)/6_final.def
+check-views:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --def $(DEF) \
+	  --func constraints/mtt_func.sdc --shift constraints/mtt_shift.sdc > $(CHECKS)/views.log 2>&1; \
+	$(call report,$(CHECKS)/views.log)
+
 # Each check must fail on a bad copy of the built design, made by a case in tests/cases, and
 # fail for that case's reason.
 CASES := $(CHECKS)/cases
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 check-cases:
-	@mkdir -p $(addprefix $(CASES)/,scan_enable_cut scan_input_cut reset_sync_cut signal_on_m8 bus_plan_layer_move)
+	@mkdir -p $(addprefix $(CASES)/,scan_enable_cut scan_input_cut reset_sync_cut signal_on_m8 bus_plan_layer_move views_pin_moved)
 	sed -f tests/cases/scan_enable_cut.sed $(MTT_BUILD)/6_final.v > $(CASES)/scan_enable_cut/6_final.v
 	! $(CHECK_MAKE) check-scan MTT_BUILD=$(CASES)/scan_enable_cut
 	grep -q "^FAIL scan chain" $(CASES)/scan_enable_cut/checks/scan.log
@@ -72,6 +81,10 @@ check-cases:
 	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) tests/cases/bus_plan_layer_move.tcl > $(CASES)/bus_plan_layer_move/case.log 2>&1
 	! $(CHECK_MAKE) check-bus-plan MTT_BUILD=$(CASES)/bus_plan_layer_move BUS_PLAN_ODB=$(CASES)/bus_plan_layer_move/6_final.odb
 	grep -q "^FAIL tracker key read: .* of the wire outside M2 M3 M4 M5 M6$$" $(CASES)/bus_plan_layer_move/checks/bus_plan.log
+	$(PYTHON) tests/cases/views_pin_moved.py $(VIEWS) $(CASES)/views_pin_moved/views > $(CASES)/views_pin_moved/case.log 2>&1
+	! $(CHECK_MAKE) check-views MTT_BUILD=$(CASES)/views_pin_moved VIEWS=$(CASES)/views_pin_moved/views DEF=$(DEF)
+	grep -q "^FAIL mtt.lef: 1 pins off their floorplan edge: cmd_valid on the east edge, not the west edge$$" $(CASES)/views_pin_moved/checks/views.log
+	grep -q "^FAIL mtt_ss.lib: 1 budgeted ports without their arc: rx_req_valid no setup_rising to core_clk$$" $(CASES)/views_pin_moved/checks/views.log
 	@echo "PASS every check fails on its bad case"
 
 # stations and layers of the routed buses against the bus plan
