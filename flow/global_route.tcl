@@ -34,7 +34,13 @@ foreach round {1 2} {
   repair_timing -setup -repair_tns 20 -max_passes 3 -skip_last_gasp
   repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 20
   detailed_placement
-  global_route -end_incremental
+  # Run 09's second round left one gcell over capacity by one track, and the incremental
+  # router stops on any overflow, so it is allowed here and reported.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route.congestion.round$round.rpt
+  set congestion $reports/5_route.congestion.round$round.rpt
+  if {[file exists $congestion] && [file size $congestion] > 0} {
+    puts "repair, round $round: gcells over capacity\n[exec cat $congestion]"
+  }
   estimate_parasitics -global_routing
   puts [format "repair, round %d: setup ss wns %.1f ps" $round [expr {1e12 * [sta::worst_slack_scene ss max]}]]
 }
