@@ -86,6 +86,9 @@ proc split_group {sinks max_sinks span} {
 # by the same halving as the gates, under one buffer at the centre of each group. Every load
 # is driven from a buffer of its first level, so a weak source never drives an enable pin over
 # a long wire. A buffer right behind a port stays, since the sign-off check wants one there.
+# Only gate enables and scan enables join a tree. Other loads of the source go back on the
+# source net and are left to repair_design: inside a tree they sat one or two buffers behind
+# their driver, which cost their paths 70 ps.
 proc enable_source {net} {
   while {1} {
     set driver ""
@@ -105,12 +108,19 @@ proc enable_source {net} {
   }
 }
 
+proc enable_pin {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  return [expr {([string match ICG* $master] && $pin in {ENA SE}) || ([string match SDFH* $master] && $pin eq "SE")}]
+}
+
 proc build_enable_tree {source levels} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
   # loads behind the old buffers
   set sinks {}
+  set others {}
   set buffers {}
   set frontier [list $source]
   while {[llength $frontier]} {
@@ -126,9 +136,11 @@ proc build_enable_tree {source levels} {
         if {[string match BUF* [[$inst getMaster] getName]]} {
           lappend buffers $inst
           lappend next [[$inst findITerm Y] getNet]
-        } else {
+        } elseif {[enable_pin $iterm]} {
           lassign [$iterm getAvgXY] found x y
           lappend sinks [list $x $y $iterm]
+        } else {
+          lappend others $iterm
         }
       }
     }
@@ -137,10 +149,16 @@ proc build_enable_tree {source levels} {
   foreach sink $sinks {
     [lindex $sink 2] disconnect
   }
+  foreach iterm $others {
+    $iterm disconnect
+  }
   foreach inst $buffers {
     set net [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+  }
+  foreach iterm $others {
+    $iterm connect $source
   }
 
   # groups from the loads up

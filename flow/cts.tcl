@@ -277,9 +277,13 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# hold at both corners with the flow's margin
-# Setup waits for global routing: on the tree's estimates its first pass had not ended after
-# 16 minutes, with the clock-gate enables as the worst endpoints.
+# setup at SS, then hold at both corners with the flow's margin
+# The tree costs setup about 190 ps, and repair at global routing then had 2,236 endpoints to
+# work on. Repaired here on the built tree, with a fifth of the endpoints and three passes, it
+# took five minutes at four threads, and the first round at global routing ended at -57 ps
+# instead of -115 ps. Hold comes second, so that its buffers are judged on repaired paths.
+step "setup repair"
+repair_timing -setup -repair_tns 20 -max_passes 3 -skip_last_gasp
 step "hold repair"
 repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 20
 detailed_placement
