@@ -280,8 +280,9 @@ estimate_parasitics -placement
 # setup at SS, then hold at both corners with the flow's margin
 # The tree costs setup about 190 ps, and repair at global routing then had 2,236 endpoints to
 # work on. Repaired here on the built tree, with a fifth of the endpoints and three passes, it
-# took five minutes at four threads, and the first round at global routing ended at -57 ps
-# instead of -115 ps. Hold comes second, so that its buffers are judged on repaired paths.
+# took five minutes at four threads and left -27 ps, and the first round at global routing had
+# 611 endpoints to repair instead of 2,236. Hold comes second, so that its buffers are judged
+# on repaired paths.
 step "setup repair"
 repair_timing -setup -repair_tns 20 -max_passes 3 -skip_last_gasp
 step "hold repair"

@@ -251,14 +251,11 @@ module mtt_tracker
   logic [COUNT-1:0]          event_pending;
   logic [COUNT-1:0]          base_slot;
 
-  // A copy of state != FREE in its own register, because it fans out to every compare.
+  // Copies of state != FREE and state != DONE in registers of their own, because they fan
+  // out to every compare, and the merge decides which station the free entries copy.
   logic [COUNT-1:0]          busy;
   logic [COUNT-1:0]          busy_next;
   logic [COUNT-1:0]          unfinished;
-
-  always_comb
-    for (int i = 0; i < COUNT; i++)
-      unfinished[i] = state[i] != DONE;
 
   // miss station
   // A miss built before a leaf kill reached its port may still name the leaf, so
@@ -1881,11 +1878,14 @@ module mtt_tracker
 
   always_ff @(posedge clk)
     if (local_reset) begin
-      state <= {COUNT{FREE}};
-      busy  <= '0;
+      state      <= {COUNT{FREE}};
+      busy       <= '0;
+      unfinished <= '1;
     end else begin
       state <= state_next;
       busy  <= busy_next;
+      for (int i = 0; i < COUNT; i++)
+        unfinished[i] <= state_next[i] != DONE;
     end
 
   always_ff @(posedge clk)

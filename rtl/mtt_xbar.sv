@@ -219,11 +219,13 @@ module mtt_xbar
     granted_bank[1] <= want_bank[1];
   end
 
+  // The fill registers load on every claim, won or not, so that their gate does not wait for
+  // the request pins. A loaded fill is read only in the cycle after a win.
   logic fill_clk;
 
   mtt_clock_gate fill_gate (
     .clk       (clk),
-    .enable    (|fill_win),
+    .enable    (|fill_claim),
     .test_mode (test_mode),
     .gclk      (fill_clk)
   );
