@@ -74,6 +74,25 @@ written SDC is self-contained. It names the register clock pin nearest the
 mean at SS as ``-reference_pin``, so that it serves flat timing with
 ``mtt.v`` and ``mtt.spef``.
 
+``make check-views`` reads the views back against the final DEF, the
+netlist and the committed constraints. It checks that every LEF pin has the
+DEF's layer and place on the edge that the floorplan gives its group, that
+each port with a budget in the ``func`` SDC has its setup and hold or clock
+to output arc to that budget's clock in both models, that the FF model's
+clock to output is below the SS model's in every table (a sign that each
+was written with one corner loaded), and that the written SDCs keep the
+committed clocks, port delays and case settings. Ports tied to a constant or
+connected to nothing in the netlist have no arc and are listed. It runs with
+the own checks of ``make signoff``, and ``make check-cases`` shows it
+failing on a copy with ``cmd_valid`` moved to the east edge and a setup arc
+of ``rx_req_valid`` cut.
+
+On views built from an older layout while the views script was written,
+the check passed and showed one thing that the top's tools may not expect:
+both models carry VDD and VSS as plain input pins, not as supply pins, and
+the netlist has no supply ports. The release run's views have not been
+checked yet.
+
 Views are written only from the routed and extracted database. Clock latency
 read before routing is too low: run 06 measured 390.7 ps at SS after
 extraction for a tree that global routing had estimated at 372.9 ps in run

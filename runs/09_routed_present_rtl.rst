@@ -1,0 +1,253 @@
+Run 09: the present RTL routed, with setup repaired on the built tree
+=====================================================================
+
+Commit b9d7bff (RTL of commit 7858d4d, with the RTL's 200 clock gates),
+built by ``make signoff THREADS=12`` in a fresh clone under
+``/var/cache/mtt-run09`` with an empty build folder, with every OpenROAD and
+Yosys session wrapped in ``/usr/bin/time -v`` (``OPENROAD="/usr/bin/time -v
+openroad"``) so that each stage's wall time, CPU time and peak memory are in
+its log. ``scripts/stage_times.py`` reads them. Stages run at 8 threads, and
+the detailed router at 14.
+
+The run was started at 16:55 from commit fb2525f. It stopped at the end of
+global routing (GRT-0116, below), was resumed at 18:04 from a71824b, and
+was restarted at 18:18 from the tree stage on b9d7bff, whose tree stage
+repairs setup before hold. Synthesis, floorplan and both placement stages
+were not run again after the stops, since their inputs' content was
+unchanged, and the placement databases are those of the first start.
+
+Stages
+------
+
+STAGE_TABLE
+
+Setup after the tree
+--------------------
+
+Before b9d7bff the tree stage repaired only hold, and the tree cost about
+190 ps of setup. On the tree of this RTL (probe, same netlist and
+placement, 4 threads) the 1,931 failing endpoints at SS fell into these
+classes, by launch and capture latency taken from each path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - WNS (ps)
+     - TNS (ns)
+   * - clock-gate enable (ICG ENA or SE)
+     - 77
+     - -259.8
+     - -10.5
+   * - launch later than capture by 40 ps or more, half the miss or more
+     - 1,156
+     - -114.6
+     - -51.0
+   * - long data path
+     - 616
+     - -118.3
+     - -21.0
+   * - port or SRAM at either end
+     - 82
+     - -178.7
+     - -8.4
+
+Three causes stand behind most of them:
+
+* ``tracker.state[59]`` (entry 11's DONE bit) starts 890 failing paths,
+  53% of the TNS. The decode of state != DONE took a ``BUF``, an ``INV``
+  and an ``AND5`` (179 ps) before the merge compare that selects the page,
+  key and leaf of every entry. Commit 3462f25 keeps it in a register.
+* ``rx_req_valid`` reached the enable of ``xbar.fill_gate`` through the
+  fill arbitration (the 27 worst endpoints, -238 to -260 ps). The fill
+  registers are read only in the cycle after a win, so commit 3462f25 opens
+  the gate on any claim.
+* The enable trees took every load of an enable's source, data pins
+  included, so 101 failing data paths sat one or two tree buffers (72 ps on
+  average) behind their driver. Since b9d7bff the trees take only gate and
+  scan enables.
+
+The gate tree and the register tree part right after the trunk, so
+pessimism removal gives back only 8.6 ps, and a path from a free register to
+a gated one pays the 5% derates on about 250 ps of clock. A probe that
+delayed the whole gate tree by one to four buffers took TNS from -90.9 ns
+to -53.7 ns but made WNS worse and broke hold on 9 to 780 endpoints, so it
+was not adopted. ``inval.clear_active`` to ``inval.used`` and
+``tracker.fill`` to ``tx_port.req_ready`` do not appear among the failing
+endpoints on this tree.
+
+Repair after the tree, at 4 threads on the probe:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - tree stage as before
+     - hold, then setup repair
+     - setup, then hold repair, enable trees of enables only (b9d7bff)
+   * - setup after the tree stage
+     - -259.8 ps, TNS -90.9 ns
+     - -28.1 ps, TNS -1.0 ns
+     - -27.3 ps, TNS -0.9 ns
+   * - hold at FF after the tree stage
+     - +4.2 ps
+     - -4.6 ps
+     - +4.2 ps
+   * - setup repair time
+     -
+     - 289 s
+     - 315 s
+   * - endpoints to repair in global routing, round 1
+     - 2,236
+     - 554
+     - 611
+   * - setup after round 1
+     - -114.8 ps
+     - -56.9 ps
+     - -97.8 ps
+
+The note in the tree stage that setup repair there had not finished its
+first pass after 16 minutes was not seen again on this tree. The -97.8 ps
+after round 1 comes from one register output driving 32 fF that repair left
+alone; every other endpoint was at -50 ps or better, and round 2 ended at
+-4.7 ps.
+
+Global routing stop
+-------------------
+
+The first start stopped in the second repair round: its incremental route
+left one gcell over capacity by one track (M2 or M3 at x = 91.2 um, y =
+86.6 um, beside ``clknet_2_1_0_core_clk_regs``), and the incremental router
+stops on any overflow (GRT-0116). Since a71824b the rounds' incremental
+routes accept an overflow and write it to their own reports. Neither round
+of the restarted run reported one.
+
+Detailed routing
+----------------
+
+DETAILED_ROUTE
+
+Why the router is slow
+^^^^^^^^^^^^^^^^^^^^^^
+
+Run 08's first pass left 39,458 violations, 24,400 of them on M2 and 12,693
+of those end-of-line keep-outs. To find their cause, a window of run 08's
+global-routed database (30 x 23.5 um at x = 150 to 180 um, y = 64 to 88 um,
+3,020 cells, in the densest macro-free logic) was cut out with its power
+grid and routed alone at 4 threads. The window's first pass has the same
+mix as the whole design (57% on M2, keep-outs 32% of all). The router
+lists each keep-out three times (the box and its two edges), so its 378
+M2 keep-outs are 126 conflicts:
+
+* 116 are between two input pins of one cell, and 104 of them are two M1
+  pins 54 nm apart whose vias landed on the same M2 track. The via's M2
+  landing is 28 nm long, which leaves 26 nm between the line ends, where
+  the keep-out asks for 31 nm.
+* None is at a cell boundary, so the one-site padding does not act on them.
+  Eight are beside a rail, and delay, tap and ``xp`` cells take no part.
+* Per instance, ``AO221x1`` and ``AO221x2`` make about 0.7 conflicts,
+  ``OA33x2`` 0.47 and ``AO32x1`` 0.20. The common ``AO21x1``, ``OR3x1``
+  and ``AND3x1`` make as many in all at 0.04 to 0.06 each.
+* Pin access leaves no pin without an access point, and asking for six
+  changed nothing. The conflicts come from the router's choice between the
+  access points.
+* Most M2 shorts pair the clock pin of ``SDFHx1`` with its scan pins.
+
+Trials on the window, one change at a time, first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - violations
+     - M2 keep-outs
+     - M2 shorts
+   * - M2 adjustment 0.25
+     - 1,310
+     - 528
+     - 139
+   * - M2 0.45 (the flow)
+     - 1,017
+     - 378
+     - 57
+   * - M2 0.65
+     - 914
+     - 306
+     - 38
+   * - M2 0.80
+     - 877
+     - 273
+     - 14
+   * - M2 0.65, M3 0.50
+     - 959
+     - 372
+     - 23
+   * - vias in pins on M1 only
+     - 1,194
+     - 510
+     - 59
+   * - ``-min_access_points 6``
+     - 1,024
+     - 369
+     - 70
+
+At 0.80 the window stayed ahead of 0.45 only for three passes (877, 212,
+193 against 1,017, 258, 233) and the two were level after the fourth. On the
+whole design, global routing at 0.80 from this run's tree database did not
+remove its overflow in 30 extra iterations and began to drop the clock
+rule (GRT-0273), so it was stopped. The window could not time the last
+passes, because the ports added at its edge kept violations of their own.
+The flow keeps 0.45, and the router's time is still open.
+
+Clock skew by delay (probe)
+---------------------------
+
+The tree builder balances by level count, not by delay. A probe on the tree
+of this RTL (before b9d7bff's repair order, 4 threads) measured every
+register's clock arrival as ``make check-targets`` does, with the derates
+off. Gate copies that drive one or two registers arrive at 240 to 242 ps at
+SS, and free registers under 20-register leaf buffers and the SRAM leaves
+at 277 to 283 ps. The latest leaf is ``clkbuf_leaf_68_core_clk_regs`` (20
+registers over 53 um, 282.7 ps). Run 08's southwest corner is not among the
+20 latest leaves of this tree.
+
+The probe's step (not in the flow) runs after the tree is built: it splits
+the ten latest wide leaves at the centres of their halves, sizes up five
+SRAM branch buffers, and puts a shared delay buffer ahead of groups of early
+leaves on one parent net (309 cells, 59 um2), resized over ten measured
+rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree stage, SS / FF
+     - tree as built
+     - balanced
+   * - skew (ps)
+     - 54.9 / 40.1
+     - 38.0 / 27.9
+   * - latest register arrival (ps)
+     - 282.7 / 194.4
+     - 282.0 / 192.8
+   * - setup WNS at SS (ps)
+     - -259.8
+     - -254.0
+   * - hold WNS at FF (ps)
+     - +4.2
+     - +3.1
+   * - hold buffers
+     - 1,314
+     - 1,363
+
+Its smallest step (a ``BUFx16f``, 7 to 22 ps) is too coarse for the
+earliest 1,250 registers, which stay 10 to 25 ps ahead. The tree as built
+already meets the 60 ps budget before routing, so the step waits for this
+run's routed and extracted skew. The tree stage's own ``report_clock_skew``
+(108.2 ps at SS) is set by a gate one level ahead of its registers on a path
+with 437.6 ps of slack, and is not the project's skew figure.
+
+Not run or not checked
+----------------------
+
+NOT_RUN
