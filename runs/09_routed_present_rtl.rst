@@ -19,7 +19,62 @@ unchanged, and the placement databases are those of the first start.
 Stages
 ------
 
-STAGE_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - wall
+     - CPU
+     - peak memory
+     - figures
+   * - synthesis
+     - 16:58
+     - 3 min 10 s
+     - 3 min 40 s
+     - 0.6 GB
+     - 68,259 cells, 200 clock gates from the RTL
+   * - floorplan
+     - 17:01
+     - 2 min 37 s
+     - 2 min 36 s
+     - 1.9 GB
+     - the frozen outline, 53.6% at the floorplan
+   * - global placement
+     - 17:06
+     - 5 min 12 s
+     - 8 min 36 s
+     - 2.8 GB
+     -
+   * - placement
+     - 17:20
+     - 13 min 32 s
+     - 28 min 35 s
+     - 2.5 GB
+     - setup -67.0 ps, TNS -2,506 ps; hold at FF -12.2 ps before the tree
+   * - clock tree
+     - 18:32
+     - 14 min 42 s
+     - 33 min 43 s
+     - 3.0 GB
+     - 202 enable trees (1,462 buffers), trunk of two ``BUFx16f``; setup
+       repair in 4 min 35 s to -27.3 ps, TNS -904 ps; 1,046 hold buffers,
+       hold at FF +4.2 ps
+   * - global routing and two repair rounds
+     - 18:55
+     - 22 min 58 s
+     - 50 min 10 s
+     - 3.2 GB
+     - overflow 0 at 33.2% use; setup -97.8 ps after round 1, -4.7 ps (TNS
+       -12.6 ps) after round 2; hold at FF +2.7 ps; 75,552 cells, 59.2%
+       utilization, SLVT 8.5%; on placement estimates insertion 282.7 /
+       194.4 ps and skew 54.5 / 39.9 ps at SS / FF (``make check-targets``)
+   * - detailed routing
+     - DR_END
+     - DR_WALL
+     - DR_CPU
+     - DR_PEAK
+     - DR_FIG
 
 Setup after the tree
 --------------------
@@ -193,12 +248,35 @@ Trials on the window, one change at a time, first pass:
      - 70
 
 At 0.80 the window stayed ahead of 0.45 only for three passes (877, 212,
-193 against 1,017, 258, 233) and the two were level after the fourth. On the
-whole design, global routing at 0.80 from this run's tree database did not
-remove its overflow in 30 extra iterations and began to drop the clock
-rule (GRT-0273), so it was stopped. The window could not time the last
-passes, because the ports added at its edge kept violations of their own.
-The flow keeps 0.45, and the router's time is still open.
+193 against 1,017, 258, 233) and the two were level after the fourth. The
+window could not time the last passes, because the ports added at its edge
+kept violations of their own. On the whole design, from this run's tree
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M2 adjustment
+     - overflow
+     - wire length (um)
+     - setup at SS after global routing, before repair
+   * - 0.45 (the flow)
+     - 0 at 33.2% use
+     - 1,101,444
+     - -159.0 ps (same tree in the probe above)
+   * - 0.65
+     - 0 at 35.9% use, 13 extra iterations
+     - 1,139,315
+     - -274.2 ps
+   * - 0.80
+     - not removed in 30 extra iterations, and the clock rule began to be
+       dropped (GRT-0273), so it was stopped
+     -
+     -
+
+At 0.65 the wire that leaves M2 detours on M4 to M6 and costs 115 ps of
+setup before repair, for a tenth fewer violations in the window's first
+pass. The flow keeps 0.45, and the router's time is still open.
 
 Clock skew by delay (probe)
 ---------------------------

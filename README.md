@@ -19,25 +19,26 @@ protocol as the Murphi models in `model/` check it (`make model`).
 ## Status
 
 Not signed off. The latest routed run is run 06 (RTL ce37718), whose misses
-stand in `signoff/pending` with their figures and causes. Since then the RTL
-has registered ready outputs, a ring decode qualified by its request and
-clock gates of its own; each macro has its own supply straps; cells are
-padded by a site during legalization; the clock tree has a trunk with a
-wide-wire rule and buffer trees for the enables; and the ECO stage on a
-separate extraction sits in the chain to the final stage and the views.
-Run 08 (commit 882f4a8) took all of that through `make signoff` in a fresh
-clone as far as detailed routing, and was stopped in the router's second
-pass (39,458 violations after the first pass, in 80 minutes), so no routed
-figure of the present
-design exists yet. The run 08 record gives its figures. Run 08's RTL lost
-setup before routing (-254.6 ps at placement) because synthesis stops
-inferring clock gates once the RTL has its own, so since then the RTL gates
-the remaining enable groups itself (200 gates, commit 7858d4d), which gives
--67.0 ps and TNS -2.5 ns at placement in a probe. A whole `make
-signoff` takes over five and a half hours at present: 67 minutes to
-detailed routing (run 08), 3 hours 48 minutes of detailed routing (run 06)
-and 42 minutes of sign-off (run 06), with the ECO stage, the final stage and
-the views on top, which have not been timed on the present flow.
+stand in `signoff/pending` with their figures and causes. Run 09 (commit
+b9d7bff, RTL of 7858d4d with the RTL's 200 clock gates) is the first build
+of the present design through detailed routing, by `make signoff` in a fresh
+clone with an empty build folder. Its tree stage now repairs setup on the
+built tree before hold, which took setup after the tree from -259.8 ps to
+-27.3 ps, and global routing with its two repair rounds ended at -4.7 ps
+(TNS -12.6 ps) and +2.7 ps of hold at FF, with no overflow. Its detailed
+routing DR_STATUS, so no routed, extracted or signed-off figure of the
+present design exists yet, and the run goes on from detailed routing (the
+stages are keyed on their inputs' content and resume from the last one
+that finished). The run 09 record gives each stage's wall time, CPU time
+and peak memory, the causes of the setup misses after the tree, and a study
+of why the detailed router is slow. Commit 3462f25 then changed the RTL at
+the two causes that the tree's worst paths showed (a registered `not done`
+in the tracker, and the crossbar's fill gate opened on any claim), so the
+next build starts from synthesis again.
+
+A whole `make signoff` still takes more than a working day's five hours:
+run 09 needed 62 minutes to reach detailed routing, and the router took
+DR_TIME at 14 threads.
 
 The outline is frozen: the die is 297.00 x 148.50 um and the core 288.36 x
 144.18 um, set as fixed figures by the floorplan. Later RTL changes need a
@@ -45,20 +46,20 @@ reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS with OCV | 1.0 GHz, slack >= 0 | -212.0 ps WNS, -22.6 ns TNS extracted (run 06); -33.1 ps, -2.7 ns after global routing and repair (run 08) | run 06; run 08 |
+| core clock at SS with OCV | 1.0 GHz, slack >= 0 | -212.0 ps WNS, -22.6 ns TNS extracted (run 06); -4.7 ps, TNS -12.6 ps after global routing and repair (run 09) | run 06; run 09 |
 | ring clock | 200 MHz | met | run 06 |
-| hold at FF | >= 0 | -14.0 ps extracted (run 06); +5.0 ps after global routing (run 08) | run 06; run 08 |
+| hold at FF | >= 0 | -14.0 ps extracted (run 06); +2.7 ps after global routing (run 09) | run 06; run 09 |
 | throughput | 1,980 hits per 1,000 cycles | 2,000 | bench `workload`, commit 25ff411 |
 | hit latency rx / tx | at most 10 cycles | 5 / 5 in `workload`, worst 10 / 9 in `latency`, on the RTL | bench, commit 882f4a8 |
 | races | no stale translation | the `race` run passes and reaches every race (fill in flight 22, allocation 5, purge after the fill stations 6, resume during a drain 11); a copy with a rule broken fails it | `make bench-races bench-race-cases`, commit 882f4a8 |
-| size | about 50,000 cells | 71,912 synthesized, 78,364 after global routing (run 08); 68,259 synthesized with the RTL's 200 gates | run 08; commit 7858d4d |
-| SLVT share | at most 35% | 8.5% after global routing | run 08, `make check-targets` |
-| outline | twice as wide as tall, 54% | core 288.36 x 144.18 um at 54.4%, die 297.00 x 148.50 um | run 08, `make check-targets` |
+| size | about 50,000 cells | 68,259 synthesized with the RTL's 200 gates, 75,552 after global routing (run 09) | run 09 |
+| SLVT share | at most 35% | 8.5% after global routing | run 09, `make check-targets` |
+| outline | twice as wide as tall, 54% | core 288.36 x 144.18 um at 53.6%, die 297.00 x 148.50 um | run 09, `make check-targets` |
 | scan | full scan, 9 chains | 13,626 scan flops, 8 chains of 1,686 to 1,687 and one of 132; every chain shifts on run 06's final netlist | run 08 (floorplan check); run 06, `make check-scan` |
-| insertion delay at SS / FF | at most 350 ps | 390.7 / 289.5 ps extracted (run 06); 293.0 / 203.6 ps on placement estimates (run 08) | run 06; run 08, `make check-targets` |
-| skew at SS / FF | at most 80 ps | 121.7 / 91.0 ps extracted (run 06); 80.3 / 59.7 ps on placement estimates (run 08) | run 06; run 08 |
-| global route overflow | none | 0 | run 08 |
-| detailed routing | clean | 0 router violations after nine passes in 3 h 48 min (run 06); run 08 not finished | run 06 |
+| insertion delay at SS / FF | at most 350 ps | 390.7 / 289.5 ps extracted (run 06); 282.7 / 194.4 ps on placement estimates (run 09) | run 06; run 09, `make check-targets` |
+| skew at SS / FF | at most 80 ps | 121.7 / 91.0 ps extracted (run 06); 54.5 / 39.9 ps on placement estimates (run 09) | run 06; run 09, `make check-targets` |
+| global route overflow | none | 0 | run 09 |
+| detailed routing | clean | 0 router violations after nine passes in 3 h 48 min at 8 threads (run 06); DR_ROW | run 06; run 09 |
 | DRC, LVS | clean | pass on run 06's routing with the final views written before extraction | run 06, final stage of commit b74989b |
 | static IR drop | 2% per rail | 4.99% / 5.11% (run 06, sign-off); 1.75% / 1.83% at placement with the macro grids (run 08, `make check-ir`) | run 06; run 08 |
 | bus plan | stations and layers | 29 of 33 buses pass; 4 put 11 to 14% of their wire above the plan's layers | run 06, `make check-bus-plan` |
@@ -107,7 +108,9 @@ SS and FF, and the SDC of both modes). It then runs the whole sign-off with
 (`make own-checks`, `scripts/checks.mk`): a scan shift through every chain of
 the final netlist, a four-state reset simulation of it in Icarus, the targets
 that the command does not measure (outline, utilization, SLVT share, clock
-insertion and skew, routing layers) and the bus plan's stations and layers.
+insertion and skew, routing layers), the bus plan's stations and layers, and
+the hand-off views against the final database and the constraints
+(`make check-views`).
 `make check-cases` shows each of those checks failing on a bad copy.
 `MTT_BUILD=build/NAME` builds and judges another folder (the sign-off
 configuration takes it as `-D build=`). `build/` may be a link to a cache
@@ -119,6 +122,9 @@ test with a probe that counts the races it reaches, and `make
 bench-race-cases` shows it failing on a copy with a race rule broken; `make
 model` runs the protocol models (under two minutes).
 
-Run times at 8 threads: the stages before detailed routing took 67 minutes
-in run 08, detailed routing 3 hours 48 minutes in run 06, and the sign-off
-run 42 minutes at `-j 8` in run 06.
+Run times: the stages before detailed routing took 62 minutes at 8 threads
+in run 09, its detailed routing DR_TIME at 14 threads, and the sign-off
+run 42 minutes at `-j 8` in run 06. `scripts/stage_times.py` lists each
+stage's wall time, CPU time and peak memory from the logs of a build made
+with `OPENROAD="/usr/bin/time -v openroad"` and `YOSYS="/usr/bin/time -v
+yosys"`. The release build runs alone with `make signoff THREADS=12`.
