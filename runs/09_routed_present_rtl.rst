@@ -58,7 +58,8 @@ Stages
      - 33 min 43 s
      - 3.0 GB
      - 202 enable trees (1,462 buffers), trunk of two ``BUFx16f``; setup
-       repair in 4 min 35 s to -27.3 ps, TNS -904 ps; 1,046 hold buffers,
+       repair in 4 min 35 s from -246.5 ps (TNS -84.4 ns, 1,927 endpoints)
+       to -27.3 ps, TNS -904 ps; 1,046 hold buffers,
        hold at FF +4.2 ps
    * - global routing and two repair rounds
      - 18:55
@@ -70,11 +71,12 @@ Stages
        utilization, SLVT 8.5%; on placement estimates insertion 282.7 /
        194.4 ps and skew 54.5 / 39.9 ps at SS / FF (``make check-targets``)
    * - detailed routing
-     - DR_END
-     - DR_WALL
-     - DR_CPU
-     - DR_PEAK
-     - DR_FIG
+     - stopped
+     - 3 h 18 min to the end of pass 7
+     - 41 h 10 min in passes 0 to 7
+     - 35.7 GB
+     - 38,943 violations after the first pass, 173 after the seventh;
+       stopped in pass 8
 
 Setup after the tree
 --------------------
@@ -181,7 +183,58 @@ of the restarted run reported one.
 Detailed routing
 ----------------
 
-DETAILED_ROUTE
+The router ran at 14 threads from 18:55. Each pass, with its wall and CPU
+time (probes of global routing at other M2 settings and a target check
+shared the machine during passes 0 and 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - wall
+     - CPU
+   * - 0
+     - 38,943
+     - 42 min
+     - 9 h 09 min
+   * - 1
+     - 10,287
+     - 57 min
+     - 12 h 39 min
+   * - 2
+     - 8,817
+     - 40 min
+     - 8 h 46 min
+   * - 3
+     - 863
+     - 27 min
+     - 5 h 54 min
+   * - 4
+     - 331
+     - 9 min
+     - 1 h 53 min
+   * - 5
+     - 244
+     - 5 min
+     - 1 h 02 min
+   * - 6
+     - 202
+     - 5 min
+     - 56 min
+   * - 7
+     - 173
+     - 5 min
+     - 51 min
+
+Peak memory was 35.7 GB. After the first pass the violations sat where
+run 08's did: 12,228 M2 end-of-line keep-outs, 2,454 M2 shorts and 1,868
+M3 spacing violations. After pass 2, M2 keep-outs (2,526) and M3 spacing
+(879) still led. The run was stopped at the end of the working day, in pass
+8, so the routed database, the extraction, the ECO, the final stage,
+the views and the sign-off run of this commit have not run yet. The next
+session resumes the run from detailed routing in the same clone and build
+folder.
 
 Why the router is slow
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -328,4 +381,18 @@ with 437.6 ps of slack, and is not the project's skew figure.
 Not run or not checked
 ----------------------
 
-NOT_RUN
+* Everything after global routing: routed and extracted timing, the ECO
+  stage on a routed database (not yet run in the chain), insertion delay and
+  skew on extracted parasitics, IR at sign-off, the DRC deck on the macro
+  grids' vias and the wide clock wires, the bus plan on real routes, the
+  gate-level bench on the final netlist, the views and their check.
+* Commit 3462f25's RTL changes were checked by the sign-off tool's design,
+  bench, mutants and coverage items and by ``make ci-flow early``, not by a
+  run through the tree.
+* The enable-tree change was measured only together with setup repair after
+  the tree, not alone.
+* The window study routed no window to convergence and did not cover the
+  SRAM edges. A ``dont_use`` of the masters that make most keep-outs was not
+  tried.
+* The hold buffer that repair puts on the ``axi_arready`` input net (135 ps
+  on 61 setup paths in the probe) has no fix yet.
