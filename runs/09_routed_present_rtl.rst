@@ -72,11 +72,11 @@ Stages
        194.4 ps and skew 54.5 / 39.9 ps at SS / FF (``make check-targets``)
    * - detailed routing
      - stopped
-     - 3 h 18 min to the end of pass 7
-     - 41 h 10 min in passes 0 to 7
+     - 3 h 37 min to the end of pass 10
+     - 43 h 55 min in passes 0 to 10
      - 35.7 GB
-     - 38,943 violations after the first pass, 173 after the seventh;
-       stopped in pass 8
+     - 38,943 violations after the first pass, 132 after pass 10;
+       stopped in pass 11
 
 Setup after the tree
 --------------------
@@ -226,12 +226,26 @@ shared the machine during passes 0 and 1):
      - 173
      - 5 min
      - 51 min
+   * - 8
+     - 168
+     - 5 min
+     - 51 min
+   * - 9
+     - 142
+     - 7 min
+     - 1 h 03 min
+   * - 10
+     - 132
+     - 5 min
+     - 51 min
 
 Peak memory was 35.7 GB. After the first pass the violations sat where
 run 08's did: 12,228 M2 end-of-line keep-outs, 2,454 M2 shorts and 1,868
 M3 spacing violations. After pass 2, M2 keep-outs (2,526) and M3 spacing
-(879) still led. The run was stopped at the end of the working day, in pass
-8, so the routed database, the extraction, the ECO, the final stage,
+(879) still led. From pass 5 on each pass took about 5 minutes and removed
+a tenth of what was left or less, so the tail, not the first pass, now
+sets the router's time. The run was stopped at the end of the working day, in pass
+11, so the routed database, the extraction, the ECO, the final stage,
 the views and the sign-off run of this commit have not run yet. The next
 session resumes the run from detailed routing in the same clone and build
 folder.

@@ -100,11 +100,11 @@ taps and macros.
      - ``08_gates_grid_tree.rst``
    * - 09
      - b9d7bff (RTL 7858d4d)
-     - detailed routing, pass 8 (resumed across working days)
+     - detailed routing, stopped in pass 11 (resumed across working days)
      - -67.0 placed, -27.3 after the tree, -4.7 after global routing and repair
      - -2,506 placed, -904 after the tree, -12.6 after global routing and repair
      - +2.7 (FF, after global routing)
      - 0
-     - 173 router violations after pass 7 (38,943 after the first pass)
+     - 132 router violations after pass 10 (38,943 after the first pass)
      - 24,630
      - ``09_routed_present_rtl.rst``

@@ -26,9 +26,9 @@ clone with an empty build folder. Its tree stage now repairs setup on the
 built tree before hold, which took setup after the tree from -246.5 ps to
 -27.3 ps, and global routing with its two repair rounds ended at -4.7 ps
 (TNS -12.6 ps) and +2.7 ps of hold at FF, with no overflow. Its detailed
-routing ran for 3 h 18 min at 14 threads through seven passes (38,943
-violations after the first, 173 after the seventh) and was stopped in the
-eighth at the end of the working day, so no routed, extracted or signed-off figure of the
+routing ran for 3 h 37 min at 14 threads through eleven passes (38,943
+violations after the first, 132 after the eleventh) and was stopped in the
+twelfth at the end of the working day, so no routed, extracted or signed-off figure of the
 present design exists yet, and the run goes on from detailed routing (the
 stages are keyed on their inputs' content and resume from the last one
 that finished). The run 09 record gives each stage's wall time, CPU time
@@ -40,7 +40,7 @@ next build starts from synthesis again.
 
 A whole `make signoff` still takes more than a working day's five hours:
 run 09 needed 62 minutes to reach detailed routing, and the router took
-more than 3 h 18 min at 14 threads (seven passes, not finished).
+more than 3 h 37 min at 14 threads (eleven passes, not finished).
 
 The outline is frozen: the die is 297.00 x 148.50 um and the core 288.36 x
 144.18 um, set as fixed figures by the floorplan. Later RTL changes need a
@@ -61,7 +61,7 @@ reason from a report, a review or a failing test.
 | insertion delay at SS / FF | at most 350 ps | 390.7 / 289.5 ps extracted (run 06); 282.7 / 194.4 ps on placement estimates (run 09) | run 06; run 09, `make check-targets` |
 | skew at SS / FF | at most 80 ps | 121.7 / 91.0 ps extracted (run 06); 54.5 / 39.9 ps on placement estimates (run 09) | run 06; run 09, `make check-targets` |
 | global route overflow | none | 0 | run 09 |
-| detailed routing | clean | 0 router violations after nine passes in 3 h 48 min at 8 threads (run 06); 173 violations after seven passes in 3 h 18 min at 14 threads, stopped unfinished (run 09) | run 06; run 09 |
+| detailed routing | clean | 0 router violations after nine passes in 3 h 48 min at 8 threads (run 06); 132 violations after eleven passes in 3 h 37 min at 14 threads, stopped unfinished (run 09) | run 06; run 09 |
 | DRC, LVS | clean | pass on run 06's routing with the final views written before extraction | run 06, final stage of commit b74989b |
 | static IR drop | 2% per rail | 4.99% / 5.11% (run 06, sign-off); 1.75% / 1.83% at placement with the macro grids (run 08, `make check-ir`) | run 06; run 08 |
 | bus plan | stations and layers | 29 of 33 buses pass; 4 put 11 to 14% of their wire above the plan's layers | run 06, `make check-bus-plan` |
@@ -125,7 +125,7 @@ bench-race-cases` shows it failing on a copy with a race rule broken; `make
 model` runs the protocol models (under two minutes).
 
 Run times: the stages before detailed routing took 62 minutes at 8 threads
-in run 09, its detailed routing more than 3 h 18 min at 14 threads, and the sign-off
+in run 09, its detailed routing more than 3 h 37 min at 14 threads, and the sign-off
 run 42 minutes at `-j 8` in run 06. `scripts/stage_times.py` lists each
 stage's wall time, CPU time and peak memory from the logs of a build made
 with `OPENROAD="/usr/bin/time -v openroad"` and `YOSYS="/usr/bin/time -v
