@@ -63,7 +63,12 @@ global_route -end_incremental
 
 # routing and fill
 step "detailed route"
-detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter 16 -verbose 1
+# MTT_ROUTE_ITERATIONS, when set, bounds these passes as it does the detailed route stage's.
+set iterations 16
+if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne ""} {
+  set iterations $::env(MTT_ROUTE_ITERATIONS)
+}
+detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter $iterations -verbose 1
 puts "eco: [router_violations $reports/5_2_eco.drc.rpt] router violations"
 write_db $build/5_2_eco.unfilled.odb
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
