@@ -68,7 +68,28 @@ set iterations 16
 if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne ""} {
   set iterations $::env(MTT_ROUTE_ITERATIONS)
 }
-detailed_route -output_drc $reports/5_2_eco.drc.rpt -droute_end_iter $iterations -verbose 1
+# The router can stop on a pin without an access point (DRT-1231), on a net that the repair
+# did not touch. Those nets lose their wires too, and the route starts again.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -variable route_log [list detailed_route -output_drc $reports/5_2_eco.drc.rpt \
+    -droute_end_iter $iterations -verbose 1]} message]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $pin"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: wires of [$net getName] removed after DRT-1231 at $pin"
+    }
+  }
+}
 puts "eco: [router_violations $reports/5_2_eco.drc.rpt] router violations"
 write_db $build/5_2_eco.unfilled.odb
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
