@@ -131,13 +131,17 @@ foreach iterm $roots {
   set to_y [expr {$to_y + $y / [llength $roots]}]
 }
 # The kit allows only some widths (5 and 9 times the minimum on M4 to M7, never an even
-# multiple), so the rule takes five times the width and the wide-metal spacing of 72 nm. No
-# clock wire runs on M1 to M3, but the estimate takes its width ratio from the rule's first
-# layer: three times there, because the estimate leaves out the wide wire's added capacitance.
+# multiple), so the rule takes five times the width and the wide-metal spacing of 72 nm on M5
+# to M7. M2 to M4 keep the default width and spacing. In run 09, wide wires there left 162 of
+# the router's 168 last violations: M2 stubs at the buffer pins in a width that the kit's
+# table lacks, and M4 wires beside the grid's via stacks, which stand at every rail along each
+# M5 strap and leave no room for a wide wire's spacing. No clock wire runs on M1, but the
+# estimate takes its width ratio from the rule's first layer: three times there, because the
+# estimate leaves out the wide wire's added capacitance.
 set ndr [$block findNonDefaultRule clock_trunk]
 if {$ndr eq "NULL"} {
-  set widths {M1 0.054 M2 0.054 M3 0.054 M4 0.12 M5 0.12 M6 0.16 M7 0.16}
-  set spacings {M1 0.072 M2 0.072 M3 0.072 M4 0.072 M5 0.072 M6 0.072 M7 0.072}
+  set widths {M1 0.054 M2 0.018 M3 0.018 M4 0.024 M5 0.12 M6 0.16 M7 0.16}
+  set spacings {M1 0.072 M2 0.018 M3 0.018 M4 0.024 M5 0.072 M6 0.072 M7 0.072}
   create_ndr -name clock_trunk -width $widths -spacing $spacings
   set ndr [$block findNonDefaultRule clock_trunk]
 }
