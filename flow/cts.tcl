@@ -132,12 +132,13 @@ foreach iterm $roots {
 }
 # The kit allows only some widths (5 and 9 times the minimum on M4 to M7, never an even
 # multiple), so the rule takes five times the width and the wide-metal spacing of 72 nm on M5
-# to M7. M2 to M4 keep the default width and spacing. In run 09, wide wires there left 162 of
-# the router's 168 last violations: M2 stubs at the buffer pins in a width that the kit's
-# table lacks, and M4 wires beside the grid's via stacks, which stand at every rail along each
-# M5 strap and leave no room for a wide wire's spacing. No clock wire runs on M1, but the
-# estimate takes its width ratio from the rule's first layer: three times there, because the
-# estimate leaves out the wide wire's added capacitance.
+# to M7. M2 to M4 keep the default width and spacing. In run 09, nets under a rule that was
+# wide on every layer took part in 164 of the router's 168 last violations, 156 of them on M2
+# and M4: M2 stubs at the buffer pins in a width that the kit's table lacks, and M4 wires
+# beside the grid's via stacks, which stand at every rail under each M5 strap and leave no
+# room for a wide wire's spacing. No clock wire runs on M1, but the estimate takes its width
+# ratio from the rule's first layer: three times there, because the estimate leaves out the
+# wide wire's added capacitance.
 set ndr [$block findNonDefaultRule clock_trunk]
 if {$ndr eq "NULL"} {
   set widths {M1 0.054 M2 0.018 M3 0.018 M4 0.024 M5 0.12 M6 0.16 M7 0.16}

@@ -243,12 +243,81 @@ Peak memory was 35.7 GB. After the first pass the violations sat where
 run 08's did: 12,228 M2 end-of-line keep-outs, 2,454 M2 shorts and 1,868
 M3 spacing violations. After pass 2, M2 keep-outs (2,526) and M3 spacing
 (879) still led. From pass 5 on each pass took about 5 minutes and removed
-a tenth of what was left or less, so the tail, not the first pass, now
-sets the router's time. The run was stopped at the end of the working day, in pass
-11, so the routed database, the extraction, the ECO, the final stage,
-the views and the sign-off run of this commit have not run yet. The next
-session resumes the run from detailed routing in the same clone and build
-folder.
+a tenth of what was left or less. The run was stopped in pass 11, which
+had taken the count only from 132 to 129 in 7 minutes.
+
+The router keeps no state between starts, so detailed routing was started
+again from its beginning at 23:02, on b9d7bff with two later ECO-stage
+commits picked onto it (8f35927 and 7a3820c, which change only
+``flow/eco.tcl`` and the ECO stage's key in ``flow/flow.mk``), and with
+``MTT_ROUTE_ITERATIONS=8``. The bound was set because the tail had stopped
+converging, and it is part of the stage's key, so a run without it routes
+again. The passes gave exactly the counts of the first start (38,943,
+10,287, 8,817, 863, 331, 244, 202, 173, 168), which shows that the router
+repeats at a fixed thread count. Alone on the machine, the eight passes
+took 2 h 54 min (36 h 27 min of CPU, 34.3 GB peak): 38, 52, 36, 20, 7, 5,
+4, 4 and 4 minutes.
+
+What the router could not remove
+--------------------------------
+
+The 168 violations that the eight passes left were read back against the
+routed database (``5_route.drc.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - violation
+     - count
+     - nets
+   * - M2
+     - Rect Only
+     - 81
+     - clock nets under the wide-wire rule
+   * - M4
+     - Rect Only
+     - 21
+     - clock nets under the wide-wire rule
+   * - M4
+     - metal spacing, end-of-line keep-out, short
+     - 50
+     - those clock nets against VDD and VSS (46), and between two of them (4)
+   * - M3, M5
+     - metal spacing
+     - 8
+     - those clock nets against VDD and VSS
+   * - M2
+     - end-of-line keep-out, spacing, short
+     - 8
+     - 4 between signal nets, 4 with a clock net
+
+Every clock net in the report, 52 of them, is one of the 96 tree nets that
+the tree stage puts under the wide-wire rule, and 164 of the 168 markers
+involve one. Two causes show in the geometry:
+
+* The rule gave M2 and M3 a width of 54 nm, which is not in the kit's
+  width table for those layers (18, 90, 162 nm and up). The only M2 and M3
+  wire of a clock net is the stub from a buffer pin up to M4, and the
+  router leaves such stubs in shapes that break the layers' rectangle-only
+  rule.
+* The M4 markers stand at x = 91.1, 123.5, 134.3, 172.1, 177.5 and
+  199.1 um, on the 5.4 um pitch of the M5 straps. Under each strap the grid
+  has a via stack from every M2 rail, 0.54 um apart, with a pad on M4. A
+  120 nm wire needs 72 nm to either side by the kit's wide-metal spacing,
+  which those pads leave no room for, so a wide M4 clock wire cannot pass a
+  strap column.
+
+Run 06, which had no wide-wire rule, routed to zero violations, and its
+tail went 321, 16, 2, 1, 1, 0. Since commit 1124730 the rule keeps the
+default width and spacing on M2 to M4 and widens only M5 to M7. The placement
+estimate reads the rule's M1 ratio, which is unchanged, so the tree stage
+gives the same figures (run 10's tree stage on the new rule: -32.8 ps and
++3.8 ps, as before it). Taking the rule off the tree nets entirely was
+measured on run 10's tree with placement estimates (``make check-targets``
+on copies of its database): insertion at SS went from 276.0 ps to 298.5 ps
+with the rule left only on the three trunk nets, and to 333.5 ps with no
+rule at all, so the rule stays on M5 to M7.
 
 Why the router is slow
 ^^^^^^^^^^^^^^^^^^^^^^
