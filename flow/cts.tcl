@@ -150,7 +150,7 @@ set net $port_net
 set trunk {}
 for {set index 0} {$index <= $trunk_repeaters} {incr index} {
   set fraction [expr {double($index) / ($trunk_repeaters + 1)}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] core_clk_trunk_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] core_clk_trunk_buffer_$index]
   [$buffer findITerm A] connect $net
   set net [odb::dbNet_create $block core_clk_trunk_$index]
   $net setSigType CLOCK
