@@ -41,6 +41,17 @@ foreach round {1 2} {
   if {[file exists $congestion] && [file size $congestion] > 0} {
     puts "repair, round $round: gcells over capacity\n[exec cat $congestion]"
   }
+
+  # The incremental route can send a net a long way round. In run 10 it gave a net of 37.7 um
+  # 413.8 um of guides and 47.5 fF, and setup fell from -7.5 ps to -461.4 ps. A whole route
+  # from scratch, as at the start, gave -17.6 ps on the same placement, so each round ends
+  # with one.
+  global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion \
+    -congestion_report_file $reports/5_route.congestion.round$round.full.rpt
+  set congestion $reports/5_route.congestion.round$round.full.rpt
+  if {[file exists $congestion] && [file size $congestion] > 0} {
+    puts "repair, round $round: gcells over capacity after the whole route\n[exec cat $congestion]"
+  }
   estimate_parasitics -global_routing
   puts [format "repair, round %d: setup ss wns %.1f ps" $round [expr {1e12 * [sta::worst_slack_scene ss max]}]]
 }
