@@ -15,6 +15,11 @@ was restarted at 18:18 from the tree stage on b9d7bff, whose tree stage
 repairs setup before hold. Synthesis, floorplan and both placement stages
 were not run again after the stops, since their inputs' content was
 unchanged, and the placement databases are those of the first start.
+Detailed routing was stopped at the end of the first working day and
+started again the next, bounded to eight passes (below). The ECO stage was
+stopped in its routing, and the final stage and part of the sign-off run
+were run by hand on the routed database without it, so this run has no
+result of the whole chain.
 
 Stages
 ------
@@ -71,12 +76,32 @@ Stages
        utilization, SLVT 8.5%; on placement estimates insertion 282.7 /
        194.4 ps and skew 54.5 / 39.9 ps at SS / FF (``make check-targets``)
    * - detailed routing
-     - stopped
-     - 3 h 37 min to the end of pass 10
-     - 43 h 55 min in passes 0 to 10
-     - 35.7 GB
-     - 38,943 violations after the first pass, 132 after pass 10;
-       stopped in pass 11
+     - 02:00
+     - 2 h 54 min (second start, eight passes)
+     - 36 h 27 min
+     - 34.3 GB
+     - 168 router violations after pass 7 (38,943 after the first pass)
+   * - extraction for the ECO
+     - 02:00
+     - 1 min 13 s
+     - 1 min 13 s
+     - 1.3 GB
+     - setup -84.9 ps (TNS -6,882.8 ps, 356 endpoints), hold at FF -11.8 ps
+       (TNS -145.7 ps)
+   * - ECO
+     - stopped at 03:32
+     - 1 h 32 min to the stop
+     -
+     - 37.5 GB
+     - repair to -25.7 ps and +5.0 ps; its routing was in pass 2 when it was
+       stopped
+   * - final stage on the routed database, without the ECO (outside the
+       chain)
+     - 03:37
+     - 4 min 35 s
+     -
+     - 3.4 GB
+     - the same slack as the extraction above; GDS in 3 min
 
 Setup after the tree
 --------------------
@@ -461,21 +486,164 @@ run's routed and extracted skew. The tree stage's own ``report_clock_skew``
 (108.2 ps at SS) is set by a gate one level ahead of its registers on a path
 with 437.6 ps of slack, and is not the project's skew figure.
 
+Extracted timing and the ECO stage
+----------------------------------
+
+Extraction of the routed database (before the ECO, with the 168 router
+violations still in it) gave, against the estimates after global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after global routing
+     - extracted
+   * - setup at SS
+     - -4.7 ps, TNS -12.6 ps
+     - -84.9 ps, TNS -6,882.8 ps, 356 endpoints
+   * - hold at FF
+     - +2.7 ps
+     - -11.8 ps, TNS -145.7 ps
+   * - setup at FF, hold at SS
+     -
+     - +210.2 ps, +14.7 ps
+
+The ECO stage then ran for the first time on a routed database. Its repair
+found 93 slew violations (122 buffers), took setup from -84.9 ps to
+-25.7 ps (2 endpoints left) by resizing 210 cells, and added 219 hold
+buffers for +5.0 ps at FF. Part of that repair ran on nets without
+parasitics (EST-0027), so its figures are estimates. 554 cells were new,
+resized or moved, and their nets lost their wires. Its detailed routing then
+behaved as a whole new route rather than a patch:
+
+.. code-block:: text
+
+   pass 0   10,368 violations   32 min 37 s   (M2 shorts 988, M3 shorts 1,100, M4 shorts 939)
+   pass 1    1,633 violations
+   pass 2    5,126 violations at half way, 26 min in, when it was stopped
+
+The stage would have needed about another hour, which the working day did
+not have, so it was stopped at 03:32 and the final stage was run by hand on
+the routed database without the ECO, in a separate build folder
+(``flow/final.tcl`` and ``flow/gds.py`` as the chain runs them). Its
+figures below are therefore those of the routed design before the ECO, and
+no figure of this run comes from a whole chain. The ECO as written costs as
+much routing time as the router's later passes, which the flow's time budget
+cannot carry. It has to touch less, or route only what it touched.
+
+Clock tree, extracted
+---------------------
+
+``make check-targets`` on the final database with its SPEF (the derates
+off):
+
+.. code-block:: text
+
+   PASS clock_insertion_ss 268.7ps <=350ps
+   PASS clock_skew_ss 69.6ps <=80ps
+   PASS clock_insertion_ff 196.2ps <=350ps
+   PASS clock_skew_ff 60.2ps <=80ps
+   PASS utilization_final 59.2% -
+   PASS slvt_share 8.5% <=35%
+
+Insertion came out 14 ps under the placement estimate (282.7 ps) and skew
+15 ps over it (54.5 ps), so the tree meets the specification's 80 ps but not
+the plan's own 60 ps budget at SS. The balancing probe above (38.0 ps on
+estimates) is the step that would take it back under.
+
+Bus plan on the routes
+----------------------
+
+``make check-bus-plan`` on the final database: 30 of 33 buses pass. The
+three that fail:
+
+.. code-block:: text
+
+   FAIL return crossbar: ... wire 15367 um (M2 1%, M3 21%, M4 39%, M5 27%, M6 8%, M7 4%), off-plan 12.4%
+   FAIL fill to the bank stations: ... 492 capture bits planned a stage apart, 516 found
+   FAIL table reads: ... length 28.8 um, ... off-plan 24.1%: 24.1% of the wire outside M2 M3 M4
+
+Run 06's request crossbar, refill request and purge probes failures are
+gone. The table reads are a 29 um bus, so a few stubs on M5 make a quarter
+of its wire.
+
+The netlist name clash
+----------------------
+
+The sign-off tool's power and IR items stopped on reading the final
+netlist:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\core_clk_trunk_0' because a signal with the same
+   name was already created
+
+The tree stage named each trunk buffer and the net that it drives alike,
+which a database allows and a Verilog netlist does not. Since commit
+bf6d507 the buffers are ``core_clk_trunk_buffer_N``.
+
+Run 10, first stages
+--------------------
+
+Run 10 builds main (RTL 3462f25) in ``/var/cache/mtt-run10``, at 8
+threads and beside run 09's router, to global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 09
+     - run 10
+   * - synthesis
+     - 68,259 cells
+     - 68,394 cells
+   * - placement, setup at SS
+     - -67.0 ps, TNS -2,506 ps
+     - -50.1 ps, TNS -2,384 ps
+   * - tree, setup before repair
+     - -246.5 ps, 1,927 endpoints
+     - -229.1 ps, 834 endpoints
+   * - tree, after repair
+     - -27.3 ps, TNS -904 ps, hold +4.2 ps
+     - -32.8 ps, TNS -908 ps, hold +3.8 ps
+   * - global routing and repair (rule wide on M2 to M7, commit 8f35927)
+     - -4.7 ps, TNS -12.6 ps
+     - -27.8 ps, TNS -28.1 ps, hold +5.1 ps
+
+The RTL change of 3462f25 halved the failing endpoints after the tree, as
+its two causes predicted. With the clock rule narrowed to M5 to M7
+(commit 1124730, built at 0e18a45), the tree stage gave the same figures,
+but the second repair round of global routing ended at -461.4 ps (TNS
+-20.6 ns) and -25.6 ps of hold.
+The round's repair had reached -7.5 ps. The incremental route after it gave
+some signal nets routes of five to ten times their pin span: net
+``_025957_`` (37.7 um between its pins) got 413.8 um of route guides and
+47.5 fF, against 6.5 fF estimated from placement, and 585 nets carry guides
+more than four times their span (524 on run 09's database, whose longest is
+261 um). The cause is not found yet, and run 10 will be routed only after it
+is.
+
 Not run or not checked
 ----------------------
 
-* Everything after global routing: routed and extracted timing, the ECO
-  stage on a routed database (not yet run in the chain), insertion delay and
-  skew on extracted parasitics, IR at sign-off, the DRC deck on the macro
-  grids' vias and the wide clock wires, the bus plan on real routes, the
-  gate-level bench on the final netlist, the views and their check.
+* The ECO stage's routing did not finish, so there is no final database of
+  the chain, and hold and setup after the ECO were not measured on
+  extracted parasitics. The final stage, the GDS and the sign-off items
+  below ran on the routed database without the ECO.
+* The views and ``make check-views`` were not run on this run's final
+  database, and neither was the gate-level bench (the sign-off tool's
+  gatesim item) nor its equivalence items.
+* The sign-off tool's power and IR items could not read the final netlist
+  (the name clash above).
 * Commit 3462f25's RTL changes were checked by the sign-off tool's design,
-  bench, mutants and coverage items and by ``make ci-flow early``, not by a
-  run through the tree.
+  bench, mutants and coverage items and by ``make ci-flow early``, and run 10
+  has taken them through global routing; nothing of them is routed.
 * The enable-tree change was measured only together with setup repair after
   the tree, not alone.
 * The window study routed no window to convergence and did not cover the
   SRAM edges. A ``dont_use`` of the masters that make most keep-outs was not
   tried.
+* The narrowed clock rule (commit 1124730) has not been through detailed
+  routing.
 * The hold buffer that repair puts on the ``axi_arready`` input net (135 ps
   on 61 setup paths in the probe) has no fix yet.

@@ -99,12 +99,26 @@ taps and macros.
      - 24,890
      - ``08_gates_grid_tree.rst``
    * - 09
-     - b9d7bff (RTL 7858d4d)
-     - detailed routing, stopped in pass 11 (resumed across working days)
-     - -67.0 placed, -27.3 after the tree, -4.7 after global routing and repair
-     - -2,506 placed, -904 after the tree, -12.6 after global routing and repair
-     - +2.7 (FF, after global routing)
+     - b9d7bff (RTL 7858d4d); 8f35927 and 7a3820c picked for the ECO stage
+     - routed in eight passes and extracted; ECO stopped in its routing; final
+       stage and part of the sign-off run on the routed database without it
+     - -67.0 placed, -27.3 after the tree, -4.7 after global routing and
+       repair, -84.9 extracted
+     - -2,506 placed, -904 after the tree, -12.6 after global routing and
+       repair, -6,883 extracted
+     - +2.7 (FF, after global routing), -11.8 (FF, extracted)
      - 0
-     - 132 router violations after pass 10 (38,943 after the first pass)
+     - 168 router violations after eight passes (38,943 after the first)
      - 24,630
+     - ``09_routed_present_rtl.rst``
+   * - 10
+     - 8f35927, then 0e18a45 from the tree on (RTL 3462f25)
+     - global routing
+     - -50.1 placed, -32.8 after the tree, -27.8 after global routing and
+       repair (8f35927), -461.4 after it (0e18a45)
+     - -2,384 placed, -908 after the tree, -28 (8f35927), -20,622 (0e18a45)
+     - +5.1 (8f35927), -25.6 (0e18a45), FF after global routing
+     - 0
+     - not routed
+     - 24,649
      - ``09_routed_present_rtl.rst``

@@ -14,33 +14,31 @@ seen at the ports and registers, `doc/bus_plan.rst`, `doc/integration.rst`
 and `doc/design_review.rst`. `doc/protocol.rst` states the translation
 protocol as the Murphi models in `model/` check it (`make model`).
 
-![routed layout, run 06](runs/06_routed.png)
+![routed layout, run 09 before its ECO stage](runs/09_routed.png)
 
 ## Status
 
-Not signed off. The latest routed run is run 06 (RTL ce37718), whose misses
-stand in `signoff/pending` with their figures and causes. Run 09 (commit
-b9d7bff, RTL of 7858d4d with the RTL's 200 clock gates) is the first build
+Not signed off. Run 09 (commit b9d7bff, RTL of 7858d4d) is the first build
 of the present design through detailed routing, by `make signoff` in a fresh
-clone with an empty build folder. Its tree stage now repairs setup on the
-built tree before hold, which took setup after the tree from -246.5 ps to
--27.3 ps, and global routing with its two repair rounds ended at -4.7 ps
-(TNS -12.6 ps) and +2.7 ps of hold at FF, with no overflow. Its detailed
-routing ran for 3 h 37 min at 14 threads through eleven passes (38,943
-violations after the first, 132 after the eleventh) and was stopped in the
-twelfth at the end of the working day, so no routed, extracted or signed-off figure of the
-present design exists yet, and the run goes on from detailed routing (the
-stages are keyed on their inputs' content and resume from the last one
-that finished). The run 09 record gives each stage's wall time, CPU time
-and peak memory, the causes of the setup misses after the tree, and a study
-of why the detailed router is slow. Commit 3462f25 then changed the RTL at
-the two causes that the tree's worst paths showed (a registered `not done`
-in the tracker, and the crossbar's fill gate opened on any claim), so the
-next build starts from synthesis again.
+clone with an empty build folder. Its router was bounded to eight passes,
+after which 168 violations were left, 164 of them on the clock nets under
+the tree's wide-wire rule. Extracted, the routed design misses setup at SS by
+84.9 ps (359 endpoints) and hold at FF by 11.8 ps (49 endpoints). Its ECO
+stage repaired both on the extracted parasitics but had to route nearly
+everything again, and it was stopped in its routing. The final stage and
+part of the sign-off run were run by hand on the routed database without the
+ECO, so the figures below marked run 09 are of that database, and no result
+comes from a whole chain. The misses stand in `signoff/pending`. The run 09
+record gives the causes and what was changed for the next run: the wide-wire
+rule now starts at M5 (commit 1124730), the trunk buffers no longer share
+their nets' names (bf6d507), and each global-route repair round ends with a
+whole route (a3e3313). Run 10, with the RTL fixes of 3462f25, has reached
+global routing.
 
 A whole `make signoff` still takes more than a working day's five hours:
-run 09 needed 62 minutes to reach detailed routing, and the router took
-more than 3 h 37 min at 14 threads (eleven passes, not finished).
+run 09 needed 62 minutes to reach detailed routing, 2 h 54 min for eight
+router passes at 14 threads, and its ECO stage's routing more than 1 h 30
+min before it was stopped.
 
 The outline is frozen: the die is 297.00 x 148.50 um and the core 288.36 x
 144.18 um, set as fixed figures by the floorplan. Later RTL changes need a
@@ -48,23 +46,23 @@ reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS with OCV | 1.0 GHz, slack >= 0 | -212.0 ps WNS, -22.6 ns TNS extracted (run 06); -4.7 ps, TNS -12.6 ps after global routing and repair (run 09) | run 06; run 09 |
+| core clock at SS with OCV | 1.0 GHz, slack >= 0 | -84.9 ps WNS, -6.9 ns TNS, 359 endpoints, routed and extracted before the ECO stage | run 09, sign-off slack item |
 | ring clock | 200 MHz | met | run 06 |
-| hold at FF | >= 0 | -14.0 ps extracted (run 06); +2.7 ps after global routing (run 09) | run 06; run 09 |
+| hold at FF | >= 0 | -11.8 ps, 49 endpoints, routed and extracted before the ECO stage | run 09, sign-off slack item |
 | throughput | 1,980 hits per 1,000 cycles | 2,000 | bench `workload`, commit 25ff411 |
 | hit latency rx / tx | at most 10 cycles | 5 / 5 in `workload`, worst 10 / 9 in `latency`, on the RTL | bench, commit 882f4a8 |
 | races | no stale translation | the `race` run passes and reaches every race (fill in flight 22, allocation 5, purge after the fill stations 6, resume during a drain 11); a copy with a rule broken fails it | `make bench-races bench-race-cases`, commit 882f4a8 |
-| size | about 50,000 cells | 68,259 synthesized with the RTL's 200 gates, 75,552 after global routing (run 09) | run 09 |
-| SLVT share | at most 35% | 8.5% after global routing | run 09, `make check-targets` |
+| size | about 50,000 cells | 68,259 synthesized with the RTL's 200 gates, 75,082 routed (run 09); 68,394 synthesized (run 10) | run 09; run 10 |
+| SLVT share | at most 35% | 8.5% routed | run 09, `make check-targets` |
 | outline | twice as wide as tall, 54% | core 288.36 x 144.18 um at 53.6%, die 297.00 x 148.50 um | run 09, `make check-targets` |
 | scan | full scan, 9 chains | 13,626 scan flops, 8 chains of 1,686 to 1,687 and one of 132; every chain shifts on run 06's final netlist | run 08 (floorplan check); run 06, `make check-scan` |
-| insertion delay at SS / FF | at most 350 ps | 390.7 / 289.5 ps extracted (run 06); 282.7 / 194.4 ps on placement estimates (run 09) | run 06; run 09, `make check-targets` |
-| skew at SS / FF | at most 80 ps | 121.7 / 91.0 ps extracted (run 06); 54.5 / 39.9 ps on placement estimates (run 09) | run 06; run 09, `make check-targets` |
+| insertion delay at SS / FF | at most 350 ps | 268.7 / 196.2 ps extracted | run 09, `make check-targets` |
+| skew at SS / FF | at most 80 ps | 69.6 / 60.2 ps extracted | run 09, `make check-targets` |
 | global route overflow | none | 0 | run 09 |
-| detailed routing | clean | 0 router violations after nine passes in 3 h 48 min at 8 threads (run 06); 132 violations after eleven passes in 3 h 37 min at 14 threads, stopped unfinished (run 09) | run 06; run 09 |
+| detailed routing | clean | 0 router violations after nine passes in 3 h 48 min at 8 threads (run 06); 168 violations after eight passes in 2 h 54 min at 14 threads (run 09) | run 06; run 09 |
 | DRC, LVS | clean | pass on run 06's routing with the final views written before extraction | run 06, final stage of commit b74989b |
-| static IR drop | 2% per rail | 4.99% / 5.11% (run 06, sign-off); 1.75% / 1.83% at placement with the macro grids (run 08, `make check-ir`) | run 06; run 08 |
-| bus plan | stations and layers | 29 of 33 buses pass; 4 put 11 to 14% of their wire above the plan's layers | run 06, `make check-bus-plan` |
+| static IR drop | 2% per rail | 2.16% / 1.85% on the routed database (`make check-ir`); the sign-off tool's IR item could not read run 09's netlist | run 09 |
+| bus plan | stations and layers | 30 of 33 buses pass; two put 12% and 24% of their wire above the plan's layers, and one has 516 capture bits against 492 planned | run 09, `make check-bus-plan` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 06 (slack, electrical, clocks, ir); the present design has not been through a whole sign-off run | run 06, `runs/signoff.csv` |
 
 ## Layout
@@ -125,8 +123,8 @@ bench-race-cases` shows it failing on a copy with a race rule broken; `make
 model` runs the protocol models (under two minutes).
 
 Run times: the stages before detailed routing took 62 minutes at 8 threads
-in run 09, its detailed routing more than 3 h 37 min at 14 threads, and the sign-off
-run 42 minutes at `-j 8` in run 06. `scripts/stage_times.py` lists each
+in run 09, its detailed routing 2 h 54 min for eight passes at 14 threads,
+and the sign-off run 42 minutes at `-j 8` in run 06. `scripts/stage_times.py` lists each
 stage's wall time, CPU time and peak memory from the logs of a build made
 with `OPENROAD="/usr/bin/time -v openroad"` and `YOSYS="/usr/bin/time -v
 yosys"`. The release build runs alone with `make signoff THREADS=12`.
