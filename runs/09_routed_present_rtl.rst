@@ -567,6 +567,40 @@ Run 06's request crossbar, refill request and purge probes failures are
 gone. The table reads are a 29 um bus, so a few stubs on M5 make a quarter
 of its wire.
 
+Sign-off items on the routed database
+-------------------------------------
+
+``signoff run signoff/mtt.toml -D build=... --only placement,macros,grid,
+routing,antenna,power,ir,drc,lvs,parasitics,corners,slack,clocks,electrical
+-j 12`` on the final stage's output (the routed database before the ECO):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  corners      11 of 11 items passed
+   FAIL  slack        setup/func/SS -0.084886 ns, 359 of 29614 endpoints, 6.883 ns in all;
+                      hold/func/FF and hold/shift/FF -0.011759 ns, 49 endpoints
+   OPEN  electrical   slew/func/SS 416 pins over, worst _066477_/A 0.4229 ns (at most 0.32);
+                      2 pins at TT and FF
+   FAIL  lvs          3 shorts: VSS to clknet_5_13__leaf_core_clk_regs, _042517_ to
+                      clknet_0_core_clk, _043919_ to _044196_
+   FAIL  drc          rule/M4.AUX.3 and rule/M4.W.3, 2 markers each at (206.44, 97.6),
+                      in the 90 of the die's 450 windows that the deck ran on
+                      (62,636 markers in 18 rules that stock blocks break too are not judged)
+   FAIL  parasitics   core_clk_trunk_0 and core_clk_trunk_1 without parasitics
+   ERROR power, ir    the final netlist could not be read (below)
+
+The tool's slack equals the flow's own extraction to the picosecond.
+Output setup at ``cmd_ready`` now passes. The slew misses are no longer at
+clock-gate enables and scan enables, where run 06 had them. The DRC markers
+are the router's own Rect Only markers on ``clknet_4_13_0_core_clk_regs``, and
+the shorts are among its leftover violations, so all three layout failures
+come from the wide-wire rule's nets or the unfinished routing. No marker of
+a judged rule lies on the macro grids' vias or on the M6 and M7 straps in
+the windows that were read. The run took about 20 minutes for these items.
+
 The netlist name clash
 ----------------------
 
