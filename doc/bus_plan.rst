@@ -441,3 +441,10 @@ adds up the routed wire of the bus nets per layer. Wire on M1 to M3 up to 3 um
 long is pin access and is left out, and the bus fails when more than 10% of
 the rest lies on layers outside its row. A station that matches nothing, a
 database without routed wire or a row that cannot be read also fails.
+
+On run 09's routed database (commit b9d7bff, before its ECO stage), 30 of
+the 33 rows pass. The return crossbar puts 12.4% of its wire on M6 and M7,
+above its row's M2 to M5, and the table reads, a 29 um bus, put 24.1% above
+M4. Fill to the bank stations reaches 516 capture bits, against the 492 in
+its row. Those three routes and the extra capture bits have not yet been
+read for their cause, so the table still gives the placed figures above.
