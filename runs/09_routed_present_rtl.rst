@@ -590,6 +590,8 @@ routing,antenna,power,ir,drc,lvs,parasitics,corners,slack,clocks,electrical
                       in the 90 of the die's 450 windows that the deck ran on
                       (62,636 markers in 18 rules that stock blocks break too are not judged)
    FAIL  parasitics   core_clk_trunk_0 and core_clk_trunk_1 without parasitics
+   FAIL  routing      the router's own leftovers: Rect Only M2 81, M4 21; spacing M4 44,
+                      M5 5, M3 1; end-of-line keep-out M4 5, M2 3; shorts M2 2, M4 1
    ERROR power, ir    the final netlist could not be read (below)
 
 The tool's slack equals the flow's own extraction to the picosecond.
@@ -599,7 +601,7 @@ are the router's own Rect Only markers on ``clknet_4_13_0_core_clk_regs``, and
 the shorts are among its leftover violations, so all three layout failures
 come from the wide-wire rule's nets or the unfinished routing. No marker of
 a judged rule lies on the macro grids' vias or on the M6 and M7 straps in
-the windows that were read. The run took about 20 minutes for these items.
+the windows that were read. The routing item took 27 minutes, the others up to 17.
 
 The netlist name clash
 ----------------------
