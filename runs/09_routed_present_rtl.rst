@@ -580,6 +580,7 @@ routing,antenna,power,ir,drc,lvs,parasitics,corners,slack,clocks,electrical
    PASS  grid         7 of 7 items passed
    PASS  macros       15 of 15 items passed
    PASS  corners      11 of 11 items passed
+   PASS  clocks       16 of 16 items (the 17th is the run 06 pending row on clock slew, now met)
    FAIL  slack        setup/func/SS -0.084886 ns, 359 of 29614 endpoints, 6.883 ns in all;
                       hold/func/FF and hold/shift/FF -0.011759 ns, 49 endpoints
    OPEN  electrical   slew/func/SS 416 pins over, worst _066477_/A 0.4229 ns (at most 0.32);
@@ -601,7 +602,7 @@ are the router's own Rect Only markers on ``clknet_4_13_0_core_clk_regs``, and
 the shorts are among its leftover violations, so all three layout failures
 come from the wide-wire rule's nets or the unfinished routing. No marker of
 a judged rule lies on the macro grids' vias or on the M6 and M7 straps in
-the windows that were read. The routing item took 27 minutes, the others up to 17.
+the windows that were read. The routing item took 27 minutes and the clocks item 31, the others up to 17. Clock slew, which run 06 missed at TT on gated registers, now passes, so its pending row is removed.
 
 The netlist name clash
 ----------------------

@@ -63,7 +63,7 @@ reason from a report, a review or a failing test.
 | DRC, LVS | clean | DRC: 4 markers of judged rules in 90 of 450 windows, the router's own leftover markers on a wide clock net; LVS: 3 shorts left by the router | run 09 before its ECO stage, sign-off drc and lvs items |
 | static IR drop | 2% per rail | 2.16% / 1.85% on the routed database (`make check-ir`); the sign-off tool's IR item could not read run 09's netlist | run 09 |
 | bus plan | stations and layers | 30 of 33 buses pass; two put 12% and 24% of their wire above the plan's layers, and one has 516 capture bits against 492 planned | run 09, `make check-bus-plan` |
-| sign-off | SIGNOFF PASS | not run whole on the present design; on run 09's routed database before its ECO, placement, grid, macros and corners pass, and slack, electrical, routing, LVS, DRC and parasitics fail, while power and IR could not read the netlist | run 09, `signoff run --only` |
+| sign-off | SIGNOFF PASS | not run whole on the present design; on run 09's routed database before its ECO, placement, grid, macros, corners and clocks pass, and slack, electrical, routing, LVS, DRC and parasitics fail, while power and IR could not read the netlist | run 09, `signoff run --only` |
 
 ## Layout
 
