@@ -657,8 +657,14 @@ some signal nets routes of five to ten times their pin span: net
 ``_025957_`` (37.7 um between its pins) got 413.8 um of route guides and
 47.5 fF, against 6.5 fF estimated from placement, and 585 nets carry guides
 more than four times their span (524 on run 09's database, whose longest is
-261 um). The cause is not found yet, and run 10 will be routed only after it
-is.
+261 um). A whole route from scratch of the same placement (probe, 4
+threads) gave -17.6 ps, TNS -76.5 ps, +2.7 ps of hold, no overflow in its
+final congestion table, and 7.1 fF on ``_025957_``. Since commit a3e3313
+each repair round ends with such a route. Run 10 was started again from the
+tree stage on that commit. Its first round read -108.0 ps after the whole
+route (against -83.8 ps after the incremental one before), and it was
+stopped in the second round at the end of the day, so the change is not yet
+shown on a finished stage. Why the incremental route detours is not found.
 
 Not run or not checked
 ----------------------
