@@ -273,7 +273,7 @@ had taken the count only from 132 to 129 in 7 minutes.
 
 The router keeps no state between starts, so detailed routing was started
 again from its beginning at 23:02, on b9d7bff with two later ECO-stage
-commits picked onto it (8f35927 and 7a3820c, which change only
+commits picked onto it (8f35927 and b8e14dc, which change only
 ``flow/eco.tcl`` and the ECO stage's key in ``flow/flow.mk``), and with
 ``MTT_ROUTE_ITERATIONS=8``. The bound was set because the tail had stopped
 converging, and it is part of the stage's key, so a run without it routes

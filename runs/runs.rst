@@ -99,7 +99,7 @@ taps and macros.
      - 24,890
      - ``08_gates_grid_tree.rst``
    * - 09
-     - b9d7bff (RTL 7858d4d); 8f35927 and 7a3820c picked for the ECO stage
+     - b9d7bff (RTL 7858d4d); 8f35927 and b8e14dc picked for the ECO stage
      - routed in eight passes and extracted; ECO stopped in its routing; final
        stage and part of the sign-off run on the routed database without it
      - -67.0 placed, -27.3 after the tree, -4.7 after global routing and
