@@ -139,8 +139,11 @@ puts "eco: [swap_for_hold 25] cells swapped to a slower threshold for hold"
 report_worst "after the hold swap"
 
 # slew and hold by buffers, which need routing
-# Only what the swaps left gets a buffer. The parasitics here are extracted, so hold needs no
-# margin beyond the constraints' own uncertainty. MTT_ECO may name a script of further edits.
+# Only what the swaps left gets a buffer. The parasitics here are extracted, but the new cells'
+# nets are estimated from global routes until the router has drawn them, and in run 10 hold
+# read +0.1 ps here and -0.07 ps on the final database. Hold keeps 2 ps of margin against that.
+# MTT_ECO may name a script of further edits.
+set eco_hold_margin 2
 step "slew and hold"
 # The buffers and resized cells need an incremental global route. It starts only after the
 # swaps, because it takes the wires off the nets of every cell whose master changes inside it
@@ -148,7 +151,7 @@ step "slew and hold"
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 0
+repair_hold -hold_margin $eco_hold_margin
 if {[info exists ::env(MTT_ECO)] && $::env(MTT_ECO) ne ""} {
   source $::env(MTT_ECO)
 }
@@ -198,18 +201,9 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route"
 
-# M1 spacing of the clock rules
-# No clock wire runs on M1, but the tree's rules ask 36 and 72 nm of spacing there. Read back
-# from the routed database, every clock buffer's own pin shapes then broke them: 1,253 of the
-# 2,768 markers left by run 10's first ECO route, which the router could not mend and routed
-# around for twenty passes. The ECO gives M1 the layer's own spacing in every rule.
-set m1 [[[ord::get_db] getTech] findLayer M1]
-foreach rule [$block getNonDefaultRules] {
-  set layer_rule [$rule getLayerRule $m1]
-  if {$layer_rule ne "NULL"} {
-    $layer_rule setSpacing [$m1 getSpacing]
-  }
-}
+# M1 spacing of the clock rules (see clock_rules_m1_spacing); the tree stage already does it,
+# and databases built before it did are mended here.
+clock_rules_m1_spacing
 
 # routing and fill
 # With no cell new or moved, every wire still stands, and the router does not run.

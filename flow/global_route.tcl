@@ -43,7 +43,7 @@ foreach round {1 2} {
   step "repair, round $round"
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_passes 3 -skip_last_gasp
-  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 20
+  repair_hold -hold_margin $::hold_margin -max_buffer_percent 20
   detailed_placement
   # Run 09's second round left one gcell over capacity by one track, and the incremental
   # router stops on any overflow, so it is allowed here and reported.

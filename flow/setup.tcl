@@ -52,18 +52,48 @@ proc read_libraries {} {
 }
 
 # cells kept from synthesis and repair
-# The smallest drives crowd the pins, and plain flops have no scan twin. The HB delay cells
-# stay free because they make the cheapest hold buffers at the SRAM inputs.
+# The smallest drives crowd the pins, and plain flops have no scan twin. The HB delay cells are
+# kept for hold repair alone (repair_hold), where they make the cheapest hold buffers at the
+# SRAM inputs. Free to every repair, global-route repair in run 10 took an HB1xp67 as a slew
+# buffer on a 65 um net to four BUFx2, which then missed the slew limit at 13 pins and the
+# capacitance limit at its own output on the final database.
 proc set_dont_use_cells {} {
   set barred {}
   foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL* ICG* DFFASRHQN*} {
     foreach cell [get_lib_cells -quiet */$pattern] {
-      if {![string match HB* [get_name $cell]]} {
-        lappend barred $cell
-      }
+      lappend barred $cell
     }
   }
   set_dont_use $barred
+}
+
+proc delay_cells {} {
+  return [get_lib_cells */HB*]
+}
+
+# hold repair, the one repair that may use the delay cells
+proc repair_hold {args} {
+  unset_dont_use [delay_cells]
+  set status [catch {repair_timing -hold {*}$args} message]
+  set_dont_use [delay_cells]
+  if {$status} {
+    error $message
+  }
+}
+
+# M1 spacing of the clock rules
+# No clock wire runs on M1, but the tree's rules asked 36 and 72 nm of spacing there. Read back
+# from the routed database, every clock buffer's own pin shapes then broke them: 1,253 of the
+# 2,768 markers left by run 10's first ECO route, which the router could not mend and routed
+# around for twenty passes. Every rule gives M1 the layer's own spacing.
+proc clock_rules_m1_spacing {} {
+  set m1 [[[ord::get_db] getTech] findLayer M1]
+  foreach rule [[ord::get_db_block] getNonDefaultRules] {
+    set layer_rule [$rule getLayerRule $m1]
+    if {$layer_rule ne "NULL"} {
+      $layer_rule setSpacing [$m1 getSpacing]
+    }
+  }
 }
 
 # wire parasitics before extraction
