@@ -31,36 +31,50 @@ proc split_clock_gates {max_sinks max_span} {
         set net [[$gate findITerm GCLK] getNet]
         set first 0
       } else {
-        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split_[incr copies]]
-        foreach pin {CLK ENA SE} {
-          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block [$copy getName]_gclk]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        foreach sink $group {
-          set iterm [lindex $sink 2]
-          $iterm disconnect
-          $iterm connect $net
-        }
-      }
-      set sum_x 0
-      set sum_y 0
-      foreach sink $group {
-        incr sum_x [lindex $sink 0]
-        incr sum_y [lindex $sink 1]
+        lassign [copy_for_group $gate {CLK ENA SE} GCLK [$gate getName]_split_[incr copies] _gclk \
+          $group] copy net
       }
       # ICGx2 at least, because an ICGx1 took 69 ps to reach three registers 28 um away
       set load [llength $group]
       set size [expr {min(5, 2 + $load / 6)}]
       $copy swapMaster [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_SL]
-      $copy setLocation [expr {$sum_x / $load}] [expr {$sum_y / $load}]
-      $copy setPlacementStatus PLACED
+      place_at_centre $copy $group
       lappend gated_nets $net
     }
   }
   puts "clock gates: [llength $gates] gates, $copies copies added"
   return $gated_nets
+}
+
+# A copy of inst named name, with its input pins on the same nets as inst's, driving from its
+# output pin a new clock net (name and suffix) that takes over the group's sinks
+proc copy_for_group {inst inputs output name suffix group} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach pin $inputs {
+    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block $name$suffix]
+  $net setSigType CLOCK
+  [$copy findITerm $output] connect $net
+  foreach sink $group {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [list $copy $net]
+}
+
+# an instance placed at the mean of a group of {x y iterm}
+proc place_at_centre {inst group} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    incr sum_x [lindex $sink 0]
+    incr sum_y [lindex $sink 1]
+  }
+  $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $inst setPlacementStatus PLACED
 }
 
 # groups of {x y iterm} by halving at the median of the longer side
@@ -77,6 +91,52 @@ proc split_group {sinks max_sinks span} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $span] \
     [split_group [lrange $sorted $half end] $max_sinks $span]]
+}
+
+# Register leaves of one clock, split by place
+# Each leaf buffer of the named clock's register tree whose registers spread wider than
+# max_span um, or number more than max_sinks, keeps the first group, moved to its centre, and
+# every further group gets a copy of the buffer at its centre, on the same input net. The
+# groups come from the same halving as the gates.
+proc split_register_leaves {clock max_sinks max_span} {
+  set block [ord::get_db_block]
+  set span [expr {int($max_span * [$block getDbUnitsPerMicron])}]
+  set leaves 0
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_${clock}_regs [$net getName]]} continue
+    set driver ""
+    set sinks {}
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+          set registers_only 0
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {!$registers_only || $driver eq "" || ![llength $sinks]
+        || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set groups [split_group $sinks $max_sinks $span]
+    if {[llength $groups] < 2} continue
+    incr leaves
+    set first 1
+    foreach group $groups {
+      if {$first} {
+        set copy $driver
+        set first 0
+      } else {
+        set copy [lindex [copy_for_group $driver A Y [$driver getName]_split_[incr copies] _net $group] 0]
+      }
+      place_at_centre $copy $group
+    }
+  }
+  puts "clock leaves: $clock, $leaves leaves split, $copies copies added"
+  return $copies
 }
 
 # Enable trees

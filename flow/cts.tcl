@@ -191,6 +191,18 @@ while {[llength $frontier]} {
 }
 puts "cts: core_clk trunk of [llength $trunk] $trunk_master, [llength $chain] repeaters replaced, $wide tree nets widened"
 
+# ring_clk leaves
+# The ring clock has 83 registers on its tree's leaves, along the ring's ports, and the tree
+# builder gave them eight leaves of 6 to 18 registers spread over up to 90 um, wired mostly on M3 (one of 54 um
+# had 37 um on M3). On run 11's routed database their worst clock pins had 22 to 44 ps of slew
+# at SS on the flow's extraction, and in run 10 eight ring clock pins missed the
+# specification's 60 ps at TT in sign-off (62.9 ps at ring.ring_out_data[30], whose leaf read
+# 41.9 ps in run 11). Ring leaves are split to at most 8 registers within 20 um, each group
+# under a copy of its leaf buffer on the same input net (on run 11's tree database: 8 leaves,
+# 20 copies). A copy with fewer loads is clocked a few ps early, which the ring clock's own
+# paths, at 5 ns, and hold repair absorb; the core clock's leaves stay as built and balanced.
+split_register_leaves ring_clk 8 20
+
 # SRAM clocks
 # Each SRAM gets a branch of its own: a small twin of the buffer above the nearest register
 # leaf, beside it and on the same input net, drives the wire to a leaf buffer at the SRAM.
