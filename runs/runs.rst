@@ -126,3 +126,18 @@ taps and macros.
        judged DRC rules
      - 24,528
      - ``10_extraction_margins.rst``
+   * - 11
+     - 58687a1
+     - ECO stage's route (stopped on DRT-1231 after five passes and started
+       again); no final database, no sign-off run
+     - -50.1 placed, -21.9 after the tree, +4.3 after global routing and
+       repair, -29.3 extracted, +0.5 after the ECO's swaps and repair
+     - -2,470 placed, -1,164 after the tree, 0 after global routing, -302
+       extracted
+     - +4.0 (FF, after global routing), -10.7 (FF, extracted), +2.0 (FF,
+       after the ECO's repair, before its route)
+     - 0
+     - 0 after eight router passes (34,878 after the first); 36 in the
+       ECO's route when it stopped
+     - 24,843
+     - ``11_delay_cells_and_ring_leaves.rst``

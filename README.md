@@ -30,6 +30,14 @@ and capacitance on one net that a delay cell drives, clock slew at TT on the
 ring clock's leaves (62.9 ps against 60), and the ECO route's 16 leftover
 markers with one short. The run 10 record gives the causes.
 
+Run 11 (commit 58687a1) bars the delay cells from every repair but hold
+repair, gives the tree's rules M1's own spacing from the tree stage on, and
+keeps 2 ps of hold margin in the ECO stage. It was routed with no router
+violation, but its ECO stage's route stopped on DRT-1231 after five passes
+(36 markers left) and started again, and the run gave no sign-off verdict
+(run 11 record). Commit 1852101 then splits the ring clock's leaves against
+the clock slew miss; it has not been routed. The table below is run 10's.
+
 The outline is frozen: the die is 297.00 x 148.50 um and the core 288.36 x
 144.18 um, set as fixed figures by the floorplan. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -115,7 +123,10 @@ model` runs the protocol models (under two minutes).
 Run times in run 10: 17 minutes from synthesis through the tree stage at 8
 threads, 37 minutes of global routing, 46 minutes of detailed routing at 14
 threads, 35 minutes for the ECO stage, about 7 for the final stage, GDS and
-views, and 17 for the sign-off run at `-j 12`. `scripts/stage_times.py` lists each
+views, and 17 for the sign-off run at `-j 12`. On the machine of run 11
+(2.0 GHz Xeon) the same stages took 27 minutes through the tree stage, 57 of
+global routing and 2 h 4 min of detailed routing, at 2.7 times run 10's CPU
+time. `scripts/stage_times.py` lists each
 stage's wall time, CPU time and peak memory from the logs of a build made
 with `OPENROAD="/usr/bin/time -v openroad"` and `YOSYS="/usr/bin/time -v
 yosys"`. The release build runs alone with `make -j 4 signoff THREADS=12`, so that the view sessions run side by side.
