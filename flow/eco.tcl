@@ -208,6 +208,9 @@ clock_rules_m1_spacing
 # routing and fill
 # With no cell new or moved, every wire still stands, and the router does not run.
 if {$touched} {
+  # The database before the route, kept so that the route alone can be tried again by hand: in
+  # run 11 the route stopped on DRT-1231 in its sixth pass and had to start again from the first.
+  write_db $build/5_2_eco.preroute.odb
   step "detailed route"
   # MTT_ROUTE_ITERATIONS, when set, bounds these passes as it does the detailed route stage's.
   set iterations 16
