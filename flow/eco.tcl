@@ -219,9 +219,13 @@ if {$touched} {
   }
   # The router can stop on a pin without an access point (DRT-1231), on a net that the repair
   # did not touch. Those nets lose their wires too, and the route starts again.
+  # Each pass writes its markers (5_2_eco.drc.rpt-N.rpt), so that a route that stops still
+  # leaves where its last pass left them. On run 11's database the route stopped at the same
+  # pin in its first stubborn-tiles pass, both with the 155 nets of the repair and with 1,458
+  # nets around them rerouted too.
   for {set attempt 1} {1} {incr attempt} {
     set failed [catch {tee -variable route_log [list detailed_route -output_drc $reports/5_2_eco.drc.rpt \
-      -droute_end_iter $iterations -verbose 1]} message]
+      -drc_report_iter_step 1 -droute_end_iter $iterations -verbose 1]} message]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
