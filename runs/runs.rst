@@ -141,3 +141,16 @@ taps and macros.
        ECO's route when it stopped
      - 24,843
      - ``11_delay_cells_and_ring_leaves.rst``
+   * - 12
+     - c857b35, ECO stage 661e2a5
+     - ECO stage's route (not finished); detailed routing restarted once
+       after an out-of-memory stop; no final database, no sign-off run
+     - -21.9 after the tree, -7.5 after global routing and repair, -79.4
+       extracted, -0.8 after the ECO's swaps and repair
+     - -1,164 after the tree, -11.7 after global routing, -353 extracted
+     - +3.0 (FF, after global routing), -5.4 (FF, extracted), +2.0 (FF,
+       after the ECO's repair, before its route)
+     - 0
+     - 0 after eight router passes (34,055 after the first)
+     - 24,850 (after global routing)
+     - ``12_ring_leaves_and_eco_route.rst``

@@ -1,0 +1,182 @@
+Run 12: ring clock leaves split; the ECO route read on run 11's database
+==========================================================================
+
+Run 12 is ``make -j 4 signoff THREADS=12 MTT_ROUTE_ITERATIONS=20`` from an
+empty build folder in a fresh clone of commit c857b35, every OpenROAD and
+Yosys session under ``/usr/bin/time -v``, started at 00:09 on the 2.0 GHz
+Xeon machine of run 11 (15 cores, 48 GB). Before its ECO stage started, the
+clone was brought to commit 661e2a5, which changes ``flow/eco.tcl`` only; no
+earlier stage's inputs changed, so the content stamps kept every finished
+stage. Against run 11 (commit 58687a1) it adds the ring clock's leaf split
+(commit 1852101) and the ECO stage's per-pass marker reports (661e2a5).
+
+Run 12 did not reach the sign-off run in this working period:
+its ECO stage's route started at 05:17 and was still in its first pass
+when the working period ended, which stops every run. The build folder holds
+the routed and extracted database, so the run can resume at the ECO stage if
+the machine keeps it. It gives no sign-off verdict; run 10 stays the latest
+whole run.
+
+Detailed routing was started twice. At 02:43, 38 minutes in, after its first
+pass (34,055 violations in 32 min, 6 h 47 min of CPU), the kernel's out-of-memory killer ended
+it: a whole-die ``drt::check_drc`` probe had been started beside it and rose
+to 15.7 GB next to the router's 34.4 GB. The router was restarted at 02:48
+with the same command; the content stamps left every earlier stage as it was.
+The router's 34 GB leave about 13 GB of the machine's 48 GB to anything that
+runs beside it.
+
+Stages
+------
+
+Figures from the stage logs (``scripts/stage_times.py``) and each stage's
+``report_stage`` lines. Synthesis to the tree stage and global routing ran
+beside the ECO route trials below, so their wall times are longer than
+run 11's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall
+     - CPU
+     - peak memory
+     - figures
+     - run 11
+   * - synthesis to the tree stage
+     - 39 min 28 s
+     - 1 h 8 min
+     - 3.0 GB
+     - after the tree -21.9 ps (TNS -1,164.1 ps), hold at FF +3.9 ps; the
+       ring clock: 8 leaves split, 20 copies added; 896 gate copies
+     - 27 min 23 s; -21.9 ps, hold +3.9 ps
+   * - global routing and repair
+     - 1 h 16 min
+     - 1 h 28 min
+     - 3.4 GB
+     - round 1: -35.6 ps after its whole route; round 2: -7.5 ps (TNS
+       -11.7 ps), hold at FF +3.0 ps; 76,205 cells, 59.8%, SLVT 9.7%; the
+       only delay cell is HB4xp67 (1,602, hold repair)
+     - 57 min 24 s; -85.3 ps after round 1, +4.3 ps after round 2
+   * - detailed routing, 14 threads (second start)
+     - 2 h 21 min 43 s
+     - 28 h 35 min
+     - 33.7 GB
+     - passes 34,055 / 7,791 / 6,839 / 278 / 21 / 15 / 15 / **0**
+     - 2 h 4 min 26 s, 25 h 30 min CPU; 34,878 / 7,969 / 7,158 / 308 / 13 /
+       5 / 5 / 0
+   * - extraction
+     - 1 min 37 s
+     - 1 min 37 s
+     - 1.3 GB
+     - extracted (ECO stage's input): setup -79.4 ps (TNS -353.1 ps), hold
+       at FF -5.4 ps (TNS -64.7 ps)
+     - setup -29.3 ps, hold -10.7 ps
+   * - ECO stage, 14 threads
+     - not finished
+     -
+     -
+     - see below
+     - not finished
+
+Setup after global routing is -7.5 ps at two endpoints (TNS -11.7 ps), where
+run 11 closed at +4.3 ps. Extracted, the worst setup path is
+``tracker.page[204]`` to ``tracker.hit_whole[5]`` at -79.4 ps (then
+``axi.beat_id[0]`` to ``tracker.fill_valid`` at -56.9 ps); these paths were
+not read further.
+
+ECO stage (run 12)
+------------------
+
+.. code-block:: text
+
+   stage 5_2_eco.in
+   setup ss: wns -79.4 ps, tns -353.1 ps
+   hold ff: wns -5.4 ps, tns -64.7 ps
+   eco: 109 cells swapped to SLVT
+   eco: ss max wns -0.8 ps after the swap
+   eco: 33 cells swapped to a slower threshold for hold
+   eco: ff min wns -1.6 ps after the hold swap
+   [INFO RSZ-0034] Found 13 slew violations.
+   [INFO RSZ-0038] Inserted 9 buffers in 13 nets.
+   [INFO RSZ-0046] Found 40 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 40 hold buffers.
+   eco: ss max wns -0.8 ps after repair
+   eco: ff min wns 2.0 ps after repair
+   eco: 53 cells new, resized or moved
+   eco: 111 nets to route
+
+The SLVT swaps end at -0.8 ps. By the stage's rule that means no failing path
+had a cell left to swap (the room of 30% SLVT was far from reached), and the
+ECO stage has no other setup repair, so this run would miss setup at SS by
+about 0.8 ps before its route. Its route of
+111 nets had not finished its first pass when the working period ended.
+
+The ECO route on run 11's database
+----------------------------------
+
+Run 11's ECO stage was repeated on its routed database and parasitics
+(``5_route.odb``, ``5_route.spef``) up to the route, with commit c857b35's
+``flow/eco.tcl``. It gave run 11's figures again (153 SLVT swaps, +0.5 ps;
+66 hold swaps, -5.4 ps; 20 slew buffers in 18 nets and 59 hold buffers,
++2.0 ps at FF; 80 cells new or resized, 155 nets to route) and wrote
+``5_2_eco.preroute.odb`` in 8 minutes.
+
+The 80 new or resized cells were compared with the routed database: 59 hold
+buffers, 20 slew buffers and one hold buffer resized to a BUFx2; no existing
+cell moved. The flop whose pin stopped run 11's route,
+``rx_port.context_fields[246]``, lies more than 3 um from every one of them.
+
+Trial: neighbours rerouted too. The nets of every cell within 1 um of a new
+cell in its row, or over it in the rows above and below, lost their wires as
+well (signal nets of at most 16 pins with guides; clock nets kept theirs):
+1,458 nets, 1,613 to route in all, at 12 threads beside run 12's placement,
+tree and global routing stages. The passes went
+
+.. code-block:: text
+
+   ECO route, 155 nets (run 11):        741 / 59 / 43 / 36 / 36, then DRT-1231
+   ECO route, 1,613 nets (this trial): 7,982 / 466 / 242 / 60 / 42 / 42, then DRT-1231
+
+and the first stubborn-tiles pass stopped on the same pin,
+``rx_port.context_fields\[246\]$_DFF_P_/SI``. Both routes kept 6 Rect Only and
+2 Min Width markers on M6 from their first pass to their last, and both
+stalled with 10 to 11 M2 spacing markers. The neighbours did not help, and
+the change was not kept.
+
+Reading of the router's public source (not checked against the installed
+build's own source): a worker adds a pin's access points only where they lie
+inside its route box, and raises DRT-1231 when none does. Stubborn-tile boxes
+are built around the markers that are left, so a box whose edge crosses that
+flop's pin stops the route whatever else is routed. That fits a stop at the
+same pin in both trials, and only in the stubborn-tiles pass. The ECO stage
+now writes the markers of every pass (``5_2_eco.drc.rpt-N.rpt``), so that a
+route that stops still shows where the stalled markers are.
+
+Hold on run 11's extracted database
+-----------------------------------
+
+A probe on run 11's routed database with its SPEF found 71 endpoints under 0
+at FF before the ECO stage: 31 at the key table SRAMs' write data (20 on
+``sram_clock_0``, 11 on ``sram_clock_1``), 19 at the AXI write-data and
+control registers on leaves 31 and 35 to 38, and single endpoints elsewhere.
+The worst (-10.7 ps, ``tracker.event_pd[8]`` to ``axi.axi_wdata[120]``) has
+one gate of data path; its capture clock arrives at 241.2 ps against 193.3 ps
+at launch. The capture branch goes through ``clkbuf_5_8_0_core_clk_regs`` at
+(64.9, 101.8) um, whose six sinks lie 15 to 40 um to its north (y 117.3
+to 141.3 um, x 33.2 to 58.9 um), in a 36.1 ps stage, and then ``clkbuf_leaf_31_core_clk_regs``
+(35.2 ps) at the north edge. Global routing's estimates had these paths at
++3 ps or more, so the clock branches to the north-edge AXI registers are
+slower extracted than estimated.
+
+The routed database's guides show where the clock wires went. The branch nets
+(``clknet_3_2_0_core_clk_regs`` and the like) carry the trunk rule and have
+their guides on M4 to M7 above their pins, as ``set_routing_layers -clock
+M4-M7`` asks. The leaf nets carry no rule, and the global router gave them
+guides on M1 to M3 only (``clknet_leaf_31_core_clk_regs``: 21 guide boxes on
+M1, 34 on M2, 18 on M3, none above); the clock layer range held only above
+the leaves. Leaf wires therefore share M2 and M3 with the densest signal
+wiring, which the estimates model without coupling. That fits run 11's ring
+clock leaves (mostly on M3) and these hold misses; it was read on guides and
+on the two reports above, and no run has tested a change to it. A tree that keeps those branches short, or
+hold repair at global routing with that skew allowed for, would leave the
+ECO stage fewer hold buffers to route; neither was run.

@@ -35,8 +35,17 @@ repair, gives the tree's rules M1's own spacing from the tree stage on, and
 keeps 2 ps of hold margin in the ECO stage. It was routed with no router
 violation, but its ECO stage's route stopped on DRT-1231 after five passes
 (36 markers left) and started again, and the run gave no sign-off verdict
-(run 11 record). Commit 1852101 then splits the ring clock's leaves against
-the clock slew miss; it has not been routed. The table below is run 10's.
+(run 11 record). Run 12 (commit c857b35, ECO stage of 661e2a5) adds the ring
+clock's leaf split (8 leaves split, 20 copies). It routed with no router
+violation; extracted, setup read -79.4 ps and hold at FF -5.4 ps, and the ECO
+stage's swaps and repair left setup at -0.8 ps and hold at +2.0 ps before its
+route, which had not finished when this was written, so run 12 has no
+sign-off verdict either (run 12 record). The same record reads the
+ECO route on run 11's database: rerouting the 1,458 nets around the new cells
+as well did not help (42 markers left against 36), and the route stopped on
+DRT-1231 at the same pin; and it traces run 11's extracted hold misses to
+slow clock branches to the north-edge AXI registers and the key table SRAMs,
+with the leaf clock nets routed on M1 to M3. The table below is run 10's.
 
 The outline is frozen: the die is 297.00 x 148.50 um and the core 288.36 x
 144.18 um, set as fixed figures by the floorplan. Later RTL changes need a
@@ -126,7 +135,8 @@ threads, 35 minutes for the ECO stage, about 7 for the final stage, GDS and
 views, and 17 for the sign-off run at `-j 12`. On the machine of run 11
 (2.0 GHz Xeon) the same stages took 27 minutes through the tree stage, 57 of
 global routing and 2 h 4 min of detailed routing, at 2.7 times run 10's CPU
-time. `scripts/stage_times.py` lists each
+time; run 12 there took 39 minutes through the tree stage and 1 h 16 min of
+global routing beside other work. `scripts/stage_times.py` lists each
 stage's wall time, CPU time and peak memory from the logs of a build made
 with `OPENROAD="/usr/bin/time -v openroad"` and `YOSYS="/usr/bin/time -v
 yosys"`. The release build runs alone with `make -j 4 signoff THREADS=12`, so that the view sessions run side by side.
