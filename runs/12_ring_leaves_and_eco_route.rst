@@ -11,8 +11,9 @@ stage. Against run 11 (commit 58687a1) it adds the ring clock's leaf split
 (commit 1852101) and the ECO stage's per-pass marker reports (661e2a5).
 
 Run 12 did not reach the sign-off run in this working period:
-its ECO stage's route started at 05:17 and was still in its first pass
-when the working period ended, which stops every run. The build folder holds
+its ECO stage's route started at 05:17, ended its first pass with 845
+violations at 05:40 (in 21 min 50 s) and was in its second when the working
+period ended, which stops every run. The build folder holds
 the routed and extracted database, so the run can resume at the ECO stage if
 the machine keeps it. It gives no sign-off verdict; run 10 stays the latest
 whole run.
@@ -109,7 +110,9 @@ The SLVT swaps end at -0.8 ps. By the stage's rule that means no failing path
 had a cell left to swap (the room of 30% SLVT was far from reached), and the
 ECO stage has no other setup repair, so this run would miss setup at SS by
 about 0.8 ps before its route. Its route of
-111 nets had not finished its first pass when the working period ended.
+111 nets ended its first pass with 845 violations (no Rect Only or Min Width
+marker on M6, unlike run 11's) and was in its second pass when the working
+period ended.
 
 The ECO route on run 11's database
 ----------------------------------
