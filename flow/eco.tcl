@@ -10,10 +10,21 @@ foreach scene {ss ff} {
 }
 report_stage 5_2_eco.in
 
+# A cell's threshold-voltage twins share one layout, so a cell keeps its wires as long as its
+# master stays a twin of the one it had (vt_base), its width and its place.
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation]]
+  set master [$inst getMaster]
+  dict set before [$inst getName] [list [$master getWidth] [$inst getLocation] [vt_base [$master getName]]]
+}
+proc layout_of {inst} {
+  set master [$inst getMaster]
+  return [list [$master getWidth] [$inst getLocation] [vt_base [$master getName]]]
 }
 
 # setup by threshold voltage
@@ -138,26 +149,34 @@ step "hold"
 puts "eco: [swap_for_hold 25] cells swapped to a slower threshold for hold"
 report_worst "after the hold swap"
 
-# slew and hold by buffers, which need routing
-# Only what the swaps left gets a buffer. The parasitics here are extracted, but the new cells'
+# slew and hold by buffers, setup by sizing, which need routing
+# Only what the swaps left gets a buffer or a new size. The parasitics here are extracted, but the new cells'
 # nets are estimated from global routes until the router has drawn them, and in run 10 hold
 # read +0.1 ps here and -0.07 ps on the final database. Hold keeps 2 ps of margin against that.
 # MTT_ECO may name a script of further edits.
 set eco_hold_margin 2
-step "slew and hold"
+step "slew, setup and hold"
 # The buffers and resized cells need an incremental global route. It starts only after the
 # swaps, because it takes the wires off the nets of every cell whose master changes inside it
 # (in a trial on a small routed block, the nets of 20 swapped cells lost their wires).
 remove_fillers
 global_route -start_incremental
 repair_design
+# What the swaps left of setup is repaired by sizing alone: no new buffers, no pin swaps (whose
+# new connections the wire test below would not see) and no clones. In run 12 the swaps stopped
+# at -0.8 ps with every cell on the failing paths already SLVT. Setup keeps the same 2 ps of
+# margin as hold, since the resized cells' nets are estimated until the router has drawn them.
+repair_timing -setup -setup_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal
+report_worst "after the setup repair"
 repair_hold -hold_margin $eco_hold_margin
 if {[info exists ::env(MTT_ECO)] && $::env(MTT_ECO) ne ""} {
   source $::env(MTT_ECO)
 }
 report_worst "after repair"
 
-# Cells of the same width as before stay where they are; only new and resized ones move.
+# Cells of the same width as before stay where they are; only new and wider or narrower ones
+# move.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getWidth]} {
@@ -171,11 +190,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets whose pins changed or moved lose their wires, so that the router connects them anew.
+# Nets whose pins changed or moved lose their wires, so that the router connects them anew: the
+# pins of a new cell, a moved one, or one whose master is no longer a twin of its old one.
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getWidth] [$inst getLocation]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [layout_of $inst]} continue
   incr touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
