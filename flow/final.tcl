@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/5_2_eco.odb
+load_stage $build/5_3_repair.odb
 
 # views
 # They are written ahead of extraction, which drops the router's patches. Written after it in

@@ -27,7 +27,7 @@ export MTT_PLATFORM := $(PLATFORM_DIR)
 export MTT_ROUTE_ITERATIONS
 export MTT_ECO
 
-.PHONY: synth floorplan place cts route eco final views ci-flow check-floorplan FORCE
+.PHONY: synth floorplan place cts route eco repair final views ci-flow check-floorplan FORCE
 
 synth: $(MTT_BUILD)/1_synth.v
 floorplan: $(MTT_BUILD)/2_floorplan.odb
@@ -35,6 +35,7 @@ place: $(MTT_BUILD)/3_place.odb $(MTT_BUILD)/3_place.png
 cts: $(MTT_BUILD)/4_cts.odb
 route: $(MTT_BUILD)/5_route.odb
 eco: $(MTT_BUILD)/5_2_eco.odb
+repair: $(MTT_BUILD)/5_3_repair.odb
 final: $(MTT_BUILD)/6_final.gds
 views: $(MTT_BUILD)/views/MANIFEST
 
@@ -65,7 +66,8 @@ $(eval $(call stamp,global_route,$(MTT_BUILD)/4_cts.odb $(FLOW_TCL) flow/global_
 $(eval $(call stamp,route,$(MTT_BUILD)/5_1_global_route.odb $(FLOW_TCL) flow/detail_route.tcl $(SDC),$(MTT_ROUTE_ITERATIONS)))
 $(eval $(call stamp,extract,$(MTT_BUILD)/5_route.odb $(FLOW_TCL) flow/extract.tcl $(SDC)))
 $(eval $(call stamp,eco,$(MTT_BUILD)/5_route.odb $(MTT_BUILD)/5_route.spef $(FLOW_TCL) flow/eco.tcl $(SDC) $(MTT_ECO),$(MTT_ECO) $(MTT_ROUTE_ITERATIONS)))
-$(eval $(call stamp,final,$(MTT_BUILD)/5_2_eco.odb $(FLOW_TCL) flow/final.tcl flow/gds.py $(SDC)))
+$(eval $(call stamp,repair,$(MTT_BUILD)/5_2_eco.odb $(FLOW_TCL) flow/route_repair.tcl flow/route_procs.tcl $(SDC),$(MTT_ROUTE_ITERATIONS)))
+$(eval $(call stamp,final,$(MTT_BUILD)/5_3_repair.odb $(FLOW_TCL) flow/final.tcl flow/gds.py $(SDC)))
 
 # run-time copy of the kit's Liberty, unpacked for ABC
 $(LIBS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
@@ -109,6 +111,10 @@ $(MTT_BUILD)/5_route.spef: $(STAMPS)/extract.sum | $(LIB_FILES)
 
 $(MTT_BUILD)/5_2_eco.odb: $(STAMPS)/eco.sum | $(LIB_FILES)
 	$(OPENROAD_ROUTE) flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || { tail -20 $(LOGS)/5_2_eco.log; exit 1; }
+
+# the router's last markers, routed again
+$(MTT_BUILD)/5_3_repair.odb: $(STAMPS)/repair.sum | $(LIB_FILES)
+	$(OPENROAD_ROUTE) flow/route_repair.tcl > $(LOGS)/5_3_repair.log 2>&1 || { tail -20 $(LOGS)/5_3_repair.log; exit 1; }
 
 $(MTT_BUILD)/6_final.odb: $(STAMPS)/final.sum | $(LIB_FILES)
 	$(OPENROAD_RUN) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }

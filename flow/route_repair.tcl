@@ -1,0 +1,106 @@
+# Illkirch-MTT route repair on the ECO's database: the router's last markers, routed again
+
+source flow/setup.tcl
+source flow/route_procs.tcl
+set ::clock_tree_built 1
+load_stage $build/5_2_eco.odb
+set block [ord::get_db_block]
+
+# the tree builder's rules
+# The tree builder gives its root nets a rule with twice the spacing on every layer. Its M2
+# stubs at the buffer pins then stand too close to the M2 rails: in run 12, 7 of the 19 markers
+# that the ECO's route left were M2 spacing between the ring clock's root nets (CTS_NDR_2 and
+# CTS_NDR_3) and VDD or VSS, 4 to 12 um from any cell that the ECO touched, there from the
+# route's first pass on. As the trunk's rule already does (see the tree stage), M2 to M4 take
+# the layer's own spacing; M5 to M7 keep the rule's.
+set tech [ord::get_db_tech]
+foreach rule [$block getNonDefaultRules] {
+  if {![string match CTS_NDR_* [$rule getName]]} continue
+  foreach name {M2 M3 M4} {
+    set layer [$tech findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      $layer_rule setSpacing [$layer getSpacing]
+    }
+  }
+}
+
+# nets to route again
+# Signal nets that a marker of the ECO's route names lose their wires and are routed afresh, as
+# are signal nets left without wires. Clock and supply nets keep theirs, so that the tree's
+# delays stay as extracted.
+# Without the ECO's marker report (its route ran only if it touched a cell), the markers are
+# not known and the router runs to find them.
+set eco_report $reports/5_2_eco.drc.rpt
+if {[file exists $eco_report]} {
+  lassign [marker_nets $eco_report] markers names
+} else {
+  puts "route: no marker report from the ECO's route"
+  lassign {unknown {}} markers names
+}
+set nets {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "route: no net $name"
+  }
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+    dict set nets $net 1
+  }
+}
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  dict set nets $net 1
+  incr unwired
+}
+set nets [dict keys $nets]
+puts "route: $markers markers in the ECO's route, [llength $nets] nets to route again ($unwired without wires)"
+
+# routing, a round for each stop on a pin without access point
+# Only the nets to route have guides. With no marker and no net to route, the router does not run.
+set report $reports/5_3_repair.drc.rpt
+file delete $report
+if {$markers ne "0" || [llength $nets]} {
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  reroute_nets $nets M7
+  step "detailed route"
+  set iterations 20
+  if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne ""} {
+    set iterations $::env(MTT_ROUTE_ITERATIONS)
+  }
+  for {set round 1} {1} {incr round} {
+    file delete $report
+    set pins [route_passes $iterations $report]
+    if {![llength $pins]} break
+    if {$round == 3} {
+      error "route: the route stopped on DRT-1231 in three rounds"
+    }
+    set stopped {}
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "route: no net at pin $pin"
+      }
+      dict set stopped [$iterm getNet] 1
+    }
+    foreach net [$block getNets] {
+      $net clearGuides
+    }
+    reroute_nets [dict keys $stopped] M7
+  }
+  if {![file exists $report]} {
+    error "route: the router wrote no marker report"
+  }
+  lassign [marker_nets $report] left
+  puts "route: $left router markers left"
+} else {
+  puts "route: no marker and no net to route; the router did not run"
+}
+
+global_connect
+save_db $build/5_3_repair.odb
