@@ -28,7 +28,7 @@ proc route_schedule {passes} {
 # without an access point (DRT-1231) ends the route with what the passes before it left, and
 # the pins are returned.
 proc route_passes {passes report} {
-  detailed_route -single_step_dr -output_drc $report -verbose 1
+  detailed_route -single_step_dr -output_drc $report -drc_report_iter_step 1 -verbose 1
   set pins {}
   set pass 0
   foreach row [route_schedule $passes] {
@@ -46,6 +46,36 @@ proc route_passes {passes report} {
   }
   drt::step_end
   return [lsort -unique $pins]
+}
+
+# Routes in rounds: a round that stops on DRT-1231 gives the nets at those pins new wires and
+# guides, and the next round routes them, up to three rounds. Returns the markers left.
+proc route_rounds {iterations report top_layer} {
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    file delete $report
+    set pins [route_passes $iterations $report]
+    if {![llength $pins]} break
+    if {$round == 3} {
+      error "route: the route stopped on DRT-1231 in three rounds"
+    }
+    set stopped {}
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "route: no net at pin $pin"
+      }
+      dict set stopped [$iterm getNet] 1
+    }
+    foreach net [$block getNets] {
+      $net clearGuides
+    }
+    reroute_nets [dict keys $stopped] $top_layer
+  }
+  if {![file exists $report]} {
+    error "route: the router wrote no marker report"
+  }
+  return [lindex [marker_nets $report] 0]
 }
 
 # Nets that lose their wires after a route get guides that cover their pins, one gcell wider

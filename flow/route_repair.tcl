@@ -73,30 +73,7 @@ if {$markers ne "0" || [llength $nets]} {
   if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne ""} {
     set iterations $::env(MTT_ROUTE_ITERATIONS)
   }
-  for {set round 1} {1} {incr round} {
-    file delete $report
-    set pins [route_passes $iterations $report]
-    if {![llength $pins]} break
-    if {$round == 3} {
-      error "route: the route stopped on DRT-1231 in three rounds"
-    }
-    set stopped {}
-    foreach pin $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "route: no net at pin $pin"
-      }
-      dict set stopped [$iterm getNet] 1
-    }
-    foreach net [$block getNets] {
-      $net clearGuides
-    }
-    reroute_nets [dict keys $stopped] M7
-  }
-  if {![file exists $report]} {
-    error "route: the router wrote no marker report"
-  }
-  lassign [marker_nets $report] left
+  set left [route_rounds $iterations $report M7]
   puts "route: $left router markers left"
 } else {
   puts "route: no marker and no net to route; the router did not run"
