@@ -1,4 +1,5 @@
-# Illkirch-MTT route repair on the ECO's database: the router's last markers, routed again
+# Illkirch-MTT route repair on the ECO's database: the router's last markers routed again, with
+# every net held to the LEF's rules
 
 source flow/setup.tcl
 source flow/route_procs.tcl
@@ -60,24 +61,38 @@ set nets [dict keys $nets]
 puts "route: $markers markers in the ECO's route, [llength $nets] nets to route again ($unwired without wires)"
 
 # routing, a round for each stop on a pin without access point
-# Only the nets to route have guides. With no marker and no net to route, the router does not run.
+# Only the nets to route have guides. The router runs even with none, since its first pass
+# checks the whole die by the LEF's rules (see below).
 set report $reports/5_3_repair.drc.rpt
 file delete $report
-if {$markers ne "0" || [llength $nets]} {
-  foreach net [$block getNets] {
-    $net clearGuides
+foreach net [$block getNets] {
+  $net clearGuides
+}
+reroute_nets $nets M7
+# The router's own check holds a net under a rule to that rule's spacing. In run 12 the
+# sign-off run's check, which holds every net to the LEF's spacing tables, failed 13 M5 and
+# M6 spacings between signal wires and the trunk rule's wide clock wires that the router had
+# passed. The rules come off every net for the route, so that the router judges as the
+# sign-off does, and go back on after it.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set rules $net $rule
+    $net setNonDefaultRule NULL
   }
-  reroute_nets $nets M7
-  step "detailed route"
-  set iterations 20
-  if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne ""} {
-    set iterations $::env(MTT_ROUTE_ITERATIONS)
-  }
-  set left [route_rounds $iterations $report M7]
-  puts "route: $left router markers left"
-} else {
-  puts "route: no marker and no net to route; the router did not run"
+}
+step "detailed route"
+set iterations 20
+if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne ""} {
+  set iterations $::env(MTT_ROUTE_ITERATIONS)
+}
+set left [route_rounds $iterations $report M7]
+puts "route: $left router markers left"
+dict for {net rule} $rules {
+  $net setNonDefaultRule $rule
 }
 
 global_connect
+check_placement -verbose
 save_db $build/5_3_repair.odb
