@@ -1,6 +1,7 @@
 # Illkirch-MTT ECO on the routed database: repair on extracted parasitics, then routing again
 
 source flow/setup.tcl
+source flow/route_procs.tcl
 set ::clock_tree_built 1
 load_stage $build/5_route.odb
 
@@ -238,32 +239,14 @@ if {$touched} {
     set iterations $::env(MTT_ROUTE_ITERATIONS)
   }
   # The router can stop on a pin without an access point (DRT-1231), on a net that the repair
-  # did not touch. Those nets lose their wires too, and the route starts again.
-  # Each pass writes its markers (5_2_eco.drc.rpt-N.rpt), so that a route that stops still
-  # leaves where its last pass left them. On run 11's database the route stopped at the same
-  # pin in its first stubborn-tiles pass, both with the 155 nets of the repair and with 1,458
-  # nets around them rerouted too.
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {tee -variable route_log [list detailed_route -output_drc $reports/5_2_eco.drc.rpt \
-      -drc_report_iter_step 1 -droute_end_iter $iterations -verbose 1]} message]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
-      error "eco: detailed route failed: $message"
-    }
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        error "eco: no pin $pin"
-      }
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: wires of [$net getName] removed after DRT-1231 at $pin"
-      }
-    }
-  }
-  puts "eco: [router_violations $reports/5_2_eco.drc.rpt] router violations"
+  # did not touch: on run 11's database it stopped at the same pin in its first stubborn-tiles
+  # pass, both with the 155 nets of the repair and with 1,458 nets around them rerouted too.
+  # The route runs pass by pass (route_rounds), so that such a stop keeps the passes before it,
+  # and the nets at those pins are routed again with guides of their own; until commit
+  # 9100a0a they lost their wires with no guides to route them by. Each pass writes its
+  # markers (5_2_eco.drc.rpt-N.rpt).
+  set violations [route_rounds $iterations $reports/5_2_eco.drc.rpt M7]
+  puts "eco: $violations router violations"
 }
 write_db $build/5_2_eco.unfilled.odb
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

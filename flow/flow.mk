@@ -65,7 +65,7 @@ $(eval $(call stamp,cts,$(MTT_BUILD)/3_place.odb $(FLOW_TCL) flow/cts.tcl flow/c
 $(eval $(call stamp,global_route,$(MTT_BUILD)/4_cts.odb $(FLOW_TCL) flow/global_route.tcl $(SDC)))
 $(eval $(call stamp,route,$(MTT_BUILD)/5_1_global_route.odb $(FLOW_TCL) flow/detail_route.tcl $(SDC),$(MTT_ROUTE_ITERATIONS)))
 $(eval $(call stamp,extract,$(MTT_BUILD)/5_route.odb $(FLOW_TCL) flow/extract.tcl $(SDC)))
-$(eval $(call stamp,eco,$(MTT_BUILD)/5_route.odb $(MTT_BUILD)/5_route.spef $(FLOW_TCL) flow/eco.tcl $(SDC) $(MTT_ECO),$(MTT_ECO) $(MTT_ROUTE_ITERATIONS)))
+$(eval $(call stamp,eco,$(MTT_BUILD)/5_route.odb $(MTT_BUILD)/5_route.spef $(FLOW_TCL) flow/eco.tcl flow/route_procs.tcl $(SDC) $(MTT_ECO),$(MTT_ECO) $(MTT_ROUTE_ITERATIONS)))
 $(eval $(call stamp,repair,$(MTT_BUILD)/5_2_eco.odb $(FLOW_TCL) flow/route_repair.tcl flow/route_procs.tcl $(SDC),$(MTT_ROUTE_ITERATIONS)))
 $(eval $(call stamp,final,$(MTT_BUILD)/5_3_repair.odb $(FLOW_TCL) flow/final.tcl flow/gds.py $(SDC)))
 
