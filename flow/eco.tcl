@@ -222,9 +222,9 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route"
 
-# M1 spacing of the clock rules (see clock_rules_m1_spacing); the tree stage already does it,
-# and databases built before it did are mended here.
-clock_rules_m1_spacing
+# spacing of the clock rules on the lower layers (see clock_rules_low_spacing); the tree stage
+# already does it, and databases built before it did are mended here.
+clock_rules_low_spacing
 
 # routing and fill
 # With no cell new or moved, every wire still stands, and the router does not run.

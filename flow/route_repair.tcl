@@ -8,23 +8,9 @@ load_stage $build/5_2_eco.odb
 set block [ord::get_db_block]
 
 # the tree builder's rules
-# The tree builder gives its root nets a rule with twice the spacing on every layer. Its M2
-# stubs at the buffer pins then stand too close to the M2 rails: in run 12, 7 of the 19 markers
-# that the ECO's route left were M2 spacing between the ring clock's root nets (CTS_NDR_2 and
-# CTS_NDR_3) and VDD or VSS, 4 to 12 um from any cell that the ECO touched, there from the
-# route's first pass on. As the trunk's rule already does (see the tree stage), M2 to M4 take
-# the layer's own spacing; M5 to M7 keep the rule's.
-set tech [ord::get_db_tech]
-foreach rule [$block getNonDefaultRules] {
-  if {![string match CTS_NDR_* [$rule getName]]} continue
-  foreach name {M2 M3 M4} {
-    set layer [$tech findLayer $name]
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule ne "NULL"} {
-      $layer_rule setSpacing [$layer getSpacing]
-    }
-  }
-}
+# Databases built before the tree stage gave the tree builder's rules the layer's own spacing
+# on M2 to M4 are mended here (see clock_rules_low_spacing).
+clock_rules_low_spacing
 
 # nets to route again
 # Signal nets that a marker of the ECO's route names lose their wires and are routed afresh, as
