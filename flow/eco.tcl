@@ -151,25 +151,29 @@ puts "eco: [swap_for_hold 25] cells swapped to a slower threshold for hold"
 report_worst "after the hold swap"
 
 # slew and hold by buffers, setup by sizing, which need routing
-# Only what the swaps left gets a buffer or a new size. The parasitics here are extracted, but the new cells'
-# nets are estimated from global routes until the router has drawn them, and in run 10 hold
-# read +0.1 ps here and -0.07 ps on the final database. Hold keeps 2 ps of margin against that.
+# Only what the swaps left gets a buffer or a new size. The parasitics here are extracted, but
+# the new and resized cells' nets are estimated from global routes until the router has drawn
+# them. Hold read +0.1 ps here in run 10 and -0.07 ps at sign-off; with 2 ps of margin it read
+# +2.0 ps here in run 12 and -0.78 ps at sign-off. Hold now keeps 4 ps, setup 2 ps.
 # MTT_ECO may name a script of further edits.
-set eco_hold_margin 2
+set eco_hold_margin 4
+set eco_setup_margin 2
 step "slew, setup and hold"
 # The buffers and resized cells need an incremental global route. It starts only after the
 # swaps, because it takes the wires off the nets of every cell whose master changes inside it
 # (in a trial on a small routed block, the nets of 20 swapped cells lost their wires).
 remove_fillers
 global_route -start_incremental
-repair_design
 # What the swaps left of setup is repaired by sizing alone: no new buffers, no pin swaps (whose
 # new connections the wire test below would not see) and no clones. In run 12 the swaps stopped
-# at -0.8 ps with every cell on the failing paths already SLVT. Setup keeps the same 2 ps of
-# margin as hold, since the resized cells' nets are estimated until the router has drawn them.
-repair_timing -setup -setup_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning \
+# at -0.8 ps with every cell on the failing paths already SLVT.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal
 report_worst "after the setup repair"
+# Slew is repaired after the sizing, with 10% of margin: in run 12, where repair_design ran
+# first, the sign-off run read up to 0.342 ns at SS against 0.32 at four of the 10 loads of
+# _022585_, whose driver _068905_ the setup repair had resized (BUFx2 to BUFx3) and moved.
+repair_design -slew_margin 10
 repair_hold -hold_margin $eco_hold_margin
 if {[info exists ::env(MTT_ECO)] && $::env(MTT_ECO) ne ""} {
   source $::env(MTT_ECO)
