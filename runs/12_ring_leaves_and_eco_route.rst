@@ -10,7 +10,10 @@ earlier stage's inputs changed, so the content stamps kept every finished
 stage. Against run 11 (commit 58687a1) it adds the ring clock's leaf split
 (commit 1852101) and the ECO stage's per-pass marker reports (661e2a5).
 
-Run 12 did not reach the sign-off run in this working period:
+The ECO stage was resumed in the next working period (below), and the run
+was carried through two sign-off runs. What follows up to "ECO stage, resumed"
+is as written when the first working period ended. Run 12 did not reach the
+sign-off run in the first working period:
 its ECO stage's route started at 05:17, ended its first pass with 845
 violations at 05:40 (in 21 min 50 s) and was in its second when the working
 period ended, which stops every run. The build folder holds
@@ -183,3 +186,93 @@ clock leaves (mostly on M3) and these hold misses; it was read on guides and
 on the two reports above, and no run has tested a change to it. A tree that keeps those branches short, or
 hold repair at global routing with that skew allowed for, would leave the
 ECO stage fewer hold buffers to route; neither was run.
+
+ECO stage, resumed
+------------------
+
+The build folder was kept, and the ECO stage was started again at 06:16 with
+commit d571623's ``flow/eco.tcl`` (the clone was then moved to that commit;
+only that file differs from 661e2a5, and no earlier stage ran again). That
+commit adds setup repair by sizing after the swaps:
+
+.. code-block:: text
+
+   eco: 109 cells swapped to SLVT
+   eco: ss max wns -0.8 ps after the swap
+   eco: 33 cells swapped to a slower threshold for hold
+   [INFO RSZ-0038] Inserted 9 buffers in 13 nets.
+   [INFO RSZ-0051] Resized 3 instances: 2 up, 0 up match, 0 down, 1 VT
+   eco: ss max wns 3.8 ps after the setup repair
+   [INFO RSZ-0032] Inserted 40 hold buffers.
+   eco: ff min wns 2.0 ps after repair
+   eco: 55 cells new, resized or moved
+   eco: 121 nets to route
+   eco: 19 router violations
+
+The stage took 1 h 43 min (19 h 9 min CPU, 36.9 GB); its route's passes went
+995 / 53 / 29 / 20 / 20 / 19 and then stayed at 19 to the twentieth, with no
+DRT-1231 stop. Of the 19 markers, 7 were M2 spacing between the ring clock's
+root nets, which carry the tree builder's double-spacing rule, and the rails,
+there from the first pass on and 4 to 12 um from any touched cell; the others
+were M2 and M4 spacing and end-of-line markers at two new buffers and one pair
+of old nets.
+
+First sign-off run (commit d571623)
+-----------------------------------
+
+Final stage, views and ``signoff run --record``: SIGNOFF FAIL, 21 checks
+passed. Setup at SS passed (the final stage read +4.5 ps). Failed or open:
+routing (25 markers held to the LEF's rules: the router's 12 non-rule markers,
+and 13 M5 and M6 spacings between signal wires and the trunk rule's wide
+clock wires that the router had passed), DRC (M4.S.2, 2 markers at the M4
+end-of-line pair), hold at FF -0.78 ps at one endpoint (``scan_in[8]`` to
+``ring.ring_out_data[20]``), slew at SS (4 pins, worst 0.342 ns), and three
+pending rows with nothing left under them: the LVS short, the capacitance
+item and the ring clock's slew at TT (the leaf split fixed it).
+
+Route repair stage and second sign-off run (commit b60cfab)
+-----------------------------------------------------------
+
+Commits 9100a0a to b60cfab add a stage between the ECO and the final stage
+(``flow/route_repair.tcl``): the tree builder's rules take the layer's own
+spacing on M2 to M4, the signal nets that the ECO route's markers name are
+routed afresh over guides drawn round their pins, and the route runs pass by
+pass with every net's rule taken off, so that the router judges spacing by
+the LEF's tables. The clone was moved to b60cfab, which leaves every earlier
+stage's inputs as they were; the repair stage, final stage, views and sign-off
+ran again.
+
+.. code-block:: text
+
+   route: 19 markers in the ECO's route, 6 nets to route again (0 without wires)
+   [INFO DRT-0199]   Number of violations = 89.
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 router markers left
+
+The stage took 35 min (6 h 30 min CPU, 33.7 GB), most of it the first pass
+over the whole die. The second sign-off run gave SIGNOFF FAIL, 21 checks
+passed. Routing, DRC and LVS now pass (no marker under the routing row, no
+judged DRC marker, no short). Failed or open:
+
+- parasitics: one net, ``clknet_5_11_0_core_clk_regs``, has no or partial
+  parasitics at SS, TT and FF. It is a clock branch that the first sign-off
+  had at an M5 spacing with ``axi_rid[4]``; the route with the rules taken
+  off may have rerouted part of it. Not read further.
+- hold at FF: -2.47 ps at 3 endpoints (worst ``axi.slot_part[4]`` to
+  ``axi.event_slot[4]``).
+- slew at SS: the same 4 pins (worst 0.342 ns at ``_068919_/A``).
+  ``_068919_/A`` and ``_068906_/A`` are loads of net ``_022585_`` (10
+  loads), whose driver ``_068905_`` the ECO stage's sizing had resized from
+  BUFx2 to BUFx3 after ``repair_design`` had run.
+- four pending rows with nothing left under them (LVS short, capacitance,
+  clock slew, routing), removed from ``signoff/pending`` with this record.
+
+The own checks passed: targets (insertion 316.5 / 234.0 ps, skew 69.0 / 53.2
+ps at SS / FF, SLVT 9.9%, utilization 59.8%), bus plan 33 of 33, views,
+reset and every scan chain. Layout picture: ``runs/12_routed.png``.
+
+Commit 9ed19ef (not run) raises the ECO's hold margin to 4 ps and repairs
+slew after the sizing with 10% of margin. Commit 88ac381 (not run) gives the
+tree builder's rules the layer's own spacing on M2 to M4 from the tree stage
+on. A probe showed that ``make -n signoff`` runs the sign-off recipe, which
+calls make again; it was stopped.

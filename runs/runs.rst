@@ -142,15 +142,18 @@ taps and macros.
      - 24,843
      - ``11_delay_cells_and_ring_leaves.rst``
    * - 12
-     - c857b35, ECO stage 661e2a5
-     - ECO stage's route (not finished); detailed routing restarted once
-       after an out-of-memory stop; no final database, no sign-off run
+     - c857b35; ECO stage d571623; route repair, final and sign-off b60cfab
+     - whole ``make signoff`` across two working periods, with the route
+       repair stage added before the final stage (SIGNOFF FAIL)
      - -21.9 after the tree, -7.5 after global routing and repair, -79.4
-       extracted, -0.8 after the ECO's swaps and repair
-     - -1,164 after the tree, -11.7 after global routing, -353 extracted
+       extracted, +3.8 after the ECO's swaps and sizing, +4.5 final; setup
+       passes at sign-off
+     - -1,164 after the tree, -11.7 after global routing, -353 extracted, 0
+       at sign-off
      - +3.0 (FF, after global routing), -5.4 (FF, extracted), +2.0 (FF,
-       after the ECO's repair, before its route)
+       after the ECO's repair), -2.47 (FF, sign-off, 3 endpoints)
      - 0
-     - 0 after eight router passes (34,055 after the first)
-     - 24,850 (after global routing)
+     - 0 after eight router passes; 19 after the ECO's route; 0 after the
+       route repair stage; sign-off routing, DRC and LVS pass
+     - 24,855
      - ``12_ring_leaves_and_eco_route.rst``

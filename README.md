@@ -14,38 +14,21 @@ seen at the ports and registers, `doc/bus_plan.rst`, `doc/integration.rst`
 and `doc/design_review.rst`. `doc/protocol.rst` states the translation
 protocol as the Murphi models in `model/` check it (`make model`).
 
-![routed layout, run 10's final database](runs/10_routed.png)
+![routed layout, run 12's final database](runs/12_routed.png)
 
 ## Status
 
-Not signed off. Run 10 (RTL of commit 3462f25, flow of 3faad7f, ECO stage of
-49b90f2, final stage and sign-off on e784ebc) is the first whole `make
-signoff` of the present design: from an empty build folder through detailed
-routing, the ECO stage, the final database, the hand-off views and the
-sign-off run, in about 2 h 45 min on this machine. The sign-off run gave
-SIGNOFF FAIL with 18 checks passed. Setup at SS, DRC, IR drop, power, the
-gate-level bench, equivalence and the clock targets pass. Five misses are
-left, all in `signoff/pending`: hold at FF by 0.07 ps at one endpoint, slew
-and capacitance on one net that a delay cell drives, clock slew at TT on the
-ring clock's leaves (62.9 ps against 60), and the ECO route's 16 leftover
-markers with one short. The run 10 record gives the causes.
-
-Run 11 (commit 58687a1) bars the delay cells from every repair but hold
-repair, gives the tree's rules M1's own spacing from the tree stage on, and
-keeps 2 ps of hold margin in the ECO stage. It was routed with no router
-violation, but its ECO stage's route stopped on DRT-1231 after five passes
-(36 markers left) and started again, and the run gave no sign-off verdict
-(run 11 record). Run 12 (commit c857b35, ECO stage of 661e2a5) adds the ring
-clock's leaf split (8 leaves split, 20 copies). It routed with no router
-violation; extracted, setup read -79.4 ps and hold at FF -5.4 ps, and the ECO
-stage's swaps and repair left setup at -0.8 ps and hold at +2.0 ps before its
-route, which had not finished when this was written, so run 12 has no
-sign-off verdict either (run 12 record). The same record reads the
-ECO route on run 11's database: rerouting the 1,458 nets around the new cells
-as well did not help (42 markers left against 36), and the route stopped on
-DRT-1231 at the same pin; and it traces run 11's extracted hold misses to
-slow clock branches to the north-edge AXI registers and the key table SRAMs,
-with the leaf clock nets routed on M1 to M3. The table below is run 10's.
+Not signed off. Run 12 (commit c857b35, ECO stage of d571623, route repair,
+final stage and sign-off of b60cfab) is the latest whole `make signoff`,
+carried across two working periods in one build folder. Its sign-off run gave
+SIGNOFF FAIL with 21 checks passed: setup at SS, routing, DRC, LVS, IR drop,
+power, the gate-level bench, equivalence and the clock targets pass, and the
+ring clock's slew at TT now passes. Three misses are left, all in
+`signoff/pending`: hold at FF by 2.47 ps at three endpoints, slew at SS on
+four pins (worst 0.342 ns against 0.32), and one clock branch net with no or
+partial parasitics after the route repair stage. The run 12 record gives the
+causes and the changes made since for the next run (commits 88ac381 and
+9ed19ef, not yet run). The table below is run 10's where it names run 10.
 
 The outline is frozen: the die is 297.00 x 148.50 um and the core 288.36 x
 144.18 um, set as fixed figures by the floorplan. Later RTL changes need a
@@ -55,7 +38,7 @@ reason from a report, a review or a failing test.
 |---|---|---|---|
 | core clock at SS with OCV | 1.0 GHz, slack >= 0 | +0.5 ps WNS, TNS 0, routed, extracted, after the ECO stage | run 10, sign-off slack item |
 | ring clock | 200 MHz | met | run 06 |
-| hold at FF | >= 0 | -0.07 ps at one endpoint | run 10, sign-off slack item |
+| hold at FF | >= 0 | -2.47 ps at three endpoints | run 12, sign-off slack item |
 | throughput | 1,980 hits per 1,000 cycles | 2,000 | bench `workload`, commit 25ff411 |
 | hit latency rx / tx | at most 10 cycles | 5 / 5 in `workload`, worst 10 / 9 in `latency`, on the RTL; both runs pass on run 10's final netlist (sign-off gatesim item) | bench, commit 882f4a8; run 10 |
 | races | no stale translation | the `race` run passes and reaches every race (fill in flight 22, allocation 5, purge after the fill stations 6, resume during a drain 11); a copy with a rule broken fails it ; the `race` run passes on run 10's final netlist | `make bench-races bench-race-cases`, commit 882f4a8; run 10, sign-off gatesim item |
@@ -66,11 +49,11 @@ reason from a report, a review or a failing test.
 | insertion delay at SS / FF | at most 350 ps | 321.0 / 243.9 ps extracted | run 10, `make check-targets` |
 | skew at SS / FF | at most 80 ps | 76.4 / 64.8 ps extracted | run 10, `make check-targets` |
 | global route overflow | none | 0 | run 10 |
-| detailed routing | clean | 0 violations after eight passes in 46 min at 14 threads; 16 markers after the ECO stage's route | run 10 |
-| DRC, LVS | clean | DRC: no marker of a judged rule; LVS: one short left by the ECO route | run 10, sign-off drc and lvs items |
+| detailed routing | clean | 0 violations after eight passes; 19 after the ECO's route, 0 after the route repair stage; sign-off routing item passes | run 12 |
+| DRC, LVS | clean | DRC: no marker of a judged rule; LVS: no short | run 12, sign-off drc and lvs items |
 | static IR drop | 2% per rail | 1.67% | run 10, sign-off ir item |
 | bus plan | stations and layers | 33 of 33 buses pass on the final database against the plan, whose figures are now run 10's routes | run 10, `make check-bus-plan` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; slack (hold), electrical, clocks fail; routing and LVS open | run 10, `make signoff` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack (hold), electrical (slew), parasitics (one net) open or failing | run 12, `make signoff` |
 
 ## Layout
 
