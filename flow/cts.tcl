@@ -79,7 +79,7 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -dont_use_dummy_load
 repair_clock_nets
-clock_rules_low_spacing
+clock_rules_m1_spacing
 
 # core_clk trunk
 # The tree's root stands at the centre of its registers, about 220 um from the pin at the
@@ -139,7 +139,7 @@ foreach iterm $roots {
 # beside the grid's via stacks, which stand at every rail under each M5 strap and leave no
 # room for a wide wire's spacing. No clock wire runs on M1, but the estimate takes its width
 # ratio from the rule's first layer: three times there, because the estimate leaves out the
-# wide wire's added capacitance. M1 keeps the layer's own spacing (clock_rules_low_spacing).
+# wide wire's added capacitance. M1 keeps the layer's own spacing (clock_rules_m1_spacing).
 set ndr [$block findNonDefaultRule clock_trunk]
 if {$ndr eq "NULL"} {
   set widths {M1 0.054 M2 0.018 M3 0.018 M4 0.024 M5 0.12 M6 0.16 M7 0.16}

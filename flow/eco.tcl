@@ -226,8 +226,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route"
 
-# spacing of the clock rules on the lower layers (see clock_rules_low_spacing); the tree stage
-# already does it, and databases built before it did are mended here.
+# spacing of the clock rules on the lower layers, for the route (see clock_rules_low_spacing)
 clock_rules_low_spacing
 
 # routing and fill

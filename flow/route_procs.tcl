@@ -1,5 +1,201 @@
 # Illkirch-MTT detailed routing on a routed database, pass by pass, for the stages after the
-# detailed route stage (sourced by route_repair.tcl)
+# detailed route stage (sourced by eco.tcl and route_repair.tcl)
+
+# spacing of the clock rules on the lower layers
+# No clock wire runs on M1, but the tree's rules ask 36 and 72 nm of spacing there, which every
+# clock buffer's own pin shapes break (see clock_rules_m1_spacing in setup.tcl). The tree
+# builder's rules (CTS_NDR_*) also ask twice the spacing on every other layer. Their M2 stubs at
+# the buffer pins then stood too close to the M2 rails: in run 12, 7 of the 19 markers that the
+# ECO's route left were M2 spacing between the ring clock's root nets and VDD or VSS, there from
+# the route's first pass on. As the trunk's rule already does (see the tree stage), they take the
+# layer's own spacing on M2 to M4 too, for the routes after the detailed route stage; M5 to M7
+# keep theirs.
+proc clock_rules_low_spacing {} {
+  clock_rules_m1_spacing
+  set tech [ord::get_db_tech]
+  foreach rule [[ord::get_db_block] getNonDefaultRules] {
+    if {![string match CTS_NDR_* [$rule getName]]} continue
+    foreach name {M2 M3 M4} {
+      set layer [$tech findLayer $name]
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        $layer_rule setSpacing [$layer getSpacing]
+      }
+    }
+  }
+}
+
+# clock wires held at their drawn widths
+# The router reads a net's wires from the database at the layer's default width: its reader
+# passes over the rule that a wire's paths carry. The trunk rule's clock wires (120 nm on M5,
+# 160 nm on M6 and M7) then read as 24 and 32 nm wires, and the routes after the detailed route
+# stage laid signal wires beside them at the narrow wires' spacing: the 13 M5 and M6 spacings
+# between signal wires and the trunk's wires that run 12's first sign-off failed. With every
+# rule taken off for its route (commit b60cfab), run 12's repair stage then wrote every clock
+# net back without its rule, at the default width, and one of them lost part of its parasitics.
+# The router reads a special net's shapes at their drawn size and routes no special net. For the
+# route, each clock net under a rule that has wires becomes a special net, with its wires drawn
+# again as shapes of its own at the rule's widths; after the route the shapes go, and the net is
+# a regular net again with its wires as they were. Clock nets without wires keep their rules and
+# are routed as usual.
+proc hold_clock_wires {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getSWires]]} {
+      error "route: [$net getName] already has special wires"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign $shape kind what x1 y1 x2 y2 direction
+      if {$kind eq "via"} {
+        odb::dbSBox_create $swire $what $x1 $y1 STRIPE
+      } else {
+        # The router reads a stripe as its centre line and width, without end extensions.
+        odb::dbSBox_create $swire $what $x1 $y1 $x2 $y2 STRIPE $direction
+      }
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  puts "route: [llength $held] clock nets under rules held as special shapes at their drawn widths"
+  return $held
+}
+
+proc release_clock_wires {held} {
+  foreach net $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
+}
+
+# The shapes of a net's wires as the database draws them: {box LAYER X1 Y1 X2 Y2 DIRECTION} and
+# {via VIA X Y}. A path's width is its rule's, or else the layer's; a point without an extension
+# extends by half the width. The decoder gives no patch rectangle in Tcl, so the patches' offsets
+# are read from the wire's data (opcode 14 and its three operands), in the same order.
+proc wire_shapes {wire} {
+  set name [[$wire getNet] getName]
+  set rects {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend rects [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
+    }
+  }
+  set shapes {}
+  set used 0
+  set layer NULL
+  set rule NULL
+  set width 0
+  set point {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 {
+        set layer [$decoder getLayer]
+        set rule NULL
+        set width [$layer getWidth]
+        set point {}
+      }
+      4 - 5 {
+        if {$op == 4} {
+          lassign [$decoder getPoint] x y
+          set ext -1
+        } else {
+          lassign [$decoder getPoint_ext] x y ext
+        }
+        if {[llength $point]} {
+          lappend shapes [segment_box $name $layer $width $point [list $x $y $ext]]
+        }
+        set point [list $x $y $ext]
+      }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        if {![llength $point]} {
+          error "route: wire of $name: a via without a point"
+        }
+        lassign $point x y
+        lappend shapes [list via $via $x $y]
+        # a path can go on past its via, on the via's other layer
+        set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+        set width [$layer getWidth]
+        if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+          set width [[$rule getLayerRule $layer] getWidth]
+        }
+        set point [list $x $y -1]
+      }
+      8 {
+        if {$used >= [llength $rects] || ![llength $point]} {
+          error "route: wire of $name: a patch that the wire's data does not hold"
+        }
+        lassign [lindex $rects $used] dx1 dy1 dx2 dy2
+        incr used
+        lassign $point x y
+        lappend shapes [patch_box $name $layer [expr {$x + $dx1}] [expr {$y + $dy1}] \
+          [expr {$x + $dx2}] [expr {$y + $dy2}]]
+      }
+      9 - 10 {}
+      11 {
+        set layer_rule [$decoder getRule]
+        set rule [$layer_rule getNonDefaultRule]
+        set width [$layer_rule getWidth]
+      }
+      12 break
+      default {
+        error "route: wire of $name: decoder record $op is not read"
+      }
+    }
+  }
+  if {$used != [llength $rects]} {
+    error "route: wire of $name: $used of [llength $rects] patches read"
+  }
+  return $shapes
+}
+
+# A segment's box; the router reads a stripe of odd width off its centre line, so none is drawn.
+proc segment_box {name layer width from to} {
+  if {$width % 2} {
+    error "route: wire of $name: odd width $width on [$layer getName]"
+  }
+  set half [expr {$width / 2}]
+  lassign $from x1 y1 e1
+  lassign $to x2 y2 e2
+  if {$e1 < 0} {set e1 $half}
+  if {$e2 < 0} {set e2 $half}
+  if {$x1 == $x2 && $y1 != $y2} {
+    if {$y1 > $y2} {
+      lassign [list $x2 $y2 $e2 $x1 $y1 $e1] x1 y1 e1 x2 y2 e2
+    }
+    return [list box $layer [expr {$x1 - $half}] [expr {$y1 - $e1}] [expr {$x1 + $half}] \
+      [expr {$y2 + $e2}] $odb::dbSBox_VERTICAL]
+  }
+  if {$y1 != $y2} {
+    error "route: wire of $name: a diagonal segment on [$layer getName]"
+  }
+  if {$x1 > $x2} {
+    lassign [list $x2 $y2 $e2 $x1 $y1 $e1] x1 y1 e1 x2 y2 e2
+  }
+  return [list box $layer [expr {$x1 - $e1}] [expr {$y1 - $half}] [expr {$x2 + $e2}] \
+    [expr {$y1 + $half}] $odb::dbSBox_HORIZONTAL]
+}
+
+# A patch's box, read along the side whose width is even, the longer one if both are.
+proc patch_box {name layer x1 y1 x2 y2} {
+  set dx [expr {$x2 - $x1}]
+  set dy [expr {$y2 - $y1}]
+  if {$dy % 2 == 0 && ($dx % 2 || $dx >= $dy)} {
+    set direction $odb::dbSBox_HORIZONTAL
+  } elseif {$dx % 2 == 0} {
+    set direction $odb::dbSBox_VERTICAL
+  } else {
+    error "route: wire of $name: patch of odd size $dx by $dy on [$layer getName]"
+  }
+  return [list box $layer $x1 $y1 $x2 $y2 $direction]
+}
 
 # The router's own schedule (its strategy table), one row a pass: clip size, offset, maze
 # iterations, DRC cost, marker cost, fixed-shape cost, marker decay, rip-up mode (0 DRC,
@@ -52,6 +248,7 @@ proc route_passes {passes report} {
 # guides, and the next round routes them, up to three rounds. Returns the markers left.
 proc route_rounds {iterations report top_layer} {
   set block [ord::get_db_block]
+  set held [hold_clock_wires]
   for {set round 1} {1} {incr round} {
     file delete $report
     set pins [route_passes $iterations $report]
@@ -65,6 +262,9 @@ proc route_rounds {iterations report top_layer} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "route: no net at pin $pin"
       }
+      if {[[$iterm getNet] isSpecial]} {
+        error "route: pin $pin without access point is on special net [[$iterm getNet] getName]"
+      }
       dict set stopped [$iterm getNet] 1
     }
     foreach net [$block getNets] {
@@ -72,6 +272,7 @@ proc route_rounds {iterations report top_layer} {
     }
     reroute_nets [dict keys $stopped] $top_layer
   }
+  release_clock_wires $held
   if {![file exists $report]} {
     error "route: the router wrote no marker report"
   }

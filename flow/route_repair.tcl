@@ -1,5 +1,5 @@
 # Illkirch-MTT route repair on the ECO's database: the router's last markers routed again, with
-# every net held to the LEF's rules
+# the clock nets' wide wires seen at their drawn widths
 
 source flow/setup.tcl
 source flow/route_procs.tcl
@@ -7,9 +7,7 @@ set ::clock_tree_built 1
 load_stage $build/5_2_eco.odb
 set block [ord::get_db_block]
 
-# the tree builder's rules
-# Databases built before the tree stage gave the tree builder's rules the layer's own spacing
-# on M2 to M4 are mended here (see clock_rules_low_spacing).
+# the tree builder's rules, with the layer's own spacing on M1 to M4 (see clock_rules_low_spacing)
 clock_rules_low_spacing
 
 # nets to route again
@@ -55,19 +53,9 @@ foreach net [$block getNets] {
   $net clearGuides
 }
 reroute_nets $nets M7
-# The router's own check holds a net under a rule to that rule's spacing. In run 12 the
-# sign-off run's check, which holds every net to the LEF's spacing tables, failed 13 M5 and
-# M6 spacings between signal wires and the trunk rule's wide clock wires that the router had
-# passed. The rules come off every net for the route, so that the router judges as the
-# sign-off does, and go back on after it.
-set rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    dict set rules $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
+# The clock nets under rules keep them: route_rounds holds their wires as special shapes at
+# their drawn widths for the route (see hold_clock_wires), so that the router judges the spacing
+# of signal wires beside them as the sign-off run does.
 step "detailed route"
 set iterations 20
 if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne ""} {
@@ -75,9 +63,6 @@ if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne
 }
 set left [route_rounds $iterations $report M7]
 puts "route: $left router markers left"
-dict for {net rule} $rules {
-  $net setNonDefaultRule $rule
-}
 
 global_connect
 check_placement -verbose

@@ -81,29 +81,17 @@ proc repair_hold {args} {
   }
 }
 
-# spacing of the clock rules on the lower layers
+# M1 spacing of the clock rules
 # No clock wire runs on M1, but the tree's rules asked 36 and 72 nm of spacing there. Read back
 # from the routed database, every clock buffer's own pin shapes then broke them: 1,253 of the
 # 2,768 markers left by run 10's first ECO route, which the router could not mend and routed
 # around for twenty passes. Every rule gives M1 the layer's own spacing.
-# The tree builder's rules (CTS_NDR_*) also ask twice the spacing on every other layer. Their
-# M2 stubs at the buffer pins then stood too close to the M2 rails: in run 12, 7 of the 19
-# markers that the ECO's route left were M2 spacing between the ring clock's root nets and VDD
-# or VSS, there from the route's first pass on. As the trunk's rule already does (see the
-# tree stage), they take the layer's own spacing on M2 to M4 too; M5 to M7 keep theirs.
-proc clock_rules_low_spacing {} {
-  set tech [[ord::get_db] getTech]
+proc clock_rules_m1_spacing {} {
+  set m1 [[[ord::get_db] getTech] findLayer M1]
   foreach rule [[ord::get_db_block] getNonDefaultRules] {
-    set layers {M1}
-    if {[string match CTS_NDR_* [$rule getName]]} {
-      lappend layers M2 M3 M4
-    }
-    foreach name $layers {
-      set layer [$tech findLayer $name]
-      set layer_rule [$rule getLayerRule $layer]
-      if {$layer_rule ne "NULL"} {
-        $layer_rule setSpacing [$layer getSpacing]
-      }
+    set layer_rule [$rule getLayerRule $m1]
+    if {$layer_rule ne "NULL"} {
+      $layer_rule setSpacing [$m1 getSpacing]
     }
   }
 }
