@@ -154,9 +154,10 @@ report_worst "after the hold swap"
 # Only what the swaps left gets a buffer or a new size. The parasitics here are extracted, but
 # the new and resized cells' nets are estimated from global routes until the router has drawn
 # them. Hold read +0.1 ps here in run 10 and -0.07 ps at sign-off; with 2 ps of margin it read
-# +2.0 ps here in run 12 and -0.78 ps at sign-off. Hold now keeps 4 ps, setup 2 ps.
+# +2.0 ps here in run 12 and -0.78 ps at sign-off, 2.8 ps lost to the route. Hold now keeps
+# 5 ps, 2 of them for the route repair stage; setup keeps 2 ps.
 # MTT_ECO may name a script of further edits.
-set eco_hold_margin 4
+set eco_hold_margin 5
 set eco_setup_margin 2
 step "slew, setup and hold"
 # The buffers and resized cells need an incremental global route. It starts only after the
