@@ -165,16 +165,18 @@ step "slew, setup and hold"
 # (in a trial on a small routed block, the nets of 20 swapped cells lost their wires).
 remove_fillers
 global_route -start_incremental
+# Slew is repaired before the sizing, with 10% of margin: in run 12, with no margin, the sign-off
+# run read up to 0.342 ns at SS against 0.32 at four of the 10 loads of _022585_, whose driver
+# _068905_ the setup repair had resized (BUFx2 to BUFx3) and moved after repair_design ran. Run
+# after the sizing, repair_design stopped on RSZ-0074 (a net whose global route reached 2 of
+# its 6 pins, on run 12's extracted database at commit b74e1af).
+repair_design -slew_margin 10
 # What the swaps left of setup is repaired by sizing alone: no new buffers, no pin swaps (whose
 # new connections the wire test below would not see) and no clones. In run 12 the swaps stopped
 # at -0.8 ps with every cell on the failing paths already SLVT.
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal
 report_worst "after the setup repair"
-# Slew is repaired after the sizing, with 10% of margin: in run 12, where repair_design ran
-# first, the sign-off run read up to 0.342 ns at SS against 0.32 at four of the 10 loads of
-# _022585_, whose driver _068905_ the setup repair had resized (BUFx2 to BUFx3) and moved.
-repair_design -slew_margin 10
 repair_hold -hold_margin $eco_hold_margin
 if {[info exists ::env(MTT_ECO)] && $::env(MTT_ECO) ne ""} {
   source $::env(MTT_ECO)
