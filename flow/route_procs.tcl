@@ -37,7 +37,10 @@ proc clock_rules_low_spacing {} {
 # route, each clock net under a rule that has wires becomes a special net, with its wires drawn
 # again as shapes of its own at the rule's widths; after the route the shapes go, and the net is
 # a regular net again with its wires as they were. Clock nets without wires keep their rules and
-# are routed as usual.
+# are routed as usual. The router takes the wires off the special nets that it reads (run 13's
+# first ECO route left all 86 held nets without wires), so each held net's wires are kept as
+# records of the wire's paths and written back after the route, and the written wire must
+# decode to the same records. Returns a dict of the held nets and their records.
 proc hold_clock_wires {} {
   set held {}
   foreach net [[ord::get_db_block] getNets] {
@@ -45,6 +48,7 @@ proc hold_clock_wires {} {
     if {[llength [$net getSWires]]} {
       error "route: [$net getName] already has special wires"
     }
+    dict set held $net [wire_records [$net getWire]]
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape [wire_shapes [$net getWire]] {
       lassign $shape kind what x1 y1 x2 y2 direction
@@ -56,27 +60,73 @@ proc hold_clock_wires {} {
       }
     }
     $net setSpecial
-    lappend held $net
   }
-  puts "route: [llength $held] clock nets under rules held as special shapes at their drawn widths"
+  puts "route: [dict size $held] clock nets under rules held as special shapes at their drawn widths"
   return $held
 }
 
 proc release_clock_wires {held} {
-  foreach net $held {
+  dict for {net records} $held {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    write_wire $net $records
+    if {[wire_records [$net getWire]] ne $records} {
+      error "route: the wires of [$net getName] were not written back as they were"
+    }
   }
+  puts "route: [dict size $held] clock nets written back with their wires"
 }
 
-# The shapes of a net's wires as the database draws them: {box LAYER X1 Y1 X2 Y2 DIRECTION} and
-# {via VIA X Y}. A path's width is its rule's, or else the layer's; a point without an extension
-# extends by half the width. The decoder gives no patch rectangle in Tcl, so the patches' offsets
-# are read from the wire's data (opcode 14 and its three operands), in the same order.
-proc wire_shapes {wire} {
+# A wire as records: {path LAYER TYPE RULE}, {point X Y}, {point X Y EXT}, {via VIA},
+# {techvia VIA} and {rect DX1 DY1 DX2 DY2}, where RULE is the path's layer rule or NULL. The
+# decoder gives no patch rectangle in Tcl, so the patches' offsets are read from the wire's data
+# (opcode 14 and its three operands), in the same order. Junctions, shorts, virtual wires and
+# colours are not read: the router writes none, and a wire with one stops the stage.
+proc wire_records {wire} {
   set name [[$wire getNet] getName]
+  set rects [wire_rects $wire]
+  set records {}
+  set used 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 { lappend records [list path [$decoder getLayer] [$decoder getWireType] NULL] }
+      4 { lappend records [list point {*}[$decoder getPoint]] }
+      5 { lappend records [list point {*}[$decoder getPoint_ext]] }
+      6 { lappend records [list via [$decoder getVia]] }
+      7 { lappend records [list techvia [$decoder getTechVia]] }
+      8 {
+        if {$used >= [llength $rects]} {
+          error "route: wire of $name: a patch that the wire's data does not hold"
+        }
+        lappend records [list rect {*}[lindex $rects $used]]
+        incr used
+      }
+      9 - 10 {}
+      11 {
+        set last [lindex $records end]
+        if {[lindex $last 0] ne "path" || [lindex $last 3] ne "NULL"} {
+          error "route: wire of $name: a rule that does not follow a path"
+        }
+        lset records end 3 [$decoder getRule]
+      }
+      12 break
+      default {
+        error "route: wire of $name: decoder record $op is not read"
+      }
+    }
+  }
+  if {$used != [llength $rects]} {
+    error "route: wire of $name: $used of [llength $rects] patches read"
+  }
+  return $records
+}
+
+proc wire_rects {wire} {
   set rects {}
   set length [$wire length]
   for {set i 0} {$i < $length} {incr i} {
@@ -84,6 +134,45 @@ proc wire_shapes {wire} {
       lappend rects [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
     }
   }
+  return $rects
+}
+
+# Writes a net's wire from its records, in place of any wire that it has.
+proc write_wire {net records} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach record $records {
+    set values [lrange $record 1 end]
+    switch -- [lindex $record 0] {
+      path {
+        lassign $values layer type rule
+        if {$rule eq "NULL"} {
+          $encoder newPath $layer $type
+        } else {
+          $encoder newPath $layer $type $rule
+        }
+      }
+      point {
+        # x and y, or x, y and the extension (the written wire's records are compared after)
+        $encoder addPoint {*}$values
+      }
+      via { $encoder addVia {*}$values }
+      techvia { $encoder addTechVia {*}$values }
+      rect { $encoder addRect {*}$values }
+    }
+  }
+  $encoder end
+}
+
+# The shapes of a net's wires as the database draws them: {box LAYER X1 Y1 X2 Y2 DIRECTION} and
+# {via VIA X Y}. A path's width is its rule's, or else the layer's; a point without an extension
+# extends by half the width. The patches' offsets are read as wire_records reads them.
+proc wire_shapes {wire} {
+  set name [[$wire getNet] getName]
+  set rects [wire_rects $wire]
   set shapes {}
   set used 0
   set layer NULL

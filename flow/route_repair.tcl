@@ -38,6 +38,11 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  # A clock net under a rule has wires from the routes before; the routes after the detailed
+  # route stage hold them (see hold_clock_wires).
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    error "route: clock net [$net getName] has no wires"
+  }
   dict set nets $net 1
   incr unwired
 }
