@@ -33,44 +33,59 @@ proc clock_rules_low_spacing {} {
 # between signal wires and the trunk's wires that run 12's first sign-off failed. With every
 # rule taken off for its route (commit b60cfab), run 12's repair stage then wrote every clock
 # net back without its rule, at the default width, and one of them lost part of its parasitics.
-# The router reads a special net's shapes at their drawn size and routes no special net. For the
-# route, each clock net under a rule that has wires becomes a special net, with its wires drawn
-# again as shapes of its own at the rule's widths; after the route the shapes go, and the net is
-# a regular net again with its wires as they were. Clock nets without wires keep their rules and
-# are routed as usual. The router takes the wires off the special nets that it reads (run 13's
-# first ECO route left all 86 held nets without wires), so each held net's wires are kept as
-# records of the wire's paths and written back after the route, and the written wire must
-# decode to the same records. Returns a dict of the held nets and their records.
+# The router reads a special net's shapes at their drawn size and routes no special net, but made
+# special, a clock net's own pins broke the router: it took the wires off the special nets that it
+# read (run 13's first ECO route left all 86 clock nets without wires) and stopped on a segment
+# fault while writing the access points of their pins (run 13's second ECO route, and a trial on
+# a small routed block). So for the route, each clock net under a rule that has wires loses them,
+# kept as records of the wire's paths, and one special net without pins
+# (mtt_held_clock_wires) carries them as shapes drawn at the rule's widths; the clock nets have
+# neither wires nor guides, so the router leaves them alone. After the route that net goes, each
+# clock net's wire is written back from its records, and the written wire must decode to the
+# same records. Clock nets without wires keep their rules and are routed as usual. Returns a dict
+# of the held nets and their records.
 proc hold_clock_wires {} {
+  set block [ord::get_db_block]
   set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-    if {[llength [$net getSWires]]} {
-      error "route: [$net getName] already has special wires"
-    }
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getNonDefaultRule] eq "NULL"} continue
     dict set held $net [wire_records [$net getWire]]
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shapes [$net getWire]] {
-      lassign $shape kind what x1 y1 x2 y2 direction
-      if {$kind eq "via"} {
-        odb::dbSBox_create $swire $what $x1 $y1 STRIPE
-      } else {
-        # The router reads a stripe as its centre line and width, without end extensions.
-        odb::dbSBox_create $swire $what $x1 $y1 $x2 $y2 STRIPE $direction
-      }
-    }
-    $net setSpecial
+    lappend shapes {*}[wire_shapes [$net getWire]]
   }
-  puts "route: [dict size $held] clock nets under rules held as special shapes at their drawn widths"
+  if {![dict size $held]} {
+    return {}
+  }
+  if {[$block findNet mtt_held_clock_wires] ne "NULL"} {
+    error "route: a net mtt_held_clock_wires is already in the design"
+  }
+  set holder [odb::dbNet_create $block mtt_held_clock_wires]
+  $holder setSigType CLOCK
+  $holder setSpecial
+  set swire [odb::dbSWire_create $holder ROUTED]
+  foreach shape $shapes {
+    lassign $shape kind what x1 y1 x2 y2 direction
+    if {$kind eq "via"} {
+      odb::dbSBox_create $swire $what $x1 $y1 STRIPE
+    } else {
+      odb::dbSBox_create $swire $what $x1 $y1 $x2 $y2 STRIPE $direction
+    }
+  }
+  dict for {net records} $held {
+    odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+  }
+  puts "route: [dict size $held] clock nets under rules held as [llength $shapes] shapes at their\
+    drawn widths"
   return $held
 }
 
 proc release_clock_wires {held} {
+  if {![dict size $held]} return
+  set block [ord::get_db_block]
+  odb::dbNet_destroy [$block findNet mtt_held_clock_wires]
   dict for {net records} $held {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
     write_wire $net $records
     if {[wire_records [$net getWire]] ne $records} {
       error "route: the wires of [$net getName] were not written back as they were"
