@@ -17,9 +17,13 @@ cycles that no hit waits for.
 Measurements
 ------------
 
-Bits, lengths, repeaters and layers are those of run 10's routed database
-(RTL of commit 3462f25, routed at commit 3faad7f), as ``make check-bus-plan``
-reads them. The slacks in the text below were measured on the placed
+Bits, lengths and repeaters are those of run 13's final database (the RTL
+and detailed routing of commit c857b35, the ECO and route repair stages of
+commit d3ab0e9), as ``make check-bus-plan`` reads them; on it all 33 rows
+pass. The layers are the plan's, set on run 10's routed database (RTL of
+commit 3462f25, routed at commit 3faad7f); run 13's routes keep every bus
+within them, with at most 6.8% of a bus's wire outside (the fill to the bank
+stations), against the check's bound of 10%. The slacks in the text below were measured on the placed
 database of run 04 with ideal clocks and are marked as such. The lengths are
 those of real cell positions, which differ a lot from the macro columns. The
 placer spreads a unit's registers towards their loads, so a station is often
@@ -99,7 +103,7 @@ per bank station more than the 492 counted on run 04's, and the table gives
        eight banks
      - 91
      - M3 to M5, M7
-     - 3
+     - 4
      - 1 (to t0 + 2)
    * - tag to the banks
      - 128
@@ -356,7 +360,7 @@ per bank station more than the 492 counted on run 04's, and the table gives
        spread to their users
      - 187
      - M3 to M7
-     - 3
+     - 1
      - 0
    * - configuration read-back
      - 33
@@ -462,4 +466,6 @@ before its ECO stage 29 of them. The misses were the three layer rows and the
 fill row above, which the table now states as run 10 routes them. Since the
 table's figures are taken from run 10, a pass on run 10's own database shows
 only that the table is complete and readable. It holds later runs to the
-routes of this one.
+routes of this one: run 13's final database, routed later with its own ECO
+and repair routes, passes all 33 rows, and its bits match the table's in
+every row.

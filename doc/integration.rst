@@ -212,7 +212,8 @@ registers, the chip's clock must reach the ``core_clk`` pin earlier than the
 neighbours' registers by the block's insertion delay. The Liberty models carry
 it as the minimum and maximum clock-tree path of ``core_clk``, and the top
 must be balanced to the release run's models. The last routed figures are
-run 10's, measured on its final database by ``make check-targets``.
+run 13's, measured on its final database by ``make check-targets`` and
+``make check-views``. Run 13 is not signed off (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -223,17 +224,17 @@ run 10's, measured on its final database by ``make check-targets``.
      - FF
      - run
    * - insertion delay, latest register
-     - 321.0 ps
-     - 243.9 ps
-     - run 10
+     - 317.5 ps
+     - 234.3 ps
+     - run 13
    * - skew
-     - 76.4 ps
-     - 64.8 ps
-     - run 10
+     - 69.9 ps
+     - 53.3 ps
+     - run 13
    * - clock tree in the Liberty model, shortest to longest
-     - 236.7 to 311.4 ps
-     -
-     - run 10, ``make check-views``
+     - 239.6 to 307.9 ps
+     - 177.2 to 229.8 ps
+     - run 13, ``make check-views``
 
 Both are within the specification's 350 ps of insertion and 80 ps of skew.
 The parent should take its balance figure from the released views.

@@ -157,3 +157,16 @@ taps and macros.
        route repair stage; sign-off routing, DRC and LVS pass
      - 24,855
      - ``12_ring_leaves_and_eco_route.rst``
+   * - 13
+     - run 12's stages to the extraction (c857b35); ECO, route repair, final
+       and sign-off d3ab0e9
+     - ECO stage onward with the clock nets' wide wires held at their drawn
+       widths in the routes after detailed routing (SIGNOFF FAIL)
+     - +3.8 after the ECO's repair, -0.40 at sign-off (1 endpoint)
+     - -0.40 at sign-off
+     - +5.0 (FF, after the ECO's repair), -0.74 (FF, sign-off, 1 endpoint)
+     - 0
+     - 7 after the ECO's route; 0 after the route repair stage; sign-off
+       routing fails 13 markers in one spot; DRC and LVS pass
+     - 24,868
+     - ``13_held_clock_wires.rst``

@@ -14,21 +14,21 @@ seen at the ports and registers, `doc/bus_plan.rst`, `doc/integration.rst`
 and `doc/design_review.rst`. `doc/protocol.rst` states the translation
 protocol as the Murphi models in `model/` check it (`make model`).
 
-![routed layout, run 12's final database](runs/12_routed.png)
+![routed layout, run 13's final database](runs/13_routed.png)
 
 ## Status
 
-Not signed off. Run 12 (commit c857b35, ECO stage of d571623, route repair,
-final stage and sign-off of b60cfab) is the latest whole `make signoff`,
-carried across two working periods in one build folder. Its sign-off run gave
-SIGNOFF FAIL with 21 checks passed: setup at SS, routing, DRC, LVS, IR drop,
-power, the gate-level bench, equivalence and the clock targets pass, and the
-ring clock's slew at TT now passes. Three misses are left, all in
-`signoff/pending`: hold at FF by 2.47 ps at three endpoints, slew at SS on
-four pins (worst 0.342 ns against 0.32), and one clock branch net with no or
-partial parasitics after the route repair stage. The run 12 record gives the
-causes and the changes made since for the next run (commits 88ac381 and
-9ed19ef, not yet run). The table below is run 10's where it names run 10.
+Not signed off. Run 13 is the latest `make signoff`: run 12's stages up to
+the extraction (commit c857b35, kept by their content stamps), then the ECO
+stage, route repair, final stage and sign-off of commit d3ab0e9, in which the
+routes after detailed routing hold the clock nets' wide wires at their drawn
+widths. Its sign-off run gave SIGNOFF FAIL with 23 checks passed: DRC, LVS,
+parasitics (every net), IR drop, power, the gate-level bench, equivalence and
+the clock targets pass. Four small misses are left, all in `signoff/pending`:
+setup at SS by 0.40 ps at one endpoint, hold at FF by 0.74 ps at one
+endpoint (a scan input path), slew at SS on one pin (0.356 ns against 0.32),
+and 13 routing markers in one spot at a net that the route repair stage
+routed again. The run 13 record gives the figures and what is open.
 
 The outline is frozen: the die is 297.00 x 148.50 um and the core 288.36 x
 144.18 um, set as fixed figures by the floorplan. Later RTL changes need a
@@ -36,24 +36,24 @@ reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS with OCV | 1.0 GHz, slack >= 0 | +0.5 ps WNS, TNS 0, routed, extracted, after the ECO stage | run 10, sign-off slack item |
+| core clock at SS with OCV | 1.0 GHz, slack >= 0 | -0.40 ps WNS at one endpoint, routed, extracted, after the ECO and route repair stages | run 13, sign-off slack item |
 | ring clock | 200 MHz | met | run 06 |
-| hold at FF | >= 0 | -2.47 ps at three endpoints | run 12, sign-off slack item |
+| hold at FF | >= 0 | -0.74 ps at one endpoint | run 13, sign-off slack item |
 | throughput | 1,980 hits per 1,000 cycles | 2,000 | bench `workload`, commit 25ff411 |
-| hit latency rx / tx | at most 10 cycles | 5 / 5 in `workload`, worst 10 / 9 in `latency`, on the RTL; both runs pass on run 10's final netlist (sign-off gatesim item) | bench, commit 882f4a8; run 10 |
-| races | no stale translation | the `race` run passes and reaches every race (fill in flight 22, allocation 5, purge after the fill stations 6, resume during a drain 11); a copy with a rule broken fails it ; the `race` run passes on run 10's final netlist | `make bench-races bench-race-cases`, commit 882f4a8; run 10, sign-off gatesim item |
+| hit latency rx / tx | at most 10 cycles | 5 / 5 in `workload`, worst 10 / 9 in `latency`, on the RTL; both runs pass on run 13's final netlist (sign-off gatesim item) | bench, commit 882f4a8; run 13 |
+| races | no stale translation | the `race` run passes and reaches every race (fill in flight 22, allocation 5, purge after the fill stations 6, resume during a drain 11); a copy with a rule broken fails it; the `race` run passes on run 13's final netlist | `make bench-races bench-race-cases`, commit 882f4a8; run 13, sign-off gatesim item |
 | size | about 50,000 cells | 68,376 synthesized, 61,871 logic cells, 76,654 placed | run 10, sign-off |
-| SLVT share | at most 35% | 9.7% | run 10, `make check-targets` |
-| outline | twice as wide as tall, 54% | core 288.36 x 144.18 um at 53.6%, die 297.00 x 148.50 um, 59.5% final | run 10, `make check-targets` |
-| scan | full scan, 9 chains | 13,642 scan flops, 8 chains of 1,688 to 1,689 and one of 132; every chain shifts on the final netlist | run 10, `make check-scan` |
-| insertion delay at SS / FF | at most 350 ps | 321.0 / 243.9 ps extracted | run 10, `make check-targets` |
-| skew at SS / FF | at most 80 ps | 76.4 / 64.8 ps extracted | run 10, `make check-targets` |
+| SLVT share | at most 35% | 9.9% | run 13, `make check-targets` |
+| outline | twice as wide as tall, 54% | core 288.36 x 144.18 um at 53.6%, die 297.00 x 148.50 um, 59.8% final | run 13, `make check-targets` |
+| scan | full scan, 9 chains | 13,642 scan flops, 8 chains of 1,688 to 1,689 and one of 132; every chain shifts on the final netlist | run 13, `make check-scan` |
+| insertion delay at SS / FF | at most 350 ps | 317.5 / 234.3 ps extracted | run 13, `make check-targets` |
+| skew at SS / FF | at most 80 ps | 69.9 / 53.3 ps extracted | run 13, `make check-targets` |
 | global route overflow | none | 0 | run 10 |
-| detailed routing | clean | 0 violations after eight passes; 19 after the ECO's route, 0 after the route repair stage; sign-off routing item passes | run 12 |
-| DRC, LVS | clean | DRC: no marker of a judged rule; LVS: no short | run 12, sign-off drc and lvs items |
-| static IR drop | 2% per rail | 1.67% | run 10, sign-off ir item |
-| bus plan | stations and layers | 33 of 33 buses pass on the final database against the plan, whose figures are now run 10's routes | run 10, `make check-bus-plan` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack (hold), electrical (slew), parasitics (one net) open or failing | run 12, `make signoff` |
+| detailed routing | clean | 0 router markers after run 12's eight passes; 7 after run 13's ECO route, 0 after its route repair stage; the sign-off routing item fails 13 markers in one spot | run 13 |
+| DRC, LVS | clean | DRC: no marker of a judged rule; LVS: no short | run 13, sign-off drc and lvs items |
+| static IR drop | 2% per rail | 1.67% | run 13, sign-off ir item |
+| bus plan | stations and layers | 33 of 33 buses pass on the final database against the plan, whose layers are run 10's routes and whose bits, lengths and repeaters are run 13's | run 13, `make check-bus-plan` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack (setup, hold), routing (one spot) and electrical (one slew pin) open or failing | run 13, `make signoff` |
 
 ## Layout
 
