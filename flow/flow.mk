@@ -27,7 +27,7 @@ export MTT_PLATFORM := $(PLATFORM_DIR)
 export MTT_ROUTE_ITERATIONS
 export MTT_ECO
 
-.PHONY: synth floorplan place cts route eco repair final views ci-flow check-floorplan FORCE
+.PHONY: synth floorplan place cts route eco repair touchup final views ci-flow check-floorplan FORCE
 
 synth: $(MTT_BUILD)/1_synth.v
 floorplan: $(MTT_BUILD)/2_floorplan.odb
@@ -36,6 +36,7 @@ cts: $(MTT_BUILD)/4_cts.odb
 route: $(MTT_BUILD)/5_route.odb
 eco: $(MTT_BUILD)/5_2_eco.odb
 repair: $(MTT_BUILD)/5_3_repair.odb
+touchup: $(MTT_BUILD)/5_4_touchup.swaps
 final: $(MTT_BUILD)/6_final.gds
 views: $(MTT_BUILD)/views/MANIFEST
 
@@ -67,7 +68,8 @@ $(eval $(call stamp,route,$(MTT_BUILD)/5_1_global_route.odb $(FLOW_TCL) flow/det
 $(eval $(call stamp,extract,$(MTT_BUILD)/5_route.odb $(FLOW_TCL) flow/extract.tcl $(SDC)))
 $(eval $(call stamp,eco,$(MTT_BUILD)/5_route.odb $(MTT_BUILD)/5_route.spef $(FLOW_TCL) flow/eco.tcl flow/route_procs.tcl $(SDC) $(MTT_ECO),$(MTT_ECO) $(MTT_ROUTE_ITERATIONS)))
 $(eval $(call stamp,repair,$(MTT_BUILD)/5_2_eco.odb $(FLOW_TCL) flow/route_repair.tcl flow/route_procs.tcl $(SDC),$(MTT_ROUTE_ITERATIONS)))
-$(eval $(call stamp,final,$(MTT_BUILD)/5_3_repair.odb $(FLOW_TCL) flow/final.tcl flow/gds.py $(SDC)))
+$(eval $(call stamp,touchup,$(MTT_BUILD)/5_3_repair.odb $(FLOW_TCL) flow/touchup.tcl $(SDC)))
+$(eval $(call stamp,final,$(MTT_BUILD)/5_3_repair.odb $(MTT_BUILD)/5_4_touchup.swaps $(FLOW_TCL) flow/final.tcl flow/gds.py $(SDC)))
 
 # run-time copy of the kit's Liberty, unpacked for ABC
 $(LIBS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
@@ -116,6 +118,9 @@ $(MTT_BUILD)/5_2_eco.odb: $(STAMPS)/eco.sum | $(LIB_FILES)
 $(MTT_BUILD)/5_3_repair.odb: $(STAMPS)/repair.sum | $(LIB_FILES)
 	$(OPENROAD_ROUTE) flow/route_repair.tcl > $(LOGS)/5_3_repair.log 2>&1 || { tail -20 $(LOGS)/5_3_repair.log; exit 1; }
 
+# the last timing misses, mended by threshold-voltage swaps on extracted parasitics
+$(MTT_BUILD)/5_4_touchup.swaps: $(STAMPS)/touchup.sum | $(LIB_FILES)
+	$(OPENROAD_RUN) flow/touchup.tcl > $(LOGS)/5_4_touchup.log 2>&1 || { tail -20 $(LOGS)/5_4_touchup.log; exit 1; }
 $(MTT_BUILD)/6_final.odb: $(STAMPS)/final.sum | $(LIB_FILES)
 	$(OPENROAD_RUN) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
 

@@ -66,8 +66,125 @@ set iterations 20
 if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne ""} {
   set iterations $::env(MTT_ROUTE_ITERATIONS)
 }
-set left [route_rounds $iterations $report M7]
-puts "route: $left router markers left"
+
+# The router's count after a pass of its "guides tiles" or "stubborn tiles" kind covers only
+# that pass's own tiles. In run 13 this stage's third pass, of the guides kind, reported 0 where
+# the second had left 13 markers beside net5411, and the sign-off run found those 13. So the
+# markers of the route's last pass that listed any are checked again in place, with the clock
+# wires held at their drawn widths, and the signal nets of those that stand are routed again,
+# in up to three rounds.
+proc marker_places {report} {
+  set places {}
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^\s+srcs: (.*)$} $line -> srcs]} {
+      foreach src [regexp -all -inline {\S+} $srcs] {
+        if {[regexp {^net:(.+)$} $src -> name]} {
+          lappend nets $name
+        }
+      }
+    } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+        $line -> x1 y1 x2 y2 layer]} {
+      lappend places [list $type $nets $layer $x1 $y1 $x2 $y2]
+    } else {
+      error "route: unread line in $report: $line"
+    }
+  }
+  return $places
+}
+
+# Returns the markers that stand, as {type nets layer x1 y1 x2 y2} in um.
+proc standing_markers {report check} {
+  set last ""
+  set passes [lsort -integer [lmap file [glob -nocomplain $report-*.rpt] {
+    regsub {^.*-([0-9]+)\.rpt$} $file {\1}
+  }]]
+  foreach pass $passes {
+    if {[llength [marker_places $report-$pass.rpt]]} {
+      set last $report-$pass.rpt
+    }
+  }
+  if {$last eq ""} {
+    return {}
+  }
+  set places [marker_places $last]
+  set box {}
+  foreach place $places {
+    lassign $place type nets layer x1 y1 x2 y2
+    if {![llength $box]} {
+      set box [list $x1 $y1 $x2 $y2]
+    }
+    set box [list [expr {min([lindex $box 0], $x1)}] [expr {min([lindex $box 1], $y1)}] \
+      [expr {max([lindex $box 2], $x2)}] [expr {max([lindex $box 3], $y2)}]]
+  }
+  # 2 um round the router's markers, in database units
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $box x1 y1 x2 y2
+  set box [list [expr {round(($x1 - 2) * $units)}] [expr {round(($y1 - 2) * $units)}] \
+    [expr {round(($x2 + 2) * $units)}] [expr {round(($y2 + 2) * $units)}]]
+  file delete $check
+  set held [hold_clock_wires]
+  drt::check_drc -box $box -output_file $check
+  release_clock_wires $held
+  if {![file exists $check]} {
+    error "route: the check around [file tail $last]'s markers wrote no report"
+  }
+  # A marker of the check stands where it meets one of the router's on the same layer; the
+  # check's other markers, at the edges of its own tiles, are left to the sign-off run.
+  set standing {}
+  foreach found [marker_places $check] {
+    lassign $found type nets layer x1 y1 x2 y2
+    foreach place $places {
+      lassign $place - - other u1 v1 u2 v2
+      if {$other eq $layer && $x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2} {
+        lappend standing $found
+        break
+      }
+    }
+  }
+  puts "route: [llength $places] markers in [file tail $last], [llength $standing] of the check's\
+    [llength [marker_places $check]] markers around them meet them"
+  return $standing
+}
+
+set check $reports/5_3_repair.check.rpt
+for {set round 1} {1} {incr round} {
+  file delete {*}[glob -nocomplain $report-*.rpt]
+  set left [route_rounds $iterations $report M7]
+  set standing [standing_markers $report $check]
+  puts "route: round $round: $left markers in the router's last pass, [llength $standing] standing"
+  if {![llength $standing] || $round == 3} break
+  set nets {}
+  foreach marker $standing {
+    foreach name [lindex $marker 1] {
+      # The reports escape the brackets in a net's name.
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "route: no net $name"
+      }
+      if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set nets $net 1
+      }
+    }
+  }
+  if {![dict size $nets]} {
+    puts "route: no signal net in the standing markers to route again"
+    break
+  }
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  reroute_nets [dict keys $nets] M7
+}
+puts "route: [llength $standing] markers stand after the repair"
 
 global_connect
 check_placement -verbose

@@ -90,8 +90,11 @@ a routing run shared the machine).
 
 `make signoff` rebuilds everything from synthesis through detailed routing, a
 separate extraction of the routed database, the ECO stage (repair on the
-extracted parasitics and routing of the changed nets), the final database and
-GDS, to the hand-off views (`build/mtt/views`, listed with their sizes and
+extracted parasitics and routing of the changed nets), the route repair stage
+(the ECO route's last markers routed again, and the markers of its own last
+pass checked again in place, in up to three rounds), the touch-up stage
+(threshold-voltage swaps alone for the last setup, hold and slew misses, on
+the repaired database's own extraction), the final database and GDS, to the hand-off views (`build/mtt/views`, listed with their sizes and
 checksums in `views/MANIFEST`: GDS, netlist, SPEF, abstract LEF, Liberty at
 SS and FF, and the SDC of both modes). It then runs the whole sign-off with
 `--record` into `runs/signoff.csv`, and beside it the project's own checks
