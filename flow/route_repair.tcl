@@ -52,6 +52,17 @@ puts "route: $markers markers in the ECO's route, [llength $nets] nets to route 
 # routing, a round for each stop on a pin without access point
 # Only the nets to route have guides. The router runs even with none, since its first pass
 # checks the whole die by the LEF's rules (see below).
+# The passes all run in the router's incremental rip-up mode. In any other mode, a pass that
+# starts from fewer than the router's threshold of markers becomes one of the "guides tiles" or
+# "stubborn tiles" kind, which counts only its own tiles: in run 13 this stage's third pass,
+# of the guides kind, reported 0 where the second had left the 13 markers that the sign-off
+# run found, and in two rounds of run 14's first try that pass changed nothing and reported 0
+# each time. A pass of the incremental kind takes the whole die and counts every marker.
+rename route_schedule route_schedule_of_the_eco
+proc route_schedule {passes} {
+  return [lmap row [route_schedule_of_the_eco $passes] {lreplace $row 7 7 3}]
+}
+
 set report $reports/5_3_repair.drc.rpt
 file delete $report
 foreach net [$block getNets] {
@@ -67,12 +78,11 @@ if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne
   set iterations $::env(MTT_ROUTE_ITERATIONS)
 }
 
-# The router's count after a pass of its "guides tiles" or "stubborn tiles" kind covers only
-# that pass's own tiles. In run 13 this stage's third pass, of the guides kind, reported 0 where
-# the second had left 13 markers beside net5411, and the sign-off run found those 13. So the
-# markers of the route's last pass that listed any are checked again in place, with the clock
-# wires held at their drawn widths, and the signal nets of those that stand are routed again,
-# in up to three rounds.
+# The markers of the route's last pass that listed any are checked again in place, with the
+# clock wires held at their drawn widths, and the signal nets of those that stand are routed
+# again, in up to three rounds. On run 13's repaired database the check finds the 13 markers
+# that the sign-off run found there; in run 14's first try, with the router's own schedule,
+# rounds 1 and 2 each left markers (13, then 8) that the next round took up.
 proc marker_places {report} {
   set places {}
   set file [open $report]
