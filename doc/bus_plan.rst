@@ -17,11 +17,12 @@ cycles that no hit waits for.
 Measurements
 ------------
 
-Bits, lengths and repeaters are those of run 13's final database (the RTL
-and detailed routing of commit c857b35, the ECO and route repair stages of
-commit d3ab0e9), as ``make check-bus-plan`` reads them; on it all 33 rows
-pass. The layers are the plan's, set on run 10's routed database (RTL of
-commit 3462f25, routed at commit 3faad7f); run 13's routes keep every bus
+Bits, lengths and repeaters are those of run 14's final database (the RTL
+and detailed routing of commit c857b35, the ECO stage of commit d3ab0e9, the
+route repair and touch-up stages of commit 0d4c960), as ``make
+check-bus-plan`` reads them, and the same as run 13's in every row; on it
+all 33 rows pass. The layers are the plan's, set on run 10's routed database
+(RTL of commit 3462f25, routed at commit 3faad7f); run 14's routes keep every bus
 within them, with at most 6.8% of a bus's wire outside (the fill to the bank
 stations), against the check's bound of 10%. The slacks in the text below were measured on the placed
 database of run 04 with ideal clocks and are marked as such. The lengths are
@@ -466,6 +467,6 @@ before its ECO stage 29 of them. The misses were the three layer rows and the
 fill row above, which the table now states as run 10 routes them. Since the
 table's figures are taken from run 10, a pass on run 10's own database shows
 only that the table is complete and readable. It holds later runs to the
-routes of this one: run 13's final database, routed later with its own ECO
+routes of this one: run 14's final database, routed later with its own ECO
 and repair routes, passes all 33 rows, and its bits match the table's in
 every row.

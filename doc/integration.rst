@@ -211,9 +211,9 @@ Because the port budgets count from the mean arrival at the block's
 registers, the chip's clock must reach the ``core_clk`` pin earlier than the
 neighbours' registers by the block's insertion delay. The Liberty models carry
 it as the minimum and maximum clock-tree path of ``core_clk``, and the top
-must be balanced to the release run's models. The last routed figures are
-run 13's, measured on its final database by ``make check-targets`` and
-``make check-views``. Run 13 is not signed off (see the README).
+must be balanced to the release run's models. The figures are run 14's,
+measured on its final database by ``make check-targets`` and ``make
+check-views``; run 14's ``make signoff`` gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -226,15 +226,15 @@ run 13's, measured on its final database by ``make check-targets`` and
    * - insertion delay, latest register
      - 317.5 ps
      - 234.3 ps
-     - run 13
+     - run 14
    * - skew
      - 69.9 ps
      - 53.3 ps
-     - run 13
+     - run 14
    * - clock tree in the Liberty model, shortest to longest
      - 239.6 to 307.9 ps
      - 177.2 to 229.8 ps
-     - run 13, ``make check-views``
+     - run 14, ``make check-views``
 
 Both are within the specification's 350 ps of insertion and 80 ps of skew.
 The parent should take its balance figure from the released views.
@@ -359,10 +359,14 @@ The memories' power is an estimate at full rate.
 
 The block's power comes from the activity of the testbench's workload run on
 the final netlist with extracted parasitics, in the ``func`` mode at the
-typical corner. Run 10's whole sign-off run gave 108.1 mW: 86.2 mW in the
-macros as the sign-off tool counts them, 12.1 mW in
-the clock tree and 2.5 mW of leakage. The memory estimates make the figure
-an estimate.
+typical corner. Run 14's sign-off run gave 108.1 mW: 86.2 mW in the
+macros as the sign-off tool counts them, 12.1 mW in the clock tree and
+2.5 mW of leakage (run 10's gave the same). The memory estimates make the
+figure an estimate. The same run's static IR drop, with ideal supplies at
+the 14 M9 pin shapes of each rail, is 1.67% on VSS (11.7 mV, at
+``rx_port.rob.memory``) and 1.25% on VDD (8.77 mV, at
+``tx_port.rob.memory``), against 2%; it rests on the same memory power
+estimates.
 
 Test
 ----

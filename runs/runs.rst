@@ -170,3 +170,18 @@ taps and macros.
        routing fails 13 markers in one spot; DRC and LVS pass
      - 24,868
      - ``13_held_clock_wires.rst``
+   * - 14
+     - run 12's stages to the extraction (c857b35), run 13's ECO stage
+       (d3ab0e9); route repair, touch-up, final and sign-off 0d4c960;
+       sign-off again at 4cfd065 with the pending rows removed
+     - route repair in checked rounds, threshold-voltage touch-up on the
+       repaired database's extraction
+     - -0.40 before the touch-up, +3.50 after it and at sign-off
+     - 0
+     - +1.05 before the touch-up (FF, flow's reference), +3.83 after it;
+       +2.03 at sign-off
+     - 0
+     - 4 after the repair's first round, none in place after its second;
+       sign-off routing, DRC and LVS pass
+     - 24,868
+     - ``14_repair_rounds_and_touchup.rst``

@@ -14,21 +14,22 @@ seen at the ports and registers, `doc/bus_plan.rst`, `doc/integration.rst`
 and `doc/design_review.rst`. `doc/protocol.rst` states the translation
 protocol as the Murphi models in `model/` check it (`make model`).
 
-![routed layout, run 13's final database](runs/13_routed.png)
+![routed layout, run 14's final database](runs/14_routed.png)
 
 ## Status
 
-Not signed off. Run 13 is the latest `make signoff`: run 12's stages up to
-the extraction (commit c857b35, kept by their content stamps), then the ECO
-stage, route repair, final stage and sign-off of commit d3ab0e9, in which the
-routes after detailed routing hold the clock nets' wide wires at their drawn
-widths. Its sign-off run gave SIGNOFF FAIL with 23 checks passed: DRC, LVS,
-parasitics (every net), IR drop, power, the gate-level bench, equivalence and
-the clock targets pass. Four small misses are left, all in `signoff/pending`:
-setup at SS by 0.40 ps at one endpoint, hold at FF by 0.74 ps at one
-endpoint (a scan input path), slew at SS on one pin (0.356 ns against 0.32),
-and 13 routing markers in one spot at a net that the route repair stage
-routed again. The run 13 record gives the figures and what is open.
+Signed off. Run 14's `make signoff` gave **SIGNOFF PASS mtt: 27 passed**
+(not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), and
+every own check passed on its final database. Run 14 is run 12's stages up
+to the extraction (commit c857b35) and run 13's ECO stage (commit d3ab0e9),
+kept by their content stamps, then the route repair, touch-up, final stage
+and views of commit 0d4c960; its sign-off ran at commit 4cfd065, which
+removed the pending rows that the first sign-off of the same database (at
+0d4c960) had found nothing under. `signoff/pending` is empty. The run 14
+record gives the figures, what each stage did and what is open: above all,
+a `make signoff` from an empty folder takes about 7 hours on this machine,
+against the 5-hour target, and the figures that rest on the typical-only
+SRAM views (power, IR drop, paths through the macros) are estimates.
 
 The outline is frozen: the die is 297.00 x 148.50 um and the core 288.36 x
 144.18 um, set as fixed figures by the floorplan. Later RTL changes need a
@@ -36,24 +37,24 @@ reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS with OCV | 1.0 GHz, slack >= 0 | -0.40 ps WNS at one endpoint, routed, extracted, after the ECO and route repair stages | run 13, sign-off slack item |
-| ring clock | 200 MHz | met | run 06 |
-| hold at FF | >= 0 | -0.74 ps at one endpoint | run 13, sign-off slack item |
+| core clock at SS with OCV | 1.0 GHz, slack >= 0 | +3.50 ps WNS, TNS 0, routed and extracted, after the touch-up stage (-0.40 ps at one endpoint before it) | run 14, sign-off slack item |
+| ring clock | 200 MHz | met, routed and extracted | run 14, sign-off slack item |
+| hold at FF | >= 0 | +2.03 ps WNS in both modes (+3.83 ps in the touch-up stage's own view, whose port budgets take another reference register) | run 14, sign-off slack item |
 | throughput | 1,980 hits per 1,000 cycles | 2,000 | bench `workload`, commit 25ff411 |
-| hit latency rx / tx | at most 10 cycles | 5 / 5 in `workload`, worst 10 / 9 in `latency`, on the RTL; both runs pass on run 13's final netlist (sign-off gatesim item) | bench, commit 882f4a8; run 13 |
-| races | no stale translation | the `race` run passes and reaches every race (fill in flight 22, allocation 5, purge after the fill stations 6, resume during a drain 11); a copy with a rule broken fails it; the `race` run passes on run 13's final netlist | `make bench-races bench-race-cases`, commit 882f4a8; run 13, sign-off gatesim item |
+| hit latency rx / tx | at most 10 cycles | 5 / 5 in `workload`, worst 10 / 9 in `latency`, on the RTL; both runs pass on run 14's final netlist (sign-off gatesim item, which gives no latency figure) | bench, commit 882f4a8; run 14 |
+| races | no stale translation | the `race` run passes and reaches every race (fill in flight 22, allocation 5, purge after the fill stations 6, resume during a drain 11); a copy with a rule broken fails it; the `race` run passes on run 14's final netlist | `make bench-races bench-race-cases`, commit 882f4a8; run 14, sign-off gatesim item |
 | size | about 50,000 cells | 68,376 synthesized, 61,871 logic cells, 76,654 placed | run 10, sign-off |
-| SLVT share | at most 35% | 9.9% | run 13, `make check-targets` |
-| outline | twice as wide as tall, 54% | core 288.36 x 144.18 um at 53.6%, die 297.00 x 148.50 um, 59.8% final | run 13, `make check-targets` |
-| scan | full scan, 9 chains | 13,642 scan flops, 8 chains of 1,688 to 1,689 and one of 132; every chain shifts on the final netlist | run 13, `make check-scan` |
-| insertion delay at SS / FF | at most 350 ps | 317.5 / 234.3 ps extracted | run 13, `make check-targets` |
-| skew at SS / FF | at most 80 ps | 69.9 / 53.3 ps extracted | run 13, `make check-targets` |
+| SLVT share | at most 35% | 9.9% | run 14, `make check-targets` |
+| outline | twice as wide as tall, 54% | core 288.36 x 144.18 um at 53.6%, die 297.00 x 148.50 um, 59.8% final | run 14, `make check-targets` |
+| scan | full scan, 9 chains | 13,642 scan flops, 8 chains of 1,688 to 1,689 and one of 132; every chain shifts on the final netlist | run 14, `make check-scan` |
+| insertion delay at SS / FF | at most 350 ps | 317.5 / 234.3 ps extracted | run 14, `make check-targets` |
+| skew at SS / FF | at most 80 ps | 69.9 / 53.3 ps extracted | run 14, `make check-targets` |
 | global route overflow | none | 0 | run 10 |
-| detailed routing | clean | 0 router markers after run 12's eight passes; 7 after run 13's ECO route, 0 after its route repair stage; the sign-off routing item fails 13 markers in one spot | run 13 |
-| DRC, LVS | clean | DRC: no marker of a judged rule; LVS: no short | run 13, sign-off drc and lvs items |
-| static IR drop | 2% per rail | 1.67% | run 13, sign-off ir item |
-| bus plan | stations and layers | 33 of 33 buses pass on the final database against the plan, whose layers are run 10's routes and whose bits, lengths and repeaters are run 13's | run 13, `make check-bus-plan` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack (setup, hold), routing (one spot) and electrical (one slew pin) open or failing | run 13, `make signoff` |
+| detailed routing | clean | 7 markers after the ECO's route; the route repair stage's check in place finds none after its second round; the sign-off routing item passes | run 14 |
+| DRC, LVS | clean | DRC: no marker of a judged rule; LVS: no short | run 14, sign-off drc and lvs items |
+| static IR drop | 2% per rail | 1.67% (VSS), 1.25% (VDD), estimates with the SRAM power as stated | run 14, sign-off ir item |
+| bus plan | stations and layers | 33 of 33 buses pass on the final database against the plan, whose layers are run 10's routes and whose bits, lengths and repeaters are run 14's | run 14, `make check-bus-plan` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | run 14, `make signoff` at commit 4cfd065 |
 
 ## Layout
 
