@@ -41,8 +41,8 @@ reason from a report, a review or a failing test.
 | ring clock | 200 MHz | met, routed and extracted | run 14, sign-off slack item |
 | hold at FF | >= 0 | +2.03 ps WNS in both modes (+3.83 ps in the touch-up stage's own view, whose port budgets take another reference register) | run 14, sign-off slack item |
 | throughput | 1,980 hits per 1,000 cycles | 2,000 | bench `workload`, commit 25ff411 |
-| hit latency rx / tx | at most 10 cycles | 5 / 5 in `workload`, worst 10 / 9 in `latency`, on the RTL; both runs pass on run 14's final netlist (sign-off gatesim item, which gives no latency figure) | bench, commit 882f4a8; run 14 |
-| races | no stale translation | the `race` run passes and reaches every race (fill in flight 22, allocation 5, purge after the fill stations 6, resume during a drain 11); a copy with a rule broken fails it; the `race` run passes on run 14's final netlist | `make bench-races bench-race-cases`, commit 882f4a8; run 14, sign-off gatesim item |
+| hit latency rx / tx | at most 10 cycles | 5 / 5 in `workload`, worst 10 / 9 in `latency`, on the RTL; on run 14's final netlist the same: 5 / 5 in `workload` and worst 10 / 9 in `latency`, at each of the four starts (seeds 1 to 3 and all ones) | bench, commit 882f4a8; run 14, sign-off gatesim logs |
+| races | no stale translation | the `race` run passes and reaches every race (fill in flight 22, allocation 5, purge after the fill stations 6, resume during a drain 11); a copy with a rule broken fails it; the `race` run passes on run 14's final netlist at each of the four starts (with seed 1: fills raced with invalidations in 4 groups, allocations raced 4 times; the race probe that counts each race is not in that build) | `make bench-races bench-race-cases`, commit 882f4a8; run 14, sign-off gatesim item |
 | size | about 50,000 cells | 68,376 synthesized, 61,871 logic cells, 76,654 placed | run 10, sign-off |
 | SLVT share | at most 35% | 9.9% | run 14, `make check-targets` |
 | outline | twice as wide as tall, 54% | core 288.36 x 144.18 um at 53.6%, die 297.00 x 148.50 um, 59.8% final | run 14, `make check-targets` |
