@@ -220,3 +220,14 @@ Open after run 14
   (``rtl/mtt_axi.sv`` line 300), 94 and 99 (``rtl/mtt_tracker.sv`` lines 861
   and 1393) and 109 (``rtl/mtt_inval.sv`` line 303). Each needs a better
   test; none has one yet.
+
+Release
+-------
+
+The record's own commit, 12bdf64, differs from 4cfd065 only in records,
+documents (among them ``doc/bus_plan.rst``, whose table is unchanged) and
+``scripts/stage_times.py``. ``make signoff`` ran at 12bdf64 in the same
+clone and build folder, every stage up to date, and gave again ``SIGNOFF
+PASS mtt: 27 passed`` with every own check passing and the same recorded
+figures. Tag ``v1.0`` is on 12bdf64. No build of that commit from an empty
+folder has been made (about 7 h on this machine).
