@@ -194,8 +194,8 @@ Open after run 14
 * **Run time.** A ``make signoff`` from an empty folder takes about 7 h on
   this machine (run 12's stages through detailed routing, run 13's ECO
   stage and run 14's later stages and sign-off add up to that), against the
-  5-hour target. Run 14 itself was assembled from three sessions' stages by
-  their content stamps; no single run from an empty folder at commit
+  5-hour target. Run 14 itself was assembled from the stages of runs 12 and 13
+  by their content stamps; no single run from an empty folder at commit
   4cfd065 has been made.
 * **The ECO stage reads its constraints before its parasitics.** Its port
   budgets therefore take a reference register chosen on estimated wires
