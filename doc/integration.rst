@@ -264,12 +264,15 @@ clock. A reset with a stopped clock is not seen.
        block outstanding. Required at power-up.
    * - ``core_rst_n`` alone
      - pipelines, context caches, tracker, reorder buffers, free map and used
-       array; accepted requests and commands are dropped without a response
+       array
      - configuration, key table and the AXI master's transfer state are kept.
-       ``rx_req_ready``, ``tx_req_ready`` and ``cmd_ready`` fall at the second
-       ``core_clk`` edge after the pin falls and stay low through a clearing
-       sweep of 256 cycles after release (260 cycles after the pin rises in
-       the testbench). A transfer already offered on AXI stays offered until
+       A request or command can still be accepted up to the third
+       ``core_clk`` edge after the pin falls, and is dropped. From the fourth
+       edge the readies are low until the clearing sweep of 256 cycles after
+       release ends (260 cycles after the pin rises in the testbench). A
+       response can still be handed over up to the third edge and a
+       completion can still pulse up to the fourth. After that, accepted
+       requests and commands get no response and no completion. A transfer already offered on AXI stays offered until
        accepted, and R and B beats are taken and discarded until the
        outstanding counts reach zero, with no new read or write offered
        before then. A key-table access from the ring that the reset cuts is

@@ -283,7 +283,9 @@ address is ``{PFN, va[11:0]}`` for status OK and zero otherwise.
        way in the region's slot-cache set for this miss
      - 1, RETRY
    * - 5
-     - an AXI read for this translation returned a response other than OKAY
+     - an AXI read for this translation returned a response other than
+       OKAY. A miss that waits for its region's allocation takes that
+       allocation's BUS_ERROR, also when it was accepted after the error beat.
      - 6, BUS_ERROR
    * - 6
      - the slot or the PTE is not present
@@ -349,7 +351,8 @@ fewer than ``2^event_log2`` events are unread, that is while
    * - 7
      - zero
    * - 13:8
-     - ``va[47:0]`` of the page (or of the region), low 12 bits zero
+     - ``va[47:0]`` of the page, low 12 bits zero, or for a region fault of
+       the region, low 30 bits zero
    * - 15:14
      - ``pd``, zero-extended
    * - 19:16
@@ -395,7 +398,10 @@ are pulses with no backpressure.
        region fault of region ``va[47:30]`` instead
    * - others
      - no operation
-     - completes at once
+     -
+
+``cmd_done_valid`` for a no-op is high at edge A + 2 and for a resume at edge
+A + 3, where A is the edge of acceptance, also while an invalidation runs.
 
 Only ``key[8:0]`` selects the key context for a command; the key tag is not
 checked.
@@ -427,14 +433,15 @@ also holds the completion. The rule that the bench checks is:
 * a response to a request accepted after the invalidation was accepted never
   carries such a translation.
 
+A handshake at the edge of the pulse counts as after it.
+
 A request accepted before the invalidation and answered before its
 completion may carry the old or the new translation (order free).
 
 One invalidation is purged at a time. A second invalidation waits in the
 command register, which holds ``cmd_ready`` low until the first completes;
 from its acceptance it already counts as active for the rules above.
-A resume is accepted and completed while an invalidation is active, in one
-to four cycles.
+A resume is accepted and completed while an invalidation is active.
 
 Idle sweep
 ^^^^^^^^^^
@@ -464,8 +471,9 @@ Ordering on shared resources
    * - both ports miss on one page in one cycle
      - one tracker entry, one fetch, one event at most
    * - a hit and a fill of the same page
-     - the hit returns the old entry or misses and merges; both answers
-       are the host table's at the time of the fetch (order free)
+     - the hit returns the old entry or misses, and merges into the entry
+       or, once the entry has answered, fetches again; both answers are the
+       host table's at the time of the fetch (order free)
    * - a request and an invalidation of its page
      - as in `Invalidation`_
    * - a request and a resume of its page
@@ -517,8 +525,9 @@ Ring protocol
 ^^^^^^^^^^^^^
 
 The ring carries packets of two 32-bit words on consecutive valid cycles of
-``ring_clk``: a header, then data. Nodes are daisy-chained; each passes a
-packet on in two ring cycles.
+``ring_clk``: a header, then data. Nodes are daisy-chained. A node passes
+each word on two ``ring_clk`` cycles after it arrives. Packets may follow
+each other with no idle cycle between.
 
 .. list-table::
    :header-rows: 1
@@ -539,8 +548,12 @@ packet on in two ring cycles.
 A read or write with a non-zero hop count is passed on with the hop count
 decreased by one. One with hop count zero is served: a write is applied and
 passed on as a write acknowledge with the same data; a read is passed on as
-a read response carrying the register's value. Responses and
-acknowledgements pass through unchanged. The ring master must wait for a
+a read response carrying the register's value. The response keeps the
+request's header except for the operation and the busy bit, so its hop count
+is zero. A packet that this node serves leaves the ring, and its response
+goes out in the first gap of two idle cycles at the node's input, so the ring
+master must leave such gaps. Responses and acknowledgements pass through
+unchanged. The ring master must wait for a
 packet's response before it sends the next packet to this node. A packet for
 this node that arrives while it is busy, or while the core is in reset or
 in its clearing sweep, is passed on with its operation changed to the
@@ -568,13 +581,17 @@ Register map
      - ``status``
      - RO
      - 0
-     - bit 0 clearing sweep busy, bit 1 invalidation active, bits 15:8
-       tracker entries in use
+     - bit 0 clearing sweep busy (a read sees it set only if the node took
+       the read just before the sweep began), bit 1 invalidation active,
+       bits 15:8 tracker entries in use
    * - 0x0002
      - ``sweep_period``
      - RW
      - 0
-     - core cycles between sweep passes; zero stops the sweep
+     - core cycles between sweep passes. A write does not restart the
+       count: the next pass starts once the cycles since the last pass reach
+       the new value, at once if they already have. Zero stops the passes
+       and clears the count.
    * - 0x0003
      - ``idle_limit``
      - RW
@@ -585,17 +602,22 @@ Register map
      - ``event_base_lo``
      - RW
      - 0
-     - event queue base, physical address bits 31 to 5 in bits 31:5
+     - event queue base, physical address bits 31 to 5 in bits 31:5.
+       Written only while no fault event can be posted, for example before
+       the first request after a full reset.
    * - 0x0005
      - ``event_base_hi``
      - RW
      - 0
-     - event queue base, physical address bits 51 to 32 in bits 19:0
+     - event queue base, physical address bits 51 to 32 in bits 19:0.
+       Written only while no fault event can be posted, for example before
+       the first request after a full reset.
    * - 0x0006
      - ``event_log2``
      - RW
      - 0
-     - bits 4:0, the queue holds ``2^event_log2`` events
+     - bits 4:0, the queue holds ``2^event_log2`` events. Written only while no fault event can be posted, for example before
+       the first request after a full reset.
    * - 0x0007
      - ``event_head``
      - RO
@@ -620,6 +642,8 @@ Register map
        them. The acknowledge follows the table access. Reads return the
        index with bits 31:30 zero
 
+Bits outside a register's field read as zero.
+
 The registers of this table, the key contexts and ``event_head`` keep their
 values through a core reset alone. They are reset only when both domains
 are in reset.
@@ -637,12 +661,14 @@ least four cycles). Both resets low together reset everything.
    * - reset alone
      - effect
    * - ``core_rst_n`` low
-     - ``rx_req_ready``, ``tx_req_ready`` and ``cmd_ready`` are low from the
-       third ``core_clk`` edge after the reset falls until the clearing
-       sweep ends, about 260 cycles after release (its 256 cycles start
-       once the reset has passed its synchronizer and a further register).
-       Accepted requests and commands are dropped, with no response and no
-       completion. A ring transfer already handed to the core is completed,
+     - A request or command can still be accepted up to the third ``core_clk``
+       edge after the pin falls, and is dropped. From the fourth edge the
+       readies are low until the clearing sweep ends, about 260 cycles after
+       release (its 256 cycles start once the reset has passed its
+       synchronizer and a further register). A response can still be handed
+       over up to the third edge and a completion can still pulse up to the
+       fourth. After that, accepted requests and commands get no response and
+       no completion. A ring transfer already handed to the core is completed,
        except a key-table access (``key_command`` with bit 31 or 30 set)
        that has not been made when the reset asserts, which is answered
        busy and not made. The context caches,

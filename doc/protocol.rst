@@ -421,9 +421,10 @@ We decided the following where the earlier chapters leave a choice.
   resume that finds no held entry does nothing.
 * At a freed cycle the probe goes before a waiting fill. With I3 no fill of
   the range can wait there, so the order only matters without it.
-* A new miss to the page of an entry that has answered and waits only for
-  its fill is answered RETRY. The interface allows RETRY whenever no entry
-  is free.
+* In the pipeline model, a new miss to the page of an entry that has
+  answered and waits only for its fill is answered RETRY. This is a
+  simplification of the model, not the design, which gives such a miss a new
+  entry that fetches again (Specification, Race rules M1).
 
 Testbench cases
 ---------------

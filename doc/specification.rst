@@ -457,8 +457,8 @@ none in the cycle after an acceptance. The engine purges one invalidation at a
 time, and a second one waits in the command register with ``cmd_ready`` low.
 A waiting invalidation is already active and is compared like the running
 one, which is why the ports, the tracker and the crossbar see two ranges.
-Resumes and no-ops complete within two cycles of their acceptance, also while
-an invalidation runs.
+Resumes and no-ops complete while an invalidation runs too (Interface,
+Commands, gives their completion edges).
 
 The engine loads the range at A + 1 as the waiting one, and moves it to the
 running one when it takes the command. Each port registers its own copy at A +
@@ -576,7 +576,8 @@ S1
 M1
    Two misses to one page, from one port or both, in the same cycle or not,
    take one tracker entry and cause one fetch and at most one event while
-   that entry lives.
+   that entry has not answered. A later miss takes a new entry and fetches
+   again.
 P1
    A resume is compared with the tracker entries like a mark (I2). A read that
    is outstanding or being issued turns stale if its PTE group, or for a slot
@@ -652,13 +653,15 @@ clears the registers, ``event_head``, the ring handshake on the core side and
 the AXI master's output registers and counts, and the key table notes it so
 that the following clearing sweep also clears the key table.
 
-A core reset alone lowers ``rx_req_ready``, ``tx_req_ready`` and ``cmd_ready``
-from the third ``core_clk`` edge after the pin falls, the edge at which the
-response registers empty. A ready cannot fall earlier, because the
-synchronizer's first stage may feed nothing but its second. A request or
-command accepted at that edge is dropped like the others. The pipelines,
-context caches, tracker, reorder buffers, free map and used array are reset,
-and accepted requests and commands are dropped without a response. When the
+A core reset alone clears the ready registers of ``rx_req_ready``,
+``tx_req_ready`` and ``cmd_ready`` at the third ``core_clk`` edge after the pin
+falls, the edge at which the response registers empty. A ready cannot fall
+earlier, because the synchronizer's first stage may feed nothing but its
+second. A request or command can therefore still be accepted up to the third
+edge, and is dropped, and the readies are low from the fourth edge. The
+pipelines, context caches, tracker, reorder buffers, free map and used array
+are reset. What the ports see in these first edges is given in the Interface
+chapter (section Resets). When the
 engine's reset copy releases, a clearing sweep of 256 cycles writes every
 index of the translation banks and the slot cache (and of the key table after
 a full reset). The leaf table is not swept, because the free map names every
@@ -721,8 +724,9 @@ before the tree even begins. We cover it with a trunk of our own. A
 ``BUFx16f`` at the pin takes the clock off the port's driver and drives a
 second ``BUFx16f`` half way, which drives the root. The trunk and every tree
 net that drives only buffers carry a non-default rule, ``clock_trunk``, of
-five times the minimum width (0.12 um on M4 and M5, 0.16 um on M6 and M7)
-with the wide-metal spacing of 0.072 um. The kit allows no even multiple of
+five times the minimum width with the wide-metal spacing of 0.072 um on M5
+to M7 (0.12 um on M5, 0.16 um on M6 and M7; M1 to M4 keep their default width
+and spacing). The kit allows no even multiple of
 the minimum width, so five times is the narrowest wide wire. A second
 repeater made the trunk 10 ps slower on estimated wires, and ``BUFx24`` in
 place of ``BUFx16f`` 7 ps slower, because its larger input loads the long
