@@ -16,10 +16,14 @@ set limits {
   utilization_floorplan 54+-1%
   utilization_final -
   slvt_share <=35%
-  clock_insertion_ss <=350ps
-  clock_skew_ss <=80ps
-  clock_insertion_ff <=350ps
-  clock_skew_ff <=80ps
+  clock_insertion_core_clk_ss <=350ps
+  clock_skew_core_clk_ss <=80ps
+  clock_insertion_core_clk_ff <=350ps
+  clock_skew_core_clk_ff <=80ps
+  clock_insertion_ring_clk_ss <=350ps
+  clock_skew_ring_clk_ss <=80ps
+  clock_insertion_ring_clk_ff <=350ps
+  clock_skew_ring_clk_ff <=80ps
   signal_layers <=M7
   power_layers M8,M9
 }
@@ -84,8 +88,9 @@ set share [expr {100.0 * $slvt / max($cells, 1)}]
 result slvt_share [format %.1f%% $share] [expr {$cells > 0 && $share <= 35.0}]
 
 # clock tree
-# The targets are for the tree itself, so the OCV derates come off. Both figures are for the
-# rising edge, which every flop and SRAM samples on.
+# The targets hold with OCV, so the constraints' derates stay on: insertion is the late latency
+# and skew the spread from the earliest to the latest sink. Both figures are for the rising
+# edge, which every flop and SRAM samples on.
 if {[file exists $spef]} {
   foreach scene {ss ff} {
     read_spef -corner $scene $spef
@@ -95,24 +100,25 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
   puts "NOTE clock figures with parasitics estimated from placement, for want of $spef"
 }
-unset_timing_derate
-foreach scene {ss ff} {
-  sta::with_output_to_variable text "report_clock_latency -clock core_clk -scenes $scene -digits 1"
-  set latency ""
-  set skew ""
-  set edge ""
-  foreach line [split $text \n] {
-    if {[regexp {^(rise|fall) -> } $line -> edge]} continue
-    if {$edge ne "rise"} continue
-    regexp {^\s*[-\d.]+\s+([-\d.]+) latency$} $line -> latency
-    regexp {^\s*([-\d.]+) skew$} $line -> skew
-  }
-  if {$latency ne "" && $skew ne ""} {
-    result clock_insertion_$scene ${latency}ps [expr {$latency <= 350}]
-    result clock_skew_$scene ${skew}ps [expr {$skew <= 80}]
-  } else {
-    unmeasured clock_insertion_$scene "no latency report for core_clk at $scene"
-    unmeasured clock_skew_$scene "no latency report for core_clk at $scene"
+foreach clock {core_clk ring_clk} {
+  foreach scene {ss ff} {
+    sta::with_output_to_variable text "report_clock_latency -clock $clock -scenes $scene -digits 1"
+    set latency ""
+    set skew ""
+    set edge ""
+    foreach line [split $text \n] {
+      if {[regexp {^(rise|fall) -> } $line -> edge]} continue
+      if {$edge ne "rise"} continue
+      regexp {^\s*[-\d.]+\s+([-\d.]+) latency$} $line -> latency
+      regexp {^\s*([-\d.]+) skew$} $line -> skew
+    }
+    if {$latency ne "" && $skew ne ""} {
+      result clock_insertion_${clock}_$scene ${latency}ps [expr {$latency <= 350}]
+      result clock_skew_${clock}_$scene ${skew}ps [expr {$skew <= 80}]
+    } else {
+      unmeasured clock_insertion_${clock}_$scene "no latency report for $clock at $scene"
+      unmeasured clock_skew_${clock}_$scene "no latency report for $clock at $scene"
+    }
   }
 }
 

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 50,000 cells; this is a ceiling at twice that
-cells = 100000
+# planned size
+cells = 50000
 
 [limits]
 ir_drop_pct = 2
