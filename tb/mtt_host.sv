@@ -165,6 +165,10 @@ module mtt_host
     error_beats[address >> 5] = 1'b1;
   endfunction
 
+  function automatic void clear_error(logic [63:0] address);
+    error_beats.delete(address >> 5);
+  endfunction
+
   function automatic bit is_error(logic [63:0] address);
     return error_beats.exists(address >> 5);
   endfunction

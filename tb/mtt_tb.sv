@@ -3464,6 +3464,83 @@ module mtt_tb;
   endtask
 
 
+  // PTE group reads with an error on one beat and the other beat OKAY in the next cycle
+  localparam int ERROR_KEY = 45;
+  localparam logic [14:0] ERROR_TAG = 15'h02d5;
+  localparam int ERROR_TABLE = 230;
+
+  function automatic logic [23:0] error_key();
+    return key_of(ERROR_KEY, ERROR_TAG);
+  endfunction
+
+  task automatic expect_bus_error(bit port, logic [17:0] region, logic [17:0] page, string what);
+    request_t result;
+    translate(port, error_key(), va_of(region, page), 16'd8, 3'd0, ALLOW_ANY, result);
+    if (result.status != STATUS_BUS)
+      fail($sformatf("%s: page %0d got %s, expected BUS_ERROR", what, page, status_name(result.status)));
+  endtask
+
+  // a page of a group that nothing filled must miss, read its group and get the table's PFN
+  task automatic expect_group_read(bit port, logic [17:0] region, logic [17:0] page, int version, string what);
+    logic [63:0] group = group_address(ERROR_TABLE, page);
+    longint start = cycle;
+    request_t result;
+    translate(port, error_key(), va_of(region, page), 16'd8, 3'd0, ALLOW_ANY, result);
+    if (host.reads_of(group, start, cycle) == 0)
+      fail($sformatf("%s: page %0d answered %s %h without a read of its group", what, page, status_name(result.status),
+                     result.pa));
+    if (result.status != STATUS_OK || result.pa != {pfn_for(ERROR_TABLE, page, version), 12'd0})
+      fail($sformatf("%s: page %0d got %s %h, expected OK with PFN %h", what, page, status_name(result.status), result.pa,
+                     pfn_for(ERROR_TABLE, page, version)));
+  endtask
+
+  task automatic test_error_beat();
+    logic [17:0] region = 18'd6;
+    logic [17:0] held = 18'd40;
+    logic [17:0] single = 18'd72;
+    logic [63:0] group;
+    logic [7:0] tag;
+
+    watchdog_cycles = 20000;
+    start_block();
+    setup_key(ERROR_KEY, ERROR_TAG, 12'h2d5);
+    map_region(ERROR_KEY, region, ERROR_TABLE);
+    for (int page = 16; page < 96; page++)
+      set_pte(ERROR_TABLE, 18'(page), pfn_for(ERROR_TABLE, 18'(page), 1), 1'b1, 1'b1);
+    wait_cycles(2);
+    model.epoch = cycle;
+    expect_group_read(0, region, 18'd16, 1, "first page of the region");
+
+    // beat 1 in error, so the crossbar keeps beat 0 as a held first beat
+    group = group_address(ERROR_TABLE, held);
+    host.mark_error(group + 64'd32);
+    expect_bus_error(0, region, held, "beat 1 in error");
+    host.clear_error(group + 64'd32);
+
+    // the driver changes the group's first page and invalidates that page alone
+    set_pte(ERROR_TABLE, held, pfn_for(ERROR_TABLE, held, 2), 1'b1, 1'b1);
+    wait_cycles(2);
+    tag = invalidate(error_key(), page_number(region, held), page_number(region, held));
+    wait_command(tag, 3000);
+
+    // beat 0 of the same group in error, beat 1 OKAY right behind it
+    host.mark_error(group);
+    expect_bus_error(1, region, held + 18'd4, "beat 0 in error after a held first beat");
+    host.clear_error(group);
+    expect_group_read(0, region, held, 2, "invalidated page after the error read");
+
+    // the same without a held first beat, once on each port
+    for (int port = 0; port < 2; port++) begin
+      logic [17:0] first = single + 18'(8 * port);
+      group = group_address(ERROR_TABLE, first);
+      host.mark_error(group);
+      expect_bus_error(port[0], region, first + 18'd4, "beat 0 in error");
+      host.clear_error(group);
+      expect_group_read(!port[0], region, first + 18'd5, 1, "page of beat 1 after the error read");
+    end
+  endtask
+
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3487,6 +3564,7 @@ module mtt_tb;
       "inval_miss": test_inval_miss();
       "random": test_random();
       "protocol": test_protocol();
+      "error_beat": test_error_beat();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
