@@ -71,6 +71,7 @@
       "+test=slot_set",
       "+test=inval_miss",
       "+test=protocol",
+      "+test=inval_confirm",
       "+test=error_beat",
       "+test=random +seed=1"
     ]

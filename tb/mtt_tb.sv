@@ -3464,6 +3464,109 @@ module mtt_tb;
   endtask
 
 
+  // whole-region invalidations and region resumes that meet an allocation around its slot beat
+  localparam int CONFIRM_KEY = 44;
+  localparam logic [14:0] CONFIRM_TAG = 15'h02c4;
+  localparam int CONFIRM_LATENCY = 15;
+  localparam int CONFIRM_OFFSETS = 21;
+
+  // A command queued in the cycle after an edge is accepted at the next edge.
+  localparam int COMMAND_DELAY = 1;
+
+  function automatic logic [23:0] confirm_key();
+    return key_of(CONFIRM_KEY, CONFIRM_TAG);
+  endfunction
+
+  function automatic logic [17:0] confirm_region(bit by_resume, int offset);
+    return 18'(1 + offset + (by_resume ? CONFIRM_OFFSETS : 0));
+  endfunction
+
+  // each case has a leaf table of its own, and the invalidation case a second one that the slot moves to
+  function automatic int confirm_table(bit by_resume, int offset, bit moved);
+    return 200 + 2 * (offset + (by_resume ? CONFIRM_OFFSETS : 0)) + int'(moved);
+  endfunction
+
+  int confirm_offsets [2][int];
+
+  // An rx miss leads a new region, and the command is accepted offset edges after its slot beat.
+  task automatic confirm_case(bit by_resume, int offset);
+    string name = by_resume ? "region resume" : "region invalidation";
+    logic [17:0] region = confirm_region(by_resume, offset);
+    int table_now = confirm_table(by_resume, offset, !by_resume);
+    logic [17:0] page = 18'd21;
+    logic [17:0] other = 18'd43;
+    logic [63:0] slot = slot_beat(CONFIRM_KEY, region);
+    longint start;
+    int record;
+    int actual;
+    int early_reads;
+    logic [7:0] tag;
+    int unsigned rx_number;
+    request_t first;
+    request_t result;
+
+    start = cycle;
+    rx_number = send(0, confirm_key(), va_of(region, page), 16'd8, 3'd0);
+    wait_read(name, slot, start);
+    record = nth_read(slot, start, 0);
+    if (!by_resume)
+      map_region(CONFIRM_KEY, region, table_now);
+    while (cycle < host.read_log[record].accepted + 1 + CONFIRM_LATENCY + offset - COMMAND_DELAY)
+      @(posedge core_clk);
+    if (by_resume)
+      tag = resume(confirm_key(), page_number(region, 18'd0), 1'b1);
+    else
+      tag = invalidate(confirm_key(), page_number(region, 18'd0), page_number(region, 18'h3ffff));
+    wait_result(0, rx_number, first, 3000);
+    wait_command(tag, 3000);
+    actual = int'(accepted_at(tag) - host.read_log[record].finished);
+    confirm_offsets[by_resume][actual] = 1;
+    early_reads = host.reads_of(slot, start, first.answered);
+
+    start = cycle;
+    translate(1, confirm_key(), va_of(region, page), 16'd8, 3'd0, ALLOW_ANY, result);
+    expect_pfn(name, $sformatf("page %0d after the completion, command %0d cycles after the slot beat", page, actual),
+               result, pfn_for(table_now, page, 1));
+    translate(0, confirm_key(), va_of(region, other), 16'd8, 3'd0, ALLOW_ANY, result);
+    expect_pfn(name, $sformatf("page %0d after the completion, command %0d cycles after the slot beat", other, actual),
+               result, pfn_for(table_now, other, 1));
+
+    // The whole range removes the region's way. A region resume that turned the entry direct, seen as a
+    // second slot read, has made it give back its way as well.
+    if (host.reads_of(slot, start, cycle) == 0 && (!by_resume || early_reads > 1))
+      case_fail(name, $sformatf("command %0d cycles after the slot beat left the region's slot-cache way in place", actual));
+    $display("%s %0d cycles after the slot beat: first request %s %h, %0d slot reads for it and %0d after",
+             name, actual, status_name(first.status), first.pa, early_reads, host.reads_of(slot, start, cycle));
+  endtask
+
+  task automatic test_inval_confirm();
+    watchdog_cycles = 40000;
+    start_block();
+    setup_key(CONFIRM_KEY, CONFIRM_TAG, 12'h2c4);
+    for (int by_resume = 0; by_resume < 2; by_resume++)
+      for (int offset = 0; offset < CONFIRM_OFFSETS; offset++) begin
+        map_region(CONFIRM_KEY, confirm_region(by_resume[0], offset), confirm_table(by_resume[0], offset, 1'b0));
+        for (int moved = 0; moved < 2; moved++) begin
+          int table_index = confirm_table(by_resume[0], offset, moved[0]);
+          host.allow_leaf(leaf_base_of(table_index));
+          set_pte(table_index, 18'd21, pfn_for(table_index, 18'd21, 1), 1'b1, 1'b1);
+          set_pte(table_index, 18'd43, pfn_for(table_index, 18'd43, 1), 1'b1, 1'b1);
+        end
+      end
+    host.read_latency_min = CONFIRM_LATENCY;
+    host.read_latency_max = CONFIRM_LATENCY;
+    wait_cycles(2);
+    model.epoch = cycle;
+
+    for (int by_resume = 0; by_resume < 2; by_resume++) begin
+      for (int offset = 0; offset < CONFIRM_OFFSETS; offset++)
+        confirm_case(by_resume[0], offset);
+      for (int offset = 0; offset < CONFIRM_OFFSETS; offset++)
+        if (!confirm_offsets[by_resume].exists(offset))
+          fail($sformatf("no %s accepted %0d cycles after a slot beat", by_resume ? "resume" : "invalidation", offset));
+    end
+  endtask
+
   // PTE group reads with an error on one beat and the other beat OKAY in the next cycle
   localparam int ERROR_KEY = 45;
   localparam logic [14:0] ERROR_TAG = 15'h02d5;
@@ -3564,6 +3667,7 @@ module mtt_tb;
       "inval_miss": test_inval_miss();
       "random": test_random();
       "protocol": test_protocol();
+      "inval_confirm": test_inval_confirm();
       "error_beat": test_error_beat();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
