@@ -73,6 +73,7 @@
       "+test=protocol",
       "+test=inval_confirm",
       "+test=error_beat",
+      "+test=sweep_wait",
       "+test=random +seed=1"
     ]
   },

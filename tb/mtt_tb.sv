@@ -3643,6 +3643,63 @@ module mtt_tb;
     end
   endtask
 
+  // misses whose table reads outlast several idle sweep passes
+  localparam int SLOW_KEY = 46;
+  localparam logic [14:0] SLOW_TAG = 15'h02e6;
+  localparam int SLOW_LATENCY = 700;
+  localparam int SLOW_BOUND = 10000;
+
+  function automatic logic [23:0] slow_key();
+    return key_of(SLOW_KEY, SLOW_TAG);
+  endfunction
+
+  // one request to a region without a leaf, under the given sweep settings
+  task automatic slow_miss(logic [17:0] region, int sweep_period, int idle_limit);
+    logic [63:0] slot = slot_beat(SLOW_KEY, region);
+    longint start;
+    int unsigned number;
+    logic [7:0] tag;
+    request_t result;
+
+    ring_write(REG_IDLE_LIMIT, 32'(idle_limit));
+    ring_write(REG_SWEEP_PERIOD, 32'(sweep_period));
+    start = cycle;
+    number = send(0, slow_key(), va_of(region, 18'd9), 16'd8, 3'd0);
+    while (!rx_port.finished(number) && cycle - start < SLOW_BOUND)
+      @(posedge core_clk);
+    if (!rx_port.finished(number))
+      fail($sformatf("a miss with reads of %0d cycles was not answered in %0d cycles under sweep_period %0d and idle_limit %0d, after %0d slot reads",
+                     SLOW_LATENCY, SLOW_BOUND, sweep_period, idle_limit, host.reads_of(slot, start, cycle)));
+
+    // The request must still be answered once the sweep stops. The region's leaf is then given back, so
+    // that it does not age in the next case's passes.
+    ring_write(REG_SWEEP_PERIOD, 32'd0);
+    wait_result(0, number, result, 4 * SLOW_LATENCY);
+    $display("sweep_period %0d, idle_limit %0d: %s after %0d cycles, %0d slot reads", sweep_period, idle_limit,
+             status_name(result.status), result.answered - result.accepted, host.reads_of(slot, start, cycle));
+    tag = invalidate(slow_key(), page_number(region, 18'd0), page_number(region, 18'h3ffff));
+    wait_command(tag, 3000);
+  endtask
+
+  task automatic test_sweep_wait();
+    watchdog_cycles = 40000;
+    start_block();
+    setup_key(SLOW_KEY, SLOW_TAG, 12'h2e6);
+    for (int region = 1; region < 3; region++) begin
+      map_region(SLOW_KEY, 18'(region), 250 + region);
+      set_pte(250 + region, 18'd9, pfn_for(250 + region, 18'd9, 1), 1'b1, 1'b1);
+    end
+    host.read_latency_min = SLOW_LATENCY;
+    host.read_latency_max = SLOW_LATENCY;
+    wait_cycles(2);
+    model.epoch = cycle;
+    slow_miss(18'd1, 200, 1);
+
+    // With idle_limit 4 an unused leaf goes in the fifth pass after its context is written, so passes of 140
+    // cycles reclaim it before its group read of 700 cycles returns, whatever their phase.
+    slow_miss(18'd2, 140, 4);
+  endtask
+
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3669,6 +3726,7 @@ module mtt_tb;
       "protocol": test_protocol();
       "inval_confirm": test_inval_confirm();
       "error_beat": test_error_beat();
+      "sweep_wait": test_sweep_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
