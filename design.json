@@ -74,6 +74,7 @@
       "+test=inval_confirm",
       "+test=error_beat",
       "+test=sweep_wait",
+      "+test=hit_refill",
       "+test=random +seed=1"
     ]
   },

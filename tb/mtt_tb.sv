@@ -3700,6 +3700,97 @@ module mtt_tb;
     slow_miss(18'd2, 140, 4);
   endtask
 
+  // refilled hits on one bank while the fills of the other port's misses claim every bank
+  localparam int REFILL_KEY = 47;
+  localparam logic [14:0] REFILL_TAG = 15'h02f7;
+  localparam int REFILL_BANK = 3;
+  localparam int REFILL_CONTEXTS = 6;
+  localparam int REFILL_HITS = 2000;
+  localparam int REFILL_MISS_EVERY = 5;
+
+  function automatic logic [23:0] refill_key();
+    return key_of(REFILL_KEY, REFILL_TAG);
+  endfunction
+
+  // contexts 0 to 5 are rx's and 6 to 11 tx's, each with a leaf table of its own
+  function automatic logic [17:0] refill_region(int context_number);
+    return 18'(context_number + 1);
+  endfunction
+
+  // every context's pages on bank REFILL_BANK (va[14:12]) at bank indices of its own (va[22:15])
+  function automatic logic [17:0] refill_page(int context_number, int group);
+    return 18'((context_number * 8 + group % 8) * 8 + REFILL_BANK);
+  endfunction
+
+  // a new group for every miss, at bank indices 128 and up that no hit uses
+  function automatic logic [17:0] refill_miss_page(int number);
+    return 18'(((number / 128) * 256 + 128 + number % 128) * 8 + number % 8);
+  endfunction
+
+  function automatic int refill_worst(bit port, int unsigned after);
+    int worst = 0;
+    if (port) begin
+      foreach (tx_port.done_log[i])
+        if (tx_port.done_log[i].serial > after && tx_port.done_log[i].covered && tx_port.done_log[i].latency > worst)
+          worst = tx_port.done_log[i].latency;
+    end else begin
+      foreach (rx_port.done_log[i])
+        if (rx_port.done_log[i].serial > after && rx_port.done_log[i].covered && rx_port.done_log[i].latency > worst)
+          worst = rx_port.done_log[i].latency;
+    end
+    return worst;
+  endfunction
+
+  task automatic test_hit_refill();
+    int unsigned rx_first;
+    int unsigned tx_first;
+    int worst [2];
+    int misses = 2 * REFILL_HITS / REFILL_MISS_EVERY;
+
+    watchdog_cycles = 60000;
+    start_block();
+    setup_key(REFILL_KEY, REFILL_TAG, 12'h2f7);
+    for (int number = 0; number < 2 * REFILL_CONTEXTS; number++) begin
+      map_region(REFILL_KEY, refill_region(number), 270 + number);
+      for (int group = 0; group < 8; group++)
+        set_pte(270 + number, refill_page(number, group), pfn_for(270 + number, refill_page(number, group), 1), 1'b1, 1'b1);
+    end
+    for (int number = 0; number < misses; number++)
+      for (int table_index = 270; table_index < 270 + 2 * REFILL_CONTEXTS; table_index += REFILL_CONTEXTS)
+        set_pte(table_index, refill_miss_page(number), pfn_for(table_index, refill_miss_page(number), 1), 1'b1, 1'b1);
+    wait_cycles(2);
+    model.epoch = cycle;
+    rx_first = rx_port.serial;
+    tx_first = tx_port.serial;
+    for (int number = 0; number < 2 * REFILL_CONTEXTS; number++)
+      for (int group = 0; group < 8; group++)
+        void'(send(group % 2, refill_key(), va_of(refill_region(number), refill_page(number, group)), 16'd8, 3'd0));
+    settle_retries(rx_first, tx_first);
+
+    // One port hits its six contexts in turn, so that nearly every hit refills. The other port stays in one
+    // context, hits the same bank and misses on a new group every fifth request.
+    for (int side = 0; side < 2; side++) begin
+      bit port = side[0];
+      int other = port ? 0 : REFILL_CONTEXTS;
+      rx_first = rx_port.serial;
+      tx_first = tx_port.serial;
+      for (int i = 0; i < REFILL_HITS; i++) begin
+        int own = (port ? REFILL_CONTEXTS : 0) + i % REFILL_CONTEXTS;
+        void'(send(port, refill_key(), va_of(refill_region(own), refill_page(own, i / REFILL_CONTEXTS)), 16'd8, 3'd0, 0,
+                   allow(STATUS_OK)));
+        if (i % REFILL_MISS_EVERY == REFILL_MISS_EVERY - 1)
+          void'(send(!port, refill_key(), va_of(refill_region(other), refill_miss_page(side * misses / 2 + i / REFILL_MISS_EVERY)),
+                     16'd8, 3'd0));
+        else
+          void'(send(!port, refill_key(), va_of(refill_region(other), refill_page(other, i)), 16'd8, 3'd0));
+      end
+      wait_idle();
+      worst[side] = refill_worst(port, port ? tx_first : rx_first);
+      $display("%s refilled hits beside the other port's misses: worst latency %0d", port ? "tx" : "rx", worst[side]);
+    end
+    $display("FIGURE hit_refill_worst rx %0d tx %0d", worst[0], worst[1]);
+  endtask
+
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3727,6 +3818,7 @@ module mtt_tb;
       "inval_confirm": test_inval_confirm();
       "error_beat": test_error_beat();
       "sweep_wait": test_sweep_wait();
+      "hit_refill": test_hit_refill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
