@@ -75,6 +75,7 @@
       "+test=error_beat",
       "+test=sweep_wait",
       "+test=hit_refill",
+      "+test=backlog",
       "+test=random +seed=1"
     ]
   },

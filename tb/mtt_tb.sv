@@ -3791,6 +3791,94 @@ module mtt_tb;
     $display("FIGURE hit_refill_worst rx %0d tx %0d", worst[0], worst[1]);
   endtask
 
+  // requests accepted with rsp_ready held low, against the backlog limits
+  localparam int BACKLOG_KEY = 48;
+  localparam logic [14:0] BACKLOG_TAG = 15'h0308;
+  localparam int BACKLOG_TABLE = 290;
+  localparam int AHEAD_LIMIT = 8;
+  localparam int MISS_AHEAD_LIMIT = 32;
+
+  function automatic logic [23:0] backlog_key();
+    return key_of(BACKLOG_KEY, BACKLOG_TAG);
+  endfunction
+
+  function automatic int accepted_on(bit port);
+    return port ? tx_port.accepted_total : rx_port.accepted_total;
+  endfunction
+
+  function automatic void hold_responses(bit port, bit low);
+    if (port)
+      tx_port.hold_ready_low = low;
+    else
+      rx_port.hold_ready_low = low;
+  endfunction
+
+  // back-to-back hits of one cached page until req_ready stays low
+  task automatic backlog_hits(bit port);
+    logic [63:0] va = va_of(18'd1, 18'(8 + port));
+    int first;
+    int accepted;
+    request_t result;
+
+    translate(port, backlog_key(), va, 16'd8, 3'd0, allow(STATUS_OK), result);
+    hold_responses(port, 1'b1);
+    wait_cycles(4);
+    first = accepted_on(port);
+    for (int i = 0; i < 16; i++)
+      void'(send(port, backlog_key(), va, 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    wait_cycles(100);
+    accepted = accepted_on(port) - first;
+    $display("%s: %0d of 16 hits accepted with rsp_ready low", port ? "tx" : "rx", accepted);
+    if (accepted != AHEAD_LIMIT + 1)
+      fail($sformatf("%s accepted %0d hits with rsp_ready low, the last with %0d older responses inside, expected %0d and %0d",
+                     port ? "tx" : "rx", accepted, accepted - 1, AHEAD_LIMIT + 1, AHEAD_LIMIT));
+    hold_responses(port, 1'b0);
+    wait_idle();
+  endtask
+
+  // the same behind an older miss whose group read the host holds
+  task automatic backlog_miss(bit port, output int accepted);
+    logic [63:0] va = va_of(18'd1, 18'(8 + port));
+    logic [17:0] page = 18'(64 + 8 * port);
+    logic [63:0] group = group_address(BACKLOG_TABLE, page);
+    int first;
+
+    hold_responses(port, 1'b1);
+    wait_cycles(4);
+    host.beat_gate[group] = 0;
+    first = accepted_on(port);
+    void'(send(port, backlog_key(), va_of(18'd1, page), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    for (int i = 0; i < 48; i++)
+      void'(send(port, backlog_key(), va, 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    wait_read("backlog", group, cycle - 20);
+    wait_cycles(150);
+    accepted = accepted_on(port) - first;
+    $display("%s: %0d of 49 requests accepted behind a held miss with rsp_ready low", port ? "tx" : "rx", accepted);
+    if (accepted - 1 > MISS_AHEAD_LIMIT)
+      fail($sformatf("%s accepted %0d requests behind a held miss with rsp_ready low, the last with %0d older responses inside, above %0d",
+                     port ? "tx" : "rx", accepted, accepted - 1, MISS_AHEAD_LIMIT));
+    host.beat_gate.delete(group);
+    hold_responses(port, 1'b0);
+    wait_idle();
+  endtask
+
+  task automatic test_backlog();
+    int accepted [2];
+
+    watchdog_cycles = 20000;
+    start_block();
+    setup_key(BACKLOG_KEY, BACKLOG_TAG, 12'h308);
+    map_region(BACKLOG_KEY, 18'd1, BACKLOG_TABLE);
+    for (int page = 8; page < 80; page++)
+      set_pte(BACKLOG_TABLE, 18'(page), pfn_for(BACKLOG_TABLE, 18'(page), 1), 1'b1, 1'b1);
+    wait_cycles(2);
+    model.epoch = cycle;
+    for (int port = 0; port < 2; port++)
+      backlog_hits(port[0]);
+    for (int port = 0; port < 2; port++)
+      backlog_miss(port[0], accepted[port]);
+    $display("FIGURE backlog_miss rx %0d tx %0d", accepted[0], accepted[1]);
+  endtask
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3819,6 +3907,7 @@ module mtt_tb;
       "error_beat": test_error_beat();
       "sweep_wait": test_sweep_wait();
       "hit_refill": test_hit_refill();
+      "backlog": test_backlog();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
