@@ -3464,6 +3464,422 @@ module mtt_tb;
   endtask
 
 
+  // whole-region invalidations and region resumes that meet an allocation around its slot beat
+  localparam int CONFIRM_KEY = 44;
+  localparam logic [14:0] CONFIRM_TAG = 15'h02c4;
+  localparam int CONFIRM_LATENCY = 15;
+  localparam int CONFIRM_OFFSETS = 21;
+
+  // A command queued in the cycle after an edge is accepted at the next edge.
+  localparam int COMMAND_DELAY = 1;
+
+  function automatic logic [23:0] confirm_key();
+    return key_of(CONFIRM_KEY, CONFIRM_TAG);
+  endfunction
+
+  function automatic logic [17:0] confirm_region(bit by_resume, int offset);
+    return 18'(1 + offset + (by_resume ? CONFIRM_OFFSETS : 0));
+  endfunction
+
+  // each case has a leaf table of its own, and the invalidation case a second one that the slot moves to
+  function automatic int confirm_table(bit by_resume, int offset, bit moved);
+    return 200 + 2 * (offset + (by_resume ? CONFIRM_OFFSETS : 0)) + int'(moved);
+  endfunction
+
+  int confirm_offsets [2][int];
+
+  // An rx miss leads a new region, and the command is accepted offset edges after its slot beat.
+  task automatic confirm_case(bit by_resume, int offset);
+    string name = by_resume ? "region resume" : "region invalidation";
+    logic [17:0] region = confirm_region(by_resume, offset);
+    int table_now = confirm_table(by_resume, offset, !by_resume);
+    logic [17:0] page = 18'd21;
+    logic [17:0] other = 18'd43;
+    logic [63:0] slot = slot_beat(CONFIRM_KEY, region);
+    longint start;
+    int record;
+    int actual;
+    int early_reads;
+    logic [7:0] tag;
+    int unsigned rx_number;
+    request_t first;
+    request_t result;
+
+    start = cycle;
+    rx_number = send(0, confirm_key(), va_of(region, page), 16'd8, 3'd0);
+    wait_read(name, slot, start);
+    record = nth_read(slot, start, 0);
+    if (!by_resume)
+      map_region(CONFIRM_KEY, region, table_now);
+    while (cycle < host.read_log[record].accepted + 1 + CONFIRM_LATENCY + offset - COMMAND_DELAY)
+      @(posedge core_clk);
+    if (by_resume)
+      tag = resume(confirm_key(), page_number(region, 18'd0), 1'b1);
+    else
+      tag = invalidate(confirm_key(), page_number(region, 18'd0), page_number(region, 18'h3ffff));
+    wait_result(0, rx_number, first, 3000);
+    wait_command(tag, 3000);
+    actual = int'(accepted_at(tag) - host.read_log[record].finished);
+    confirm_offsets[by_resume][actual] = 1;
+    early_reads = host.reads_of(slot, start, first.answered);
+
+    start = cycle;
+    translate(1, confirm_key(), va_of(region, page), 16'd8, 3'd0, ALLOW_ANY, result);
+    expect_pfn(name, $sformatf("page %0d after the completion, command %0d cycles after the slot beat", page, actual),
+               result, pfn_for(table_now, page, 1));
+    translate(0, confirm_key(), va_of(region, other), 16'd8, 3'd0, ALLOW_ANY, result);
+    expect_pfn(name, $sformatf("page %0d after the completion, command %0d cycles after the slot beat", other, actual),
+               result, pfn_for(table_now, other, 1));
+
+    // The whole range removes the region's way. A region resume that turned the entry direct, seen as a
+    // second slot read, has made it give back its way as well.
+    if (host.reads_of(slot, start, cycle) == 0 && (!by_resume || early_reads > 1))
+      case_fail(name, $sformatf("command %0d cycles after the slot beat left the region's slot-cache way in place", actual));
+    $display("%s %0d cycles after the slot beat: first request %s %h, %0d slot reads for it and %0d after",
+             name, actual, status_name(first.status), first.pa, early_reads, host.reads_of(slot, start, cycle));
+  endtask
+
+  task automatic test_inval_confirm();
+    watchdog_cycles = 40000;
+    start_block();
+    setup_key(CONFIRM_KEY, CONFIRM_TAG, 12'h2c4);
+    for (int by_resume = 0; by_resume < 2; by_resume++)
+      for (int offset = 0; offset < CONFIRM_OFFSETS; offset++) begin
+        map_region(CONFIRM_KEY, confirm_region(by_resume[0], offset), confirm_table(by_resume[0], offset, 1'b0));
+        for (int moved = 0; moved < 2; moved++) begin
+          int table_index = confirm_table(by_resume[0], offset, moved[0]);
+          host.allow_leaf(leaf_base_of(table_index));
+          set_pte(table_index, 18'd21, pfn_for(table_index, 18'd21, 1), 1'b1, 1'b1);
+          set_pte(table_index, 18'd43, pfn_for(table_index, 18'd43, 1), 1'b1, 1'b1);
+        end
+      end
+    host.read_latency_min = CONFIRM_LATENCY;
+    host.read_latency_max = CONFIRM_LATENCY;
+    wait_cycles(2);
+    model.epoch = cycle;
+
+    for (int by_resume = 0; by_resume < 2; by_resume++) begin
+      for (int offset = 0; offset < CONFIRM_OFFSETS; offset++)
+        confirm_case(by_resume[0], offset);
+      for (int offset = 0; offset < CONFIRM_OFFSETS; offset++)
+        if (!confirm_offsets[by_resume].exists(offset))
+          fail($sformatf("no %s accepted %0d cycles after a slot beat", by_resume ? "resume" : "invalidation", offset));
+    end
+  endtask
+
+  // PTE group reads with an error on one beat and the other beat OKAY in the next cycle
+  localparam int ERROR_KEY = 45;
+  localparam logic [14:0] ERROR_TAG = 15'h02d5;
+  localparam int ERROR_TABLE = 230;
+
+  function automatic logic [23:0] error_key();
+    return key_of(ERROR_KEY, ERROR_TAG);
+  endfunction
+
+  task automatic expect_bus_error(bit port, logic [17:0] region, logic [17:0] page, string what);
+    request_t result;
+    translate(port, error_key(), va_of(region, page), 16'd8, 3'd0, ALLOW_ANY, result);
+    if (result.status != STATUS_BUS)
+      fail($sformatf("%s: page %0d got %s, expected BUS_ERROR", what, page, status_name(result.status)));
+  endtask
+
+  // a page of a group that nothing filled must miss, read its group and get the table's PFN
+  task automatic expect_group_read(bit port, logic [17:0] region, logic [17:0] page, int version, string what);
+    logic [63:0] group = group_address(ERROR_TABLE, page);
+    longint start = cycle;
+    request_t result;
+    translate(port, error_key(), va_of(region, page), 16'd8, 3'd0, ALLOW_ANY, result);
+    if (host.reads_of(group, start, cycle) == 0)
+      fail($sformatf("%s: page %0d answered %s %h without a read of its group", what, page, status_name(result.status),
+                     result.pa));
+    if (result.status != STATUS_OK || result.pa != {pfn_for(ERROR_TABLE, page, version), 12'd0})
+      fail($sformatf("%s: page %0d got %s %h, expected OK with PFN %h", what, page, status_name(result.status), result.pa,
+                     pfn_for(ERROR_TABLE, page, version)));
+  endtask
+
+  task automatic test_error_beat();
+    logic [17:0] region = 18'd6;
+    logic [17:0] held = 18'd40;
+    logic [17:0] single = 18'd72;
+    logic [63:0] group;
+    logic [7:0] tag;
+
+    watchdog_cycles = 20000;
+    start_block();
+    setup_key(ERROR_KEY, ERROR_TAG, 12'h2d5);
+    map_region(ERROR_KEY, region, ERROR_TABLE);
+    for (int page = 16; page < 96; page++)
+      set_pte(ERROR_TABLE, 18'(page), pfn_for(ERROR_TABLE, 18'(page), 1), 1'b1, 1'b1);
+    wait_cycles(2);
+    model.epoch = cycle;
+    expect_group_read(0, region, 18'd16, 1, "first page of the region");
+
+    // beat 1 in error, so the crossbar keeps beat 0 as a held first beat
+    group = group_address(ERROR_TABLE, held);
+    host.mark_error(group + 64'd32);
+    expect_bus_error(0, region, held, "beat 1 in error");
+    host.clear_error(group + 64'd32);
+
+    // the driver changes the group's first page and invalidates that page alone
+    set_pte(ERROR_TABLE, held, pfn_for(ERROR_TABLE, held, 2), 1'b1, 1'b1);
+    wait_cycles(2);
+    tag = invalidate(error_key(), page_number(region, held), page_number(region, held));
+    wait_command(tag, 3000);
+
+    // beat 0 of the same group in error, beat 1 OKAY right behind it
+    host.mark_error(group);
+    expect_bus_error(1, region, held + 18'd4, "beat 0 in error after a held first beat");
+    host.clear_error(group);
+    expect_group_read(0, region, held, 2, "invalidated page after the error read");
+
+    // the same without a held first beat, once on each port
+    for (int port = 0; port < 2; port++) begin
+      logic [17:0] first = single + 18'(8 * port);
+      group = group_address(ERROR_TABLE, first);
+      host.mark_error(group);
+      expect_bus_error(port[0], region, first + 18'd4, "beat 0 in error");
+      host.clear_error(group);
+      expect_group_read(!port[0], region, first + 18'd5, 1, "page of beat 1 after the error read");
+    end
+  endtask
+
+  // misses whose table reads outlast several idle sweep passes
+  localparam int SLOW_KEY = 46;
+  localparam logic [14:0] SLOW_TAG = 15'h02e6;
+  localparam int SLOW_LATENCY = 700;
+  localparam int SLOW_BOUND = 10000;
+
+  function automatic logic [23:0] slow_key();
+    return key_of(SLOW_KEY, SLOW_TAG);
+  endfunction
+
+  // one request to a region without a leaf, under the given sweep settings
+  task automatic slow_miss(logic [17:0] region, int sweep_period, int idle_limit);
+    logic [63:0] slot = slot_beat(SLOW_KEY, region);
+    longint start;
+    int unsigned number;
+    logic [7:0] tag;
+    request_t result;
+
+    ring_write(REG_IDLE_LIMIT, 32'(idle_limit));
+    ring_write(REG_SWEEP_PERIOD, 32'(sweep_period));
+    start = cycle;
+    number = send(0, slow_key(), va_of(region, 18'd9), 16'd8, 3'd0);
+    while (!rx_port.finished(number) && cycle - start < SLOW_BOUND)
+      @(posedge core_clk);
+    if (!rx_port.finished(number))
+      fail($sformatf("a miss with reads of %0d cycles was not answered in %0d cycles under sweep_period %0d and idle_limit %0d, after %0d slot reads",
+                     SLOW_LATENCY, SLOW_BOUND, sweep_period, idle_limit, host.reads_of(slot, start, cycle)));
+
+    // The request must still be answered once the sweep stops. The region's leaf is then given back, so
+    // that it does not age in the next case's passes.
+    ring_write(REG_SWEEP_PERIOD, 32'd0);
+    wait_result(0, number, result, 4 * SLOW_LATENCY);
+    $display("sweep_period %0d, idle_limit %0d: %s after %0d cycles, %0d slot reads", sweep_period, idle_limit,
+             status_name(result.status), result.answered - result.accepted, host.reads_of(slot, start, cycle));
+    tag = invalidate(slow_key(), page_number(region, 18'd0), page_number(region, 18'h3ffff));
+    wait_command(tag, 3000);
+  endtask
+
+  task automatic test_sweep_wait();
+    watchdog_cycles = 40000;
+    start_block();
+    setup_key(SLOW_KEY, SLOW_TAG, 12'h2e6);
+    for (int region = 1; region < 3; region++) begin
+      map_region(SLOW_KEY, 18'(region), 250 + region);
+      set_pte(250 + region, 18'd9, pfn_for(250 + region, 18'd9, 1), 1'b1, 1'b1);
+    end
+    host.read_latency_min = SLOW_LATENCY;
+    host.read_latency_max = SLOW_LATENCY;
+    wait_cycles(2);
+    model.epoch = cycle;
+    slow_miss(18'd1, 200, 1);
+
+    // With idle_limit 4 an unused leaf goes in the fifth pass after its context is written, so passes of 140
+    // cycles reclaim it before its group read of 700 cycles returns, whatever their phase.
+    slow_miss(18'd2, 140, 4);
+  endtask
+
+  // refilled hits on one bank while the fills of the other port's misses claim every bank
+  localparam int REFILL_KEY = 47;
+  localparam logic [14:0] REFILL_TAG = 15'h02f7;
+  localparam int REFILL_BANK = 3;
+  localparam int REFILL_CONTEXTS = 6;
+  localparam int REFILL_HITS = 2000;
+  localparam int REFILL_MISS_EVERY = 5;
+
+  function automatic logic [23:0] refill_key();
+    return key_of(REFILL_KEY, REFILL_TAG);
+  endfunction
+
+  // contexts 0 to 5 are rx's and 6 to 11 tx's, each with a leaf table of its own
+  function automatic logic [17:0] refill_region(int context_number);
+    return 18'(context_number + 1);
+  endfunction
+
+  // every context's pages on bank REFILL_BANK (va[14:12]) at bank indices of its own (va[22:15])
+  function automatic logic [17:0] refill_page(int context_number, int group);
+    return 18'((context_number * 8 + group % 8) * 8 + REFILL_BANK);
+  endfunction
+
+  // a new group for every miss, at bank indices 128 and up that no hit uses
+  function automatic logic [17:0] refill_miss_page(int number);
+    return 18'(((number / 128) * 256 + 128 + number % 128) * 8 + number % 8);
+  endfunction
+
+  function automatic int refill_worst(bit port, int unsigned after);
+    int worst = 0;
+    if (port) begin
+      foreach (tx_port.done_log[i])
+        if (tx_port.done_log[i].serial > after && tx_port.done_log[i].covered && tx_port.done_log[i].latency > worst)
+          worst = tx_port.done_log[i].latency;
+    end else begin
+      foreach (rx_port.done_log[i])
+        if (rx_port.done_log[i].serial > after && rx_port.done_log[i].covered && rx_port.done_log[i].latency > worst)
+          worst = rx_port.done_log[i].latency;
+    end
+    return worst;
+  endfunction
+
+  task automatic test_hit_refill();
+    int unsigned rx_first;
+    int unsigned tx_first;
+    int worst [2];
+    int misses = 2 * REFILL_HITS / REFILL_MISS_EVERY;
+
+    watchdog_cycles = 60000;
+    start_block();
+    setup_key(REFILL_KEY, REFILL_TAG, 12'h2f7);
+    for (int number = 0; number < 2 * REFILL_CONTEXTS; number++) begin
+      map_region(REFILL_KEY, refill_region(number), 270 + number);
+      for (int group = 0; group < 8; group++)
+        set_pte(270 + number, refill_page(number, group), pfn_for(270 + number, refill_page(number, group), 1), 1'b1, 1'b1);
+    end
+    for (int number = 0; number < misses; number++)
+      for (int table_index = 270; table_index < 270 + 2 * REFILL_CONTEXTS; table_index += REFILL_CONTEXTS)
+        set_pte(table_index, refill_miss_page(number), pfn_for(table_index, refill_miss_page(number), 1), 1'b1, 1'b1);
+    wait_cycles(2);
+    model.epoch = cycle;
+    rx_first = rx_port.serial;
+    tx_first = tx_port.serial;
+    for (int number = 0; number < 2 * REFILL_CONTEXTS; number++)
+      for (int group = 0; group < 8; group++)
+        void'(send(group % 2, refill_key(), va_of(refill_region(number), refill_page(number, group)), 16'd8, 3'd0));
+    settle_retries(rx_first, tx_first);
+
+    // One port hits its six contexts in turn, so that nearly every hit refills. The other port stays in one
+    // context, hits the same bank and misses on a new group every fifth request.
+    for (int side = 0; side < 2; side++) begin
+      bit port = side[0];
+      int other = port ? 0 : REFILL_CONTEXTS;
+      rx_first = rx_port.serial;
+      tx_first = tx_port.serial;
+      for (int i = 0; i < REFILL_HITS; i++) begin
+        int own = (port ? REFILL_CONTEXTS : 0) + i % REFILL_CONTEXTS;
+        void'(send(port, refill_key(), va_of(refill_region(own), refill_page(own, i / REFILL_CONTEXTS)), 16'd8, 3'd0, 0,
+                   allow(STATUS_OK)));
+        if (i % REFILL_MISS_EVERY == REFILL_MISS_EVERY - 1)
+          void'(send(!port, refill_key(), va_of(refill_region(other), refill_miss_page(side * misses / 2 + i / REFILL_MISS_EVERY)),
+                     16'd8, 3'd0));
+        else
+          void'(send(!port, refill_key(), va_of(refill_region(other), refill_page(other, i)), 16'd8, 3'd0));
+      end
+      wait_idle();
+      worst[side] = refill_worst(port, port ? tx_first : rx_first);
+      $display("%s refilled hits beside the other port's misses: worst latency %0d", port ? "tx" : "rx", worst[side]);
+    end
+    $display("FIGURE hit_refill_worst rx %0d tx %0d", worst[0], worst[1]);
+  endtask
+
+  // requests accepted with rsp_ready held low, against the backlog limits
+  localparam int BACKLOG_KEY = 48;
+  localparam logic [14:0] BACKLOG_TAG = 15'h0308;
+  localparam int BACKLOG_TABLE = 290;
+  localparam int AHEAD_LIMIT = 8;
+  localparam int MISS_AHEAD_LIMIT = 32;
+
+  function automatic logic [23:0] backlog_key();
+    return key_of(BACKLOG_KEY, BACKLOG_TAG);
+  endfunction
+
+  function automatic int accepted_on(bit port);
+    return port ? tx_port.accepted_total : rx_port.accepted_total;
+  endfunction
+
+  function automatic void hold_responses(bit port, bit low);
+    if (port)
+      tx_port.hold_ready_low = low;
+    else
+      rx_port.hold_ready_low = low;
+  endfunction
+
+  // back-to-back hits of one cached page until req_ready stays low
+  task automatic backlog_hits(bit port);
+    logic [63:0] va = va_of(18'd1, 18'(8 + port));
+    int first;
+    int accepted;
+    request_t result;
+
+    translate(port, backlog_key(), va, 16'd8, 3'd0, allow(STATUS_OK), result);
+    hold_responses(port, 1'b1);
+    wait_cycles(4);
+    first = accepted_on(port);
+    for (int i = 0; i < 16; i++)
+      void'(send(port, backlog_key(), va, 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    wait_cycles(100);
+    accepted = accepted_on(port) - first;
+    $display("%s: %0d of 16 hits accepted with rsp_ready low", port ? "tx" : "rx", accepted);
+    if (accepted != AHEAD_LIMIT + 1)
+      fail($sformatf("%s accepted %0d hits with rsp_ready low, the last with %0d older responses inside, expected %0d and %0d",
+                     port ? "tx" : "rx", accepted, accepted - 1, AHEAD_LIMIT + 1, AHEAD_LIMIT));
+    hold_responses(port, 1'b0);
+    wait_idle();
+  endtask
+
+  // the same behind an older miss whose group read the host holds
+  task automatic backlog_miss(bit port, output int accepted);
+    logic [63:0] va = va_of(18'd1, 18'(8 + port));
+    logic [17:0] page = 18'(64 + 8 * port);
+    logic [63:0] group = group_address(BACKLOG_TABLE, page);
+    int first;
+
+    hold_responses(port, 1'b1);
+    wait_cycles(4);
+    host.beat_gate[group] = 0;
+    first = accepted_on(port);
+    void'(send(port, backlog_key(), va_of(18'd1, page), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    for (int i = 0; i < 48; i++)
+      void'(send(port, backlog_key(), va, 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    wait_read("backlog", group, cycle - 20);
+    wait_cycles(150);
+    accepted = accepted_on(port) - first;
+    $display("%s: %0d of 49 requests accepted behind a held miss with rsp_ready low", port ? "tx" : "rx", accepted);
+    if (accepted - 1 > MISS_AHEAD_LIMIT)
+      fail($sformatf("%s accepted %0d requests behind a held miss with rsp_ready low, the last with %0d older responses inside, above %0d",
+                     port ? "tx" : "rx", accepted, accepted - 1, MISS_AHEAD_LIMIT));
+    host.beat_gate.delete(group);
+    hold_responses(port, 1'b0);
+    wait_idle();
+  endtask
+
+  task automatic test_backlog();
+    int accepted [2];
+
+    watchdog_cycles = 20000;
+    start_block();
+    setup_key(BACKLOG_KEY, BACKLOG_TAG, 12'h308);
+    map_region(BACKLOG_KEY, 18'd1, BACKLOG_TABLE);
+    for (int page = 8; page < 80; page++)
+      set_pte(BACKLOG_TABLE, 18'(page), pfn_for(BACKLOG_TABLE, 18'(page), 1), 1'b1, 1'b1);
+    wait_cycles(2);
+    model.epoch = cycle;
+    for (int port = 0; port < 2; port++)
+      backlog_hits(port[0]);
+    for (int port = 0; port < 2; port++)
+      backlog_miss(port[0], accepted[port]);
+    $display("FIGURE backlog_miss rx %0d tx %0d", accepted[0], accepted[1]);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3487,6 +3903,11 @@ module mtt_tb;
       "inval_miss": test_inval_miss();
       "random": test_random();
       "protocol": test_protocol();
+      "inval_confirm": test_inval_confirm();
+      "error_beat": test_error_beat();
+      "sweep_wait": test_sweep_wait();
+      "hit_refill": test_hit_refill();
+      "backlog": test_backlog();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
