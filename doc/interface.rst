@@ -506,9 +506,9 @@ to let a fill, a purge probe or a ring write use a macro.
 After an older translation miss has been answered, the hits queued behind it
 leave one a cycle. To keep later hits within the bound, a port accepts a
 request only while at most 8 older responses of that port are inside the
-block, unless one of them is a translation miss still waiting to leave, in
-which case up to 32 are accepted (the request is then exempt). So
-``req_ready`` stays low while such a backlog drains.
+block, or while at most 31 are inside when one of them is a translation miss
+still waiting to leave (the request is then exempt). A response is inside
+until its handshake. So ``req_ready`` stays low while such a backlog drains.
 
 Registers
 ---------

@@ -261,8 +261,10 @@ These rules keep the hits inside these parts.
 5. After an older translation miss of a port has been answered, the hits
    queued behind it leave one a cycle. A port therefore accepts a request
    only while at most 8 older responses of that port are inside
-   (``ROB_AHEAD_LIMIT``), or up to 32 while one of them is a translation miss
-   still waiting to leave. Such a request is exempt from the bound.
+   (``ROB_AHEAD_LIMIT``), or while at most 31 are inside when one of them is
+   a translation miss still waiting to leave. A response is inside until its
+   handshake, so the output register and its spare count. Such a request is
+   exempt from the bound.
 
 A refilled hit with nothing else in its way responds at t0 + 8. The bench's
 ``latency`` run (same-bank streams, simultaneous refills, fills and ring

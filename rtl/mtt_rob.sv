@@ -310,7 +310,7 @@ module mtt_rob
                       | ({(ROB_BITS + 1){~alloc_valid & load}} & count_down)
                       | ({(ROB_BITS + 1){alloc_valid ~^ load}} & count);
 
-  assign occupancy   = count + (ROB_BITS + 1)'(spare_valid);
+  assign occupancy   = count + (ROB_BITS + 1)'(spare_valid) + (ROB_BITS + 1)'(rsp_valid);
   assign miss_inside = |missed;
 
   // slot flags
@@ -403,7 +403,7 @@ module mtt_rob
   logic                transfer;
 
   assign transfer     = rsp_valid & rsp_ready;
-  assign present      = (ROB_BITS + 2)'(count) + (ROB_BITS + 2)'(spare_valid) + (ROB_BITS + 2)'(rsp_valid);
+  assign present      = (ROB_BITS + 2)'(occupancy);
   assign present_more = present + 1'b1;
   assign present_less = present - 1'b1;
   assign present_next = ({(ROB_BITS + 2){alloc_valid & ~transfer}} & present_more)
