@@ -250,9 +250,14 @@ These rules keep the hits inside these parts.
 3. Bank grants are decided a cycle ahead, from the wants, the fill claims
    and a registered tie flag per bank. At a tie the two ports alternate. A
    fill beats a request that has lost fewer than two times, and a request
-   that has lost twice beats a fill. The slot cache grants one refill a
-   cycle and alternates the ports at a tie, and the key table is read with
-   it.
+   that has lost twice beats a fill. A refilled request has only one lost
+   bank arbitration left in the budget, so it wins a tie with the other
+   port, and once it has lost it beats a fill and every request of the other
+   port. The slot cache grants one refill a cycle and alternates the ports
+   at a tie, and the key table is read with it, so two refilled requests
+   never tie. Because a refilled request beats a fill only after a loss, at
+   most once per refill, ports that stream hits to one bank still leave its
+   fills the cycle that rule 4 frees.
 4. The last beat of every AXI read and every purge probe raise ``hold``, which
    keeps both ports from accepting in the next cycle and so frees the bank
    slot they use. Ring and tracker accesses to the key table, and the
@@ -268,8 +273,8 @@ These rules keep the hits inside these parts.
 
 A refilled hit with nothing else in its way responds at t0 + 8. The bench's
 ``latency`` run (same-bank streams, simultaneous refills, fills and ring
-writes during hits) measures a worst case of 10 on both ports, exactly at
-the bound, so the budget has no spare cycle left.
+writes during hits) measures a worst case of 10 on rx and 9 on tx, so the
+budget has no spare cycle left.
 
 The bound applies to every request whose status is decided without the fault
 tracker (a hit, or an error found by the checks), after at most one refill,

@@ -241,6 +241,7 @@ module mtt (
   logic [1:0]         bank_want;
   logic [1:0][2:0]    bank_want_bank;
   logic [1:0]         bank_want_urgent;
+  logic [1:0]         bank_refilled;
   logic [1:0]         bank_grant;
   logic               hold;
   logic [1:0][7:0]    port_index;
@@ -299,6 +300,7 @@ module mtt (
     .bank_want        (bank_want[0]),
     .bank_want_bank   (bank_want_bank[0]),
     .bank_want_urgent (bank_want_urgent[0]),
+    .bank_refilled    (bank_refilled[0]),
     .bank_grant       (bank_grant[0]),
     .hold             (hold),
     .bank_index       (port_index[0]),
@@ -354,6 +356,7 @@ module mtt (
     .bank_want        (bank_want[1]),
     .bank_want_bank   (bank_want_bank[1]),
     .bank_want_urgent (bank_want_urgent[1]),
+    .bank_refilled    (bank_refilled[1]),
     .bank_grant       (bank_grant[1]),
     .hold             (hold),
     .bank_index       (port_index[1]),
@@ -429,6 +432,7 @@ module mtt (
     .want               (bank_want),
     .want_bank          (bank_want_bank),
     .want_urgent        (bank_want_urgent),
+    .want_refilled      (bank_refilled),
     .grant              (bank_grant),
     .hold               (hold),
     .port_index         (port_index),

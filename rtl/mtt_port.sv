@@ -32,6 +32,7 @@ module mtt_port
   output logic         bank_want,
   output logic [2:0]   bank_want_bank,
   output logic         bank_want_urgent,
+  output logic         bank_refilled,
   input  logic         bank_grant,
   input  logic         hold,
 
@@ -175,12 +176,18 @@ module mtt_port
       refill_want = 1'b1;
     end else if (s1_lookup & ~s1_bank_granted) begin
       bank_want        = 1'b1;
-      bank_want_urgent = s1_losses != 2'd0;
+      bank_want_urgent = (s1_losses != 2'd0) | ~s1_hit;
     end else if (s1_refill & ~s1_table_granted)
       refill_want = 1'b1;
     else if (s1_state == FETCH)
       bank_want = 1'b1;
   end
+
+  // A refilled request has spent most of its budget on the refill, so it asks
+  // as refilled, which wins a tie with the other port. Only a lost request in
+  // FETCH brings it to LOOKUP, where it is urgent as well, so it loses at most
+  // once. The flag comes from registers only, to keep it off the pin paths.
+  assign bank_refilled = (s1_state == FETCH) | ((s1_state == LOOKUP) & ~s1_hit & ~s1_bank_granted);
 
   assign refill_active = s1_refill;
 

@@ -1,6 +1,6 @@
 // Bank crossbar. Port slots are granted one cycle ahead of stage 1. A request
-// that has lost twice beats a fill, a fill beats the other requests, and the
-// two ports alternate at each bank. The first beat of a PTE group is held
+// that has lost twice, or once after a refill, beats a fill, a fill beats the
+// other requests, and ties alternate. The first beat of a PTE group is held
 // until the second, which writes all eight banks in one slot. A purge probe
 // takes a cycle in which no port or fill uses a bank. The crossbar holds the
 // stations in front of the banks and returns each port's result three cycles
@@ -16,6 +16,7 @@ module mtt_xbar
   input  logic [1:0]          want,
   input  logic [1:0][2:0]     want_bank,
   input  logic [1:0]          want_urgent,
+  input  logic [1:0]          want_refilled,
   output logic [1:0]          grant,
   output logic                hold,
 
@@ -124,8 +125,11 @@ module mtt_xbar
   // arbitration
   // A port can only win at its own bank, so each grant is decided from that
   // bank's fill claim and tie flag and from the other port's want there. The
-  // loser of a tie at a bank wins the next tie there, so a request loses at
-  // most once to the other port.
+  // loser of a tie at a bank wins the next tie there. A refilled request
+  // takes a tie from the other port without the flag, and it is urgent after
+  // its first loss, so it loses at most once. Two refilled requests never tie,
+  // because the slot cache grants one refill a cycle, so one of them is in
+  // FETCH and the other is urgent.
   logic [7:0] tie_winner;
   logic [7:0] fill_win;
   logic [7:0] tie;
@@ -134,6 +138,7 @@ module mtt_xbar
   logic [1:0] claimed;
   logic [1:0] tie_at;
   logic [1:0] tie_won;
+  logic [1:0] refilled_alone;
   logic [1:0] grant_alone;
   logic [1:0] grant_contested;
 
@@ -146,7 +151,9 @@ module mtt_xbar
       rival_urgent[p]    = want_urgent[1 - p] & same_bank;
       claimed[p]         = fill_claim[want_bank[p]];
       tie_at[p]          = (want_urgent[p] & rival_urgent[p]) | (~want_urgent[p] & ~rival_urgent[p] & ~claimed[p] & same_bank);
-      tie_won[p]         = (p == 0) ? ~tie_winner[want_bank[p]] : tie_winner[want_bank[p]];
+      refilled_alone[p]  = want_refilled[p] & ~want_refilled[1 - p];
+      tie_won[p]         = refilled_alone[p]
+                           | (~refilled_alone[1 - p] & ((p == 0) ? ~tie_winner[want_bank[p]] : tie_winner[want_bank[p]]));
       grant_alone[p]     = want_urgent[p] | ~claimed[p];
       grant_contested[p] = tie_at[p] ? tie_won[p] : (want_urgent[p] | (~claimed[p] & ~rival_urgent[p]));
       grant[p]           = want[p] & (want[1 - p] ? grant_contested[p] : grant_alone[p]);
@@ -162,8 +169,9 @@ module mtt_xbar
       request[1][b]        = want[1] & (want_bank[1] == 3'(b));
       request_urgent[0][b] = request[0][b] & want_urgent[0];
       request_urgent[1][b] = request[1][b] & want_urgent[1];
-      tie[b]               = (request_urgent[0][b] & request_urgent[1][b])
-                             | (~request_urgent[0][b] & ~request_urgent[1][b] & ~fill_claim[b] & request[0][b] & request[1][b]);
+      tie[b]               = ((request_urgent[0][b] & request_urgent[1][b])
+                              | (~request_urgent[0][b] & ~request_urgent[1][b] & ~fill_claim[b] & request[0][b] & request[1][b]))
+                             & (want_refilled[0] ~^ want_refilled[1]);
       fill_win[b]          = fill_claim[b] & ~request_urgent[0][b] & ~request_urgent[1][b];
     end
 
