@@ -442,7 +442,10 @@ Idle sweep
 Each hit marks its leaf as used. Every ``sweep_period`` core cycles the
 sweep visits every allocated leaf: a used leaf's age is cleared, and an
 unused one's age counts up. A leaf is marked used when its leaf context is
-written after the slot read, and by every hit. A leaf whose age reaches ``idle_limit`` is
+written after the slot read, and by every hit. It also counts as used at every
+pass while a miss that needs it waits for its reads, so a request is answered
+whatever ``sweep_period``, ``idle_limit`` and the host's read latency are. A
+leaf whose age reaches ``idle_limit`` is
 reclaimed: its translations are purged from both context caches, the slot
 cache and the banks, tracker entries on it are marked stale, and it is freed.
 A later request to its region fetches the slot again and allocates a new

@@ -508,11 +508,21 @@ Every hit sets its leaf's bit in the used array, and writing a new leaf
 context sets the leaf's fresh bit. Every ``sweep_period`` core cycles the
 engine makes one pass over the leaves in index order, and passes over a group
 of 32 leaves with none allocated in one cycle. For each allocated leaf it reads
-and writes the age. A leaf whose used or fresh bit is set gets age zero, any
-other has its age counted up (saturating at 255), and both bits are cleared. A
-leaf whose age reaches ``idle_limit`` (zero acts as one) is reclaimed. A
-``sweep_period`` of zero stops the passes. A pass waits while the engine is
-busy with an invalidation or a reclaim.
+and writes the age. A leaf whose used or fresh bit is set, or that a tracker
+entry holds, gets age zero, any other has its age counted up (saturating at
+255), and both bits are cleared. A leaf whose age reaches ``idle_limit`` (zero
+acts as one) is reclaimed. A ``sweep_period`` of zero stops the passes. A pass
+waits while the engine is busy with an invalidation or a reclaim.
+
+An owner holds its pending leaf from the reserve, and an entry that takes a
+leaf from the slot cache, from its leader or from its port holds it until its
+PTE group read has returned. The tracker compares the leaf under age with
+every entry and answers in the cycle of the age read. A victim that waits for
+the engine is checked in the same way and dropped if an entry has taken its
+leaf meanwhile. Without the hold, a miss whose reads outlast ``idle_limit``
+sweep periods would lose its leaf at every attempt and never be answered. An
+entry that takes the leaf in the few cycles between the last check and the
+kill restarts from the slot lookup (rule L2).
 
 A reclaim purges by leaf index in the set kept in the leaf context. It removes
 the leaf's slot-cache way, kills the leaf (both context caches and the
@@ -570,9 +580,11 @@ L2
    lookup, and its PTE read turns stale. The leaf is allocated again only
    after the bank pass has cleared it.
 S1
-   A leaf that has a hit in every sweep interval is never reclaimed by the
-   sweep. A leaf with no hit and no allocation for ``idle_limit`` consecutive
-   passes is reclaimed at the last of them, or as soon as the engine is free.
+   A leaf that has a hit in every sweep interval, or that a tracker entry
+   holds at a pass, is never reclaimed by the sweep. A leaf with no hit, no
+   allocation and no holding entry for ``idle_limit`` consecutive passes is
+   reclaimed at the last of them, or as soon as the engine is free, unless an
+   entry has taken it by then.
 M1
    Two misses to one page, from one port or both, in the same cycle or not,
    take one tracker entry and cause one fetch and at most one event while

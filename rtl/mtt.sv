@@ -615,6 +615,8 @@ module mtt (
   logic         age_expired;
   logic [7:0]   age_set;
   logic [15:0]  age_groups;
+  logic [8:0]   sweep_check;
+  logic         sweep_held;
 
   mtt_leaf_table leaf_table (
     .clk                (core_clk),
@@ -741,6 +743,8 @@ module mtt (
     .reclaim_leaf       (reclaim_leaf),
     .reclaim_set        (reclaim_set),
     .reclaim_ready      (reclaim_ready),
+    .sweep_check        (sweep_check),
+    .sweep_held         (sweep_held),
     .entries_used       (entries_used)
   );
 
@@ -862,6 +866,8 @@ module mtt (
     .age_expired        (age_expired),
     .age_set            (age_set),
     .age_groups         (age_groups),
+    .sweep_check        (sweep_check),
+    .sweep_held         (sweep_held),
     .reclaim_free_valid (reclaim_free_valid),
     .reclaim_free_leaf  (reclaim_free_leaf)
   );

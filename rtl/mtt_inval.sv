@@ -90,6 +90,8 @@ module mtt_inval
   input  logic             age_expired,
   input  logic [7:0]       age_set,
   input  logic [15:0]      age_groups,
+  output logic [8:0]       sweep_check,
+  input  logic             sweep_held,
   output logic             reclaim_free_valid,
   output logic [8:0]       reclaim_free_leaf
 );
@@ -241,7 +243,7 @@ module mtt_inval
   assign engine_idle   = (phase == IDLE) & ~clear_active;
   assign engine_takes  = engine_idle & command_waits & ~command_new;
   assign reclaim_takes = engine_idle & ~command_waits & reclaim_valid;
-  assign sweep_takes   = engine_idle & ~command_waits & ~reclaim_valid & sweep_reclaim;
+  assign sweep_takes   = engine_idle & ~command_waits & ~reclaim_valid & sweep_reclaim & ~sweep_held;
   assign reclaim_ready = reclaim_takes;
 
   // completions: resumes and no-ops first, an invalidation waits for a free cycle
@@ -740,8 +742,17 @@ module mtt_inval
 
   // The leaf table reads the used flag in the cycle after the request, while
   // the pass waits on the same leaf, so the flag is registered here.
+  logic age_hit;
+
   always_ff @(posedge clk)
-    age_used <= used[pass_leaf];
+    age_hit <= used[pass_leaf];
+
+  // A leaf that a tracker entry holds counts as used, so that it never ages out
+  // under a miss in flight. The tracker answers a cycle after the check, in time
+  // for the age read. While a victim waits for the engine its leaf is checked
+  // instead, and the victim is dropped once an entry has taken it.
+  assign sweep_check = sweep_reclaim ? sweep_leaf : pass_leaf;
+  assign age_used    = age_hit | sweep_held;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -767,7 +778,7 @@ module mtt_inval
         pass_leaf     <= pass_leaf + 9'd1;
         if (pass_last)
           pass_active <= 1'b0;
-      end else if (sweep_takes)
+      end else if (sweep_takes | sweep_held)
         sweep_reclaim <= 1'b0;
     end
 

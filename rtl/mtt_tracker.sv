@@ -91,6 +91,10 @@ module mtt_tracker
   output logic [7:0]            reclaim_set,
   input  logic                  reclaim_ready,
 
+  // idle sweep check of a held leaf
+  input  logic [8:0]            sweep_check,
+  output logic                  sweep_held,
+
   // status
   output logic [7:0]            entries_used
 );
@@ -1963,6 +1967,28 @@ module mtt_tracker
     always_ff @(posedge data_clk)
       data[i] <= bus_data;
   end
+
+  // leaves held against the idle sweep
+  // An owner holds its pending leaf, and an entry that took a leaf holds it until
+  // its group read is back. A reserve in flight holds the leaf it took as well,
+  // because that leaf's row keeps its old age until the context is written.
+  logic [COUNT-1:0] holds_leaf;
+  logic             reserve_holds;
+
+  always_comb
+    for (int i = 0; i < COUNT; i++)
+      holds_leaf[i] = (leaf[i] == sweep_check)
+                      & (owner[i] | (~direct[i] & ((state[i] == WAIT_BASE) | (state[i] == LEAF_READ) | (state[i] == LEAF_WAIT)
+                                                   | (state[i] == PTE_READ) | (state[i] == PTE_WAIT))));
+
+  assign reserve_holds = slot_taken & (slot_leaf == sweep_check)
+                         & ((slot_phase == CHANNEL_REQUEST) | (slot_phase == CHANNEL_WAIT) | (slot_phase == CHANNEL_RESULT));
+
+  always_ff @(posedge clk)
+    if (local_reset)
+      sweep_held <= 1'b0;
+    else
+      sweep_held <= (|holds_leaf) | reserve_holds;
 
   // entries in use
   // The count is summed over two cycles, by groups of four and then in total.
