@@ -502,11 +502,13 @@ has changed the table.
        accepted after A.
    * - C10
      - A miss to page P has its group AR accepted. Another region's miss in
-       the full set reclaims P's leaf (or the idle sweep does, with
-       ``sweep_period`` short and ``idle_limit`` 1) before the host returns
-       the beats.
-     - P answered from a new slot AR and group AR (P4), and no later hit on
-       the old leaf's entries.
+       the full set reclaims P's leaf before the host returns the beats. In
+       a second case the host holds the beats across passes of the idle
+       sweep, with ``sweep_period`` 64 and ``idle_limit`` 1.
+     - With the full set, P answered from a new slot AR and group AR (P4),
+       and no later hit on the old leaf's entries. With the sweep, P answered
+       from its first group AR with no slot AR, and the leaf reclaimed once
+       P's entry is done.
    * - C11
      - Page P of a region hits. The driver points the region's slot at
        another leaf table and invalidates P alone. A request to P follows the

@@ -3158,7 +3158,8 @@ module mtt_tb;
              result.pa);
   endtask
 
-  // C10: the leaf of a read in flight is reclaimed, by the idle sweep or by a set-full miss
+  // C10: the leaf of a read in flight is reclaimed by a set-full miss, and the idle sweep leaves it until the read
+  // is back
   function automatic logic [17:0] crowded_protocol_region(int number);
     return {10'(number + 1), 8'h81};
   endfunction
@@ -3195,18 +3196,27 @@ module mtt_tb;
       ring_write(REG_IDLE_LIMIT, 32'd1);
       ring_write(REG_SWEEP_PERIOD, 32'd64);
       wait_cycles(1200);
-      ring_write(REG_SWEEP_PERIOD, 32'd0);
-      ring_write(REG_IDLE_LIMIT, 32'd4);
     end
     freed = cycle;
     host.beat_gate.delete(address);
     wait_result(0, rx_number, result, 3000);
-    expect_pfn(name, "request whose leaf was reclaimed under its read", result, pfn_for(leaf, page, 1));
     first = nth_read(address, start, 0);
-    if (first < 0 || host.reads_of(slot, host.read_log[first].finished + 1, result.answered) == 0)
-      case_fail(name, "no slot read after the old group's beats");
-    else if (nth_read(address, host.read_log[first].finished + 1, 0) < 0)
-      case_fail(name, "no new group read after the old group's beats");
+    if (set_full) begin
+      expect_pfn(name, "request whose leaf was reclaimed under its read", result, pfn_for(leaf, page, 1));
+      if (first < 0 || host.reads_of(slot, host.read_log[first].finished + 1, result.answered) == 0)
+        case_fail(name, "no slot read after the old group's beats");
+      else if (nth_read(address, host.read_log[first].finished + 1, 0) < 0)
+        case_fail(name, "no new group read after the old group's beats");
+    end else begin
+      // The entry holds the leaf through every pass, and the sweep reclaims it once the entry is done.
+      expect_pfn(name, "request whose read outlasted the sweep passes", result, pfn_for(leaf, page, 1));
+      if (first < 0 || host.reads_of(slot, start, result.answered) != 0 || nth_read(address, start, 1) >= 0)
+        case_fail(name, "the idle sweep reclaimed the leaf of a read in flight");
+      wait_cycles(300);
+      ring_write(REG_SWEEP_PERIOD, 32'd0);
+      ring_write(REG_IDLE_LIMIT, 32'd4);
+      freed = result.answered;
+    end
     translate(1, protocol_key(), va_of(region, warmed), 16'd8, 3'd0, allow(STATUS_OK), result);
     if (host.reads_of(group_address(leaf, warmed), freed, cycle) == 0)
       case_fail(name, "a page cached under the reclaimed leaf hit without a read");
