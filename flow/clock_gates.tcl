@@ -266,3 +266,62 @@ proc build_enable_tree {source levels} {
   }
   return [expr {$added - [llength $buffers]}]
 }
+
+# Leaf nets of a clock, each as {net {register clock pins} mean arrival}, and the median
+# arrival over all its registers, from the timer as it stands
+proc register_leaves {clock} {
+  set leaves {}
+  set arrivals {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {![llength $sinks]} continue
+    set pins [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/CLK}]
+    if {$clock ni [lmap found [get_property [lindex $pins 0] clocks] {get_name $found}]} continue
+    set sum 0.0
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals $arrival
+      set sum [expr {$sum + $arrival}]
+    }
+    lappend leaves [list $net $sinks [expr {$sum / [llength $sinks]}]]
+  }
+  set sorted [lsort -real $arrivals]
+  return [list $leaves [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted 0] [lindex $sorted end]]
+}
+
+# A buffer between each early leaf net and its registers, sized by their count
+proc delay_early_leaves {clock margin} {
+  set block [ord::get_db_block]
+  lassign [register_leaves $clock] leaves median earliest latest
+  set added 0
+  foreach leaf $leaves {
+    lassign $leaf net sinks mean
+    if {$mean >= $median - $margin} continue
+    set count [llength $sinks]
+    set size [expr {$count <= 4 ? "BUFx2" : ($count <= 10 ? "BUFx4f" : "BUFx6f")}]
+    set name clock_delay_[incr ::clock_delays]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster ${size}_ASAP7_75t_SL] $name]
+    set wire [odb::dbNet_create $block ${name}_net]
+    $wire setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $wire
+    set group {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend group [list $x $y $iterm]
+      $iterm disconnect
+      $iterm connect $wire
+    }
+    place_at_centre $buffer $group
+    incr added
+  }
+  puts "clock balance: $clock registers [format %.1f %.1f %.1f $earliest $median $latest] ps\
+    (earliest, median, latest), $added early leaves delayed"
+  return $added
+}

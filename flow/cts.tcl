@@ -295,6 +295,22 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# early leaves
+# Gate copies with a few registers and short leaves clock their registers up to 45 ps ahead
+# of the median. With the 5% derates that spread costs most of the 80 ps skew target, so a
+# leaf whose registers are on average more than 10 ps early gets a buffer in front of them,
+# in two rounds. In a trial on the placed design of commit 0c182f1 this took the SS skew with
+# derates from 81 to 67 ps on core_clk and from 80 to 57 ps on ring_clk, for 219 buffers.
+step "clock balance"
+set ::clock_delays 0
+foreach round {1 2} {
+  foreach clock {core_clk ring_clk} {
+    delay_early_leaves $clock 10
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # setup at SS, then hold at both corners with the flow's margin
 # The tree costs setup about 190 ps, and repair at global routing then had 2,236 endpoints to
 # work on. Repaired here on the built tree, with a fifth of the endpoints and three passes, it
