@@ -3806,7 +3806,7 @@ module mtt_tb;
   localparam logic [14:0] BACKLOG_TAG = 15'h0308;
   localparam int BACKLOG_TABLE = 290;
   localparam int AHEAD_LIMIT = 8;
-  localparam int MISS_AHEAD_LIMIT = 32;
+  localparam int MISS_AHEAD_LIMIT = 31;
 
   function automatic logic [23:0] backlog_key();
     return key_of(BACKLOG_KEY, BACKLOG_TAG);
@@ -3857,15 +3857,18 @@ module mtt_tb;
     wait_cycles(4);
     host.beat_gate[group] = 0;
     first = accepted_on(port);
+
+    // A hit ahead of the miss waits in the response register, where it still counts.
+    void'(send(port, backlog_key(), va, 16'd8, 3'd0, 0, allow(STATUS_OK)));
     void'(send(port, backlog_key(), va_of(18'd1, page), 16'd8, 3'd0, 0, allow(STATUS_OK)));
     for (int i = 0; i < 48; i++)
       void'(send(port, backlog_key(), va, 16'd8, 3'd0, 0, allow(STATUS_OK)));
     wait_read("backlog", group, cycle - 20);
     wait_cycles(150);
     accepted = accepted_on(port) - first;
-    $display("%s: %0d of 49 requests accepted behind a held miss with rsp_ready low", port ? "tx" : "rx", accepted);
+    $display("%s: %0d of 50 requests accepted around a held miss with rsp_ready low", port ? "tx" : "rx", accepted);
     if (accepted - 1 > MISS_AHEAD_LIMIT)
-      fail($sformatf("%s accepted %0d requests behind a held miss with rsp_ready low, the last with %0d older responses inside, above %0d",
+      fail($sformatf("%s accepted %0d requests around a held miss with rsp_ready low, the last with %0d older responses inside, above %0d",
                      port ? "tx" : "rx", accepted, accepted - 1, MISS_AHEAD_LIMIT));
     host.beat_gate.delete(group);
     hold_responses(port, 1'b0);
