@@ -547,7 +547,10 @@ I2
    its PTE group (pages 8g to 8g + 7 of key k) overlaps the range. A non-owner
    entry of a wholly covered region turns to the direct path, and an entry
    allocating a region that the range overlaps releases its way and leaf and
-   then turns direct. A stale read's data answers nothing and writes nothing,
+   then turns direct. Its confirm goes out as a release if the slot cache has
+   not taken it yet. A confirm taken earlier turns the way valid before the
+   slot pass reads the set, so the pass removes the way of a wholly covered
+   region. A stale read's data answers nothing and writes nothing,
    and once its last beat has arrived the entry issues the read once more.
    An ID thus has at most one read outstanding. The new read is not stale for
    that invalidation. No miss is held for ever, and every invalidation
@@ -929,7 +932,7 @@ two ring gates run on ``ring_clk`` and every other gate on ``core_clk``.
      - ``mtt_tracker``
      - slot channel issues
      - 1
-     - 95
+     - 93
    * - slot channel result
      - ``mtt_tracker``
      - slot result returned

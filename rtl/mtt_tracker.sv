@@ -556,6 +556,11 @@ module mtt_tracker
       hold_free[i]  = hold[i] & (hold_region[i] ? region_marked[i] : page_freed[i]);
     end
 
+  // entries that are direct or are turned direct in this cycle
+  logic [COUNT-1:0] redirect;
+
+  assign redirect = direct | (whole_marked & ~owner) | (region_marked & owner);
+
   // leaf kills restart entries that took their leaf from the slot cache or a port
   logic [COUNT-1:0] kill_hit;
 
@@ -822,12 +827,21 @@ module mtt_tracker
     slot_base      <= issue_data;
     slot_taken     <= leaf_take;
     slot_leaf      <= (issue_state == RESERVE) ? leaf_offered : issue_leaf;
-    case (issue_state)
-      RESERVE: slot_op <= issue_lookup ? SLOT_LOOKUP : SLOT_RESERVE;
-      CONFIRM: slot_op <= SLOT_CONFIRM;
-      default: slot_op <= SLOT_RELEASE;
-    endcase
   end
+
+  // A confirm goes out as a release once a mark or a region resume has turned its
+  // entry direct, until the slot cache takes it. The engine's slot pass may have read
+  // the set while the way was pending, and the confirm would leave the old leaf valid
+  // behind it. A confirm taken earlier is ahead of the pass, which finds the way valid.
+  always_ff @(posedge clk)
+    if (slot_phase == CHANNEL_ISSUE)
+      case (issue_state)
+        RESERVE: slot_op <= issue_lookup ? SLOT_LOOKUP : SLOT_RESERVE;
+        CONFIRM: slot_op <= (|(issue & redirect)) ? SLOT_RELEASE : SLOT_CONFIRM;
+        default: slot_op <= SLOT_RELEASE;
+      endcase
+    else if ((slot_phase == CHANNEL_REQUEST) & ~slot_ready & (slot_op == SLOT_CONFIRM) & (|(slot_select & redirect)))
+      slot_op <= SLOT_RELEASE;
 
   // the leaf that a result names, kept for the kill compare
   logic [8:0] result_named;
@@ -1323,9 +1337,7 @@ module mtt_tracker
   logic [8:0]  leaf_source;
 
   always_comb begin
-    logic [COUNT-1:0] redirect;
-    logic [1:0]       picked_result;
-    redirect      = direct | (whole_marked & ~owner) | (region_marked & owner);
+    logic [1:0] picked_result;
     slot_leader   = |(slot_select & leader);
     slot_direct   = |(slot_select & redirect);
     leaf_leader   = |(leaf_select & leader);
