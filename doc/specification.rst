@@ -368,14 +368,16 @@ to a page that is not writable (turned so by the reorder buffer), and OK
 otherwise. A beat other than OKAY answers BUS_ERROR for every page of the
 group and writes nothing.
 
-Every beat of a read that is not stale, not direct and without an error is
-presented to the crossbar one cycle after it arrives. The crossbar holds the
-first beat of a group and writes the present PTEs of the group into all eight
-banks, each at index ``va[22:15]``, in the slot after the second beat. The
-first four come from the held beat only when its group matches, so a beat of
-another read arriving between the two costs at most those four entries. A group
-whose second beat is not presented writes nothing. The crossbar also drops a
-fill whose group overlaps an active or waiting invalidation (rule F1).
+Every beat of a read that is not stale, not direct and has returned no error
+so far is presented to the crossbar one cycle after it arrives. The crossbar
+holds the first beat of a group and writes the present PTEs of the group into
+all eight banks, each at index ``va[22:15]``, in the slot after the second
+beat. The first four come from the held beat only when the tracker marks it as
+the first beat of the same read, so a first beat of another read arriving
+between the two costs at most those four entries. The held beat is dropped
+when the last beat of its read has passed, presented or not, and a group whose
+second beat is not presented writes nothing. The crossbar also drops a fill
+whose group overlaps an active or waiting invalidation (rule F1).
 
 Completions leave one entry a cycle, to every port whose completion register
 is free. A completion carries OK with the PFN and writable bit, FAULT,
@@ -530,9 +532,9 @@ check them message by message. Rules P1 to P3 were added by those models.
 
 F1
    A fill writes the banks only if its read is not stale and not direct, no
-   beat of its group returned an error, both beats were presented, and its
-   group overlaps no active or waiting invalidation when it reaches the
-   crossbar.
+   beat of its group returned an error, both beats of the same read were
+   presented, and its group overlaps no active or waiting invalidation when it
+   reaches the crossbar.
 F2
    A read that is not stale answers its waiting requests from its data, even
    when F1 drops the fill.
@@ -987,7 +989,7 @@ two ring gates run on ``ring_clk`` and every other gate on ``core_clk``.
      - ``mtt_tracker``
      - data beat
      - 1
-     - 344
+     - 345
    * - completion register
      - ``mtt_tracker``
      - that port's completion register empty

@@ -117,8 +117,10 @@ package mtt_pkg;
   } completion_t;
 
   // one PTE beat on its way to four translation banks
+  // A last beat is paired when the crossbar holds the first beat of its own read.
   typedef struct packed {
     logic         high;
+    logic         paired;
     logic [8:0]   key_index;
     logic [32:0]  group;
     logic [8:0]   leaf;

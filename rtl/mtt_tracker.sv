@@ -1165,6 +1165,7 @@ module mtt_tracker
   // The ID alone selects the entry. beat_valid only enables the registers, so
   // that its large fanout stays off the lookup.
   logic [COUNT-1:0] beat_select;
+  logic [COUNT-1:0] error_before;
   logic [4:0]       beat_state;
   logic             beat_stale;
   logic             beat_direct;
@@ -1187,7 +1188,7 @@ module mtt_tracker
       beat_state         = beat_state | ({5{beat_select[i]}} & state[i]);
       beat_stale         = beat_stale | (beat_select[i] & stale[i]);
       beat_direct        = beat_direct | (beat_select[i] & direct[i]);
-      beat_earlier_error = beat_earlier_error | (beat_select[i] & error[i]);
+      beat_earlier_error = beat_earlier_error | (beat_select[i] & error_before[i]);
       beat_page          = beat_page | ({36{beat_select[i]}} & page[i]);
       beat_key           = beat_key | ({9{beat_select[i]}} & key_index[i]);
       beat_leaf          = beat_leaf | ({9{beat_select[i]}} & leaf[i]);
@@ -1202,6 +1203,33 @@ module mtt_tracker
   logic             word_last;
   logic             word_error;
   logic [1:0]       word_index;
+
+  // A first beat's error reaches the entry only with the update after the word
+  // station, so a second beat in the next cycle takes it from the station.
+  always_comb
+    for (int i = 0; i < COUNT; i++)
+      error_before[i] = error[i] | (word_valid & word_select[i] & word_error & ~word_last);
+
+  // the read whose first beat the crossbar holds
+  // A second beat takes the held beat only when it is the first beat of its own
+  // read. The hold ends with the last beat of that read, whether it fills or not.
+  logic                  first_held;
+  logic [5:0]            first_read;
+  logic                  beat_paired;
+
+  assign beat_paired = beat_last & first_held & (beat_id == first_read);
+
+  always_ff @(posedge clk)
+    if (local_reset)
+      first_held <= 1'b0;
+    else if (beat_valid & ~beat_last & beat_fills)
+      first_held <= 1'b1;
+    else if (beat_valid & beat_paired)
+      first_held <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (beat_valid & ~beat_last & beat_fills)
+      first_read <= beat_id;
 
   always_ff @(posedge clk)
     if (local_reset) begin
@@ -1229,6 +1257,7 @@ module mtt_tracker
     word_error     <= beat_error;
     word_index     <= (state_t'(beat_state) == SLOT_WAIT) ? beat_page[19:18] : beat_page[1:0];
     fill.high      <= beat_last;
+    fill.paired    <= beat_paired;
     fill.key_index <= beat_key;
     fill.group     <= beat_page[35:3];
     fill.leaf      <= beat_leaf;

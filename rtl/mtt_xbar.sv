@@ -83,9 +83,12 @@ module mtt_xbar
   bank_entry_t [3:0] held_entry;
   logic [3:0]        held_present;
   logic              held_match;
+  logic              beat_station;
 
+  // The tracker marks the last beat of the read whose first beat is held, so a
+  // held beat never joins another read's second beat.
   assign fill_data  = fill.data;
-  assign held_match = held_valid & (held_group == fill.group);
+  assign held_match = held_valid & fill.paired & (held_group == fill.group);
 
   always_comb
     for (int w = 0; w < 4; w++) begin
@@ -93,11 +96,19 @@ module mtt_xbar
       beat_present[w] = fill_data[w * 64];
     end
 
+  // A held beat is dropped once the last beat of its read has passed the tracker's
+  // fill station, whether that beat fills or not.
   always_ff @(posedge clk)
-    if (rst)
-      held_valid <= 1'b0;
-    else if (fill_valid)
-      held_valid <= ~fill.high;
+    if (rst) begin
+      beat_station <= 1'b0;
+      held_valid   <= 1'b0;
+    end else begin
+      beat_station <= beat_arrived;
+      if (fill_valid & ~fill.high)
+        held_valid <= 1'b1;
+      else if (beat_station & fill.paired)
+        held_valid <= 1'b0;
+    end
 
   logic held_clk;
 
