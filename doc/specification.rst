@@ -549,11 +549,13 @@ I2
    its PTE group (pages 8g to 8g + 7 of key k) overlaps the range. A non-owner
    entry of a wholly covered region turns to the direct path, and an entry
    allocating a region that the range overlaps releases its way and leaf and
-   then turns direct. Its confirm goes out as a release if the slot cache has
-   not taken it yet. A confirm taken earlier turns the way valid before the
-   slot pass reads the set, so the pass removes the way of a wholly covered
-   region. A stale read's data answers nothing and writes nothing,
-   and once its last beat has arrived the entry issues the read once more.
+   then turns direct. The allocation ends when the entry offers its confirm to
+   the slot cache, and a later mark finds it as a non-owner. A direct entry's
+   confirm goes out as a release while the slot cache has not taken it. A
+   confirm taken earlier makes the way valid before the slot pass reads the
+   set, so the pass removes the way of a wholly covered region. A stale read's
+   data answers nothing and writes nothing, and once its last beat has arrived
+   the entry issues the read once more.
    An ID thus has at most one read outstanding. The new read is not stale for
    that invalidation. No miss is held for ever, and every invalidation
    completes.

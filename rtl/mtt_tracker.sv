@@ -545,21 +545,24 @@ module mtt_tracker
   assign page_freed    = {COUNT{range_narrow}} & hit_page;
 
   // A resume also refetches what is in flight, since the driver has just made it present.
+  // An allocation ends once its confirm has been sent to the slot cache, and a mark
+  // then finds the entry as a non-owner.
+  logic [COUNT-1:0] allocating;
   logic [COUNT-1:0] mark_whole;
   logic [COUNT-1:0] mark_owner;
   logic [COUNT-1:0] hold_free;
 
   always_comb
     for (int i = 0; i < COUNT; i++) begin
-      mark_whole[i] = whole_marked[i] & ~owner[i] & busy[i] & (state[i] != DONE);
-      mark_owner[i] = region_marked[i] & owner[i];
+      mark_whole[i] = whole_marked[i] & ~allocating[i] & busy[i] & (state[i] != DONE);
+      mark_owner[i] = region_marked[i] & allocating[i];
       hold_free[i]  = hold[i] & (hold_region[i] ? region_marked[i] : page_freed[i]);
     end
 
   // entries that are direct or are turned direct in this cycle
   logic [COUNT-1:0] redirect;
 
-  assign redirect = direct | (whole_marked & ~owner) | (region_marked & owner);
+  assign redirect = direct | (whole_marked & ~allocating) | (region_marked & allocating);
 
   // leaf kills restart entries that took their leaf from the slot cache or a port
   logic [COUNT-1:0] kill_hit;
@@ -842,6 +845,9 @@ module mtt_tracker
       endcase
     else if ((slot_phase == CHANNEL_REQUEST) & ~slot_ready & (slot_op == SLOT_CONFIRM) & (|(slot_select & redirect)))
       slot_op <= SLOT_RELEASE;
+
+  assign allocating = owner & ~(slot_select & {COUNT{(slot_phase != CHANNEL_IDLE) & (slot_phase != CHANNEL_ISSUE)
+                                                     & (slot_op == SLOT_CONFIRM)}});
 
   // the leaf that a result names, kept for the kill compare
   logic [8:0] result_named;
