@@ -549,16 +549,24 @@ module mtt_tracker
   assign page_freed    = {COUNT{range_narrow}} & hit_page;
 
   // A resume also refetches what is in flight, since the driver has just made it present.
+  // An allocation ends once its confirm has been sent to the slot cache, and a mark
+  // then finds the entry as a non-owner.
+  logic [COUNT-1:0] allocating;
   logic [COUNT-1:0] mark_whole;
   logic [COUNT-1:0] mark_owner;
   logic [COUNT-1:0] hold_free;
 
   always_comb
     for (int i = 0; i < COUNT; i++) begin
-      mark_whole[i] = whole_marked[i] & ~owner[i] & busy[i] & (state[i] != DONE);
-      mark_owner[i] = region_marked[i] & owner[i];
+      mark_whole[i] = whole_marked[i] & ~allocating[i] & busy[i] & (state[i] != DONE);
+      mark_owner[i] = region_marked[i] & allocating[i];
       hold_free[i]  = hold[i] & (hold_region[i] ? region_marked[i] : page_freed[i]);
     end
+
+  // entries that are direct or are turned direct in this cycle
+  logic [COUNT-1:0] redirect;
+
+  assign redirect = direct | (whole_marked & ~allocating) | (region_marked & allocating);
 
   // leaf kills restart entries that took their leaf from the slot cache or a port
   logic [COUNT-1:0] kill_hit;
@@ -826,12 +834,24 @@ module mtt_tracker
     slot_base      <= issue_data;
     slot_taken     <= leaf_take;
     slot_leaf      <= (issue_state == RESERVE) ? leaf_offered : issue_leaf;
-    case (issue_state)
-      RESERVE: slot_op <= issue_lookup ? SLOT_LOOKUP : SLOT_RESERVE;
-      CONFIRM: slot_op <= SLOT_CONFIRM;
-      default: slot_op <= SLOT_RELEASE;
-    endcase
   end
+
+  // A confirm goes out as a release once a mark or a region resume has turned its
+  // entry direct, until the slot cache takes it. The engine's slot pass may have read
+  // the set while the way was pending, and the confirm would leave the old leaf valid
+  // behind it. A confirm taken earlier is ahead of the pass, which finds the way valid.
+  always_ff @(posedge clk)
+    if (slot_phase == CHANNEL_ISSUE)
+      case (issue_state)
+        RESERVE: slot_op <= issue_lookup ? SLOT_LOOKUP : SLOT_RESERVE;
+        CONFIRM: slot_op <= (|(issue & redirect)) ? SLOT_RELEASE : SLOT_CONFIRM;
+        default: slot_op <= SLOT_RELEASE;
+      endcase
+    else if ((slot_phase == CHANNEL_REQUEST) & ~slot_ready & (slot_op == SLOT_CONFIRM) & (|(slot_select & redirect)))
+      slot_op <= SLOT_RELEASE;
+
+  assign allocating = owner & ~(slot_select & {COUNT{(slot_phase != CHANNEL_IDLE) & (slot_phase != CHANNEL_ISSUE)
+                                                     & (slot_op == SLOT_CONFIRM)}});
 
   // the leaf that a result names, kept for the kill compare
   logic [8:0] result_named;
@@ -1155,6 +1175,7 @@ module mtt_tracker
   // The ID alone selects the entry. beat_valid only enables the registers, so
   // that its large fanout stays off the lookup.
   logic [COUNT-1:0] beat_select;
+  logic [COUNT-1:0] error_before;
   logic [4:0]       beat_state;
   logic             beat_stale;
   logic             beat_direct;
@@ -1177,7 +1198,7 @@ module mtt_tracker
       beat_state         = beat_state | ({5{beat_select[i]}} & state[i]);
       beat_stale         = beat_stale | (beat_select[i] & stale[i]);
       beat_direct        = beat_direct | (beat_select[i] & direct[i]);
-      beat_earlier_error = beat_earlier_error | (beat_select[i] & error[i]);
+      beat_earlier_error = beat_earlier_error | (beat_select[i] & error_before[i]);
       beat_page          = beat_page | ({36{beat_select[i]}} & page[i]);
       beat_key           = beat_key | ({9{beat_select[i]}} & key_index[i]);
       beat_leaf          = beat_leaf | ({9{beat_select[i]}} & leaf[i]);
@@ -1192,6 +1213,33 @@ module mtt_tracker
   logic             word_last;
   logic             word_error;
   logic [1:0]       word_index;
+
+  // A first beat's error reaches the entry only with the update after the word
+  // station, so a second beat in the next cycle takes it from the station.
+  always_comb
+    for (int i = 0; i < COUNT; i++)
+      error_before[i] = error[i] | (word_valid & word_select[i] & word_error & ~word_last);
+
+  // the read whose first beat the crossbar holds
+  // A second beat takes the held beat only when it is the first beat of its own
+  // read. The hold ends with the last beat of that read, whether it fills or not.
+  logic                  first_held;
+  logic [5:0]            first_read;
+  logic                  beat_paired;
+
+  assign beat_paired = beat_last & first_held & (beat_id == first_read);
+
+  always_ff @(posedge clk)
+    if (local_reset)
+      first_held <= 1'b0;
+    else if (beat_valid & ~beat_last & beat_fills)
+      first_held <= 1'b1;
+    else if (beat_valid & beat_paired)
+      first_held <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (beat_valid & ~beat_last & beat_fills)
+      first_read <= beat_id;
 
   always_ff @(posedge clk)
     if (local_reset) begin
@@ -1219,6 +1267,7 @@ module mtt_tracker
     word_error     <= beat_error;
     word_index     <= (state_t'(beat_state) == SLOT_WAIT) ? beat_page[19:18] : beat_page[1:0];
     fill.high      <= beat_last;
+    fill.paired    <= beat_paired;
     fill.key_index <= beat_key;
     fill.group     <= beat_page[35:3];
     fill.leaf      <= beat_leaf;
@@ -1327,9 +1376,7 @@ module mtt_tracker
   logic [8:0]  leaf_source;
 
   always_comb begin
-    logic [COUNT-1:0] redirect;
-    logic [1:0]       picked_result;
-    redirect      = direct | (whole_marked & ~owner) | (region_marked & owner);
+    logic [1:0] picked_result;
     slot_leader   = |(slot_select & leader);
     slot_direct   = |(slot_select & redirect);
     leaf_leader   = |(leaf_select & leader);
