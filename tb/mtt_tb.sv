@@ -3798,7 +3798,8 @@ module mtt_tb;
       worst[side] = refill_worst(port, port ? tx_first : rx_first);
       $display("%s refilled hits beside the other port's misses: worst latency %0d", port ? "tx" : "rx", worst[side]);
     end
-    $display("FIGURE hit_refill_worst rx %0d tx %0d", worst[0], worst[1]);
+    $display("FIGURE hit_refill_worst_rx %0d", worst[0]);
+    $display("FIGURE hit_refill_worst_tx %0d", worst[1]);
   endtask
 
   // requests accepted with rsp_ready held low, against the backlog limits
@@ -3890,7 +3891,8 @@ module mtt_tb;
       backlog_hits(port[0]);
     for (int port = 0; port < 2; port++)
       backlog_miss(port[0], accepted[port]);
-    $display("FIGURE backlog_miss rx %0d tx %0d", accepted[0], accepted[1]);
+    $display("FIGURE backlog_miss_rx %0d", accepted[0]);
+    $display("FIGURE backlog_miss_tx %0d", accepted[1]);
   endtask
 
   initial begin
