@@ -321,7 +321,7 @@ proc delay_early_leaves {clock margin} {
     place_at_centre $buffer $group
     incr added
   }
-  puts "clock balance: $clock registers [format %.1f %.1f %.1f $earliest $median $latest] ps\
+  puts "clock balance: $clock registers [format "%.1f %.1f %.1f" $earliest $median $latest] ps\
     (earliest, median, latest), $added early leaves delayed"
   return $added
 }
