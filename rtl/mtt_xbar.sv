@@ -155,6 +155,12 @@ module mtt_xbar
 
   assign same_bank = want_bank[0] == want_bank[1];
 
+  // Each port reads the other's flag, so both are formed ahead of the loop
+  // below. Inside it, port 0 would read the flag of port 1 before the loop
+  // sets it, and a simulator keeps the old value there.
+  assign refilled_alone[0] = want_refilled[0] & ~want_refilled[1];
+  assign refilled_alone[1] = want_refilled[1] & ~want_refilled[0];
+
   // Each grant is worked out both with and without a want of the other port,
   // and the wants, which follow the request pins, pick the outcome last.
   always_comb
@@ -162,7 +168,6 @@ module mtt_xbar
       rival_urgent[p]    = want_urgent[1 - p] & same_bank;
       claimed[p]         = fill_claim[want_bank[p]];
       tie_at[p]          = (want_urgent[p] & rival_urgent[p]) | (~want_urgent[p] & ~rival_urgent[p] & ~claimed[p] & same_bank);
-      refilled_alone[p]  = want_refilled[p] & ~want_refilled[1 - p];
       tie_won[p]         = refilled_alone[p]
                            | (~refilled_alone[1 - p] & ((p == 0) ? ~tie_winner[want_bank[p]] : tie_winner[want_bank[p]]));
       grant_alone[p]     = want_urgent[p] | ~claimed[p];
