@@ -71,11 +71,6 @@
       "+test=slot_set",
       "+test=inval_miss",
       "+test=protocol",
-      "+test=inval_confirm",
-      "+test=error_beat",
-      "+test=sweep_wait",
-      "+test=hit_refill",
-      "+test=backlog",
       "+test=random +seed=1"
     ]
   },

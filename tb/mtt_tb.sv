@@ -242,6 +242,7 @@ module mtt_tb;
   string test_name = "workload";
   longint unsigned seed = 1;
   longint watchdog_cycles = 60000;
+  longint watchdog_start = 0;
   int errors = 0;
   logic [63:0] random_state = 64'h1234_5678_9abc_def1;
 
@@ -268,7 +269,7 @@ module mtt_tb;
 
   // watchdog
   always @(posedge core_clk)
-    if (cycle > watchdog_cycles) begin
+    if (cycle - watchdog_start > watchdog_cycles) begin
       $display("ERROR cycle %0d bench: watchdog, the run %s did not finish", cycle, test_name);
       report_outstanding();
       $display("BENCH FAIL");
@@ -3895,6 +3896,22 @@ module mtt_tb;
     $display("FIGURE backlog_miss_tx %0d", accepted[1]);
   endtask
 
+  // The sign-off takes at most 12 runs, so the cases of the five mended RTL faults follow the
+  // protocol cases in that run. Each starts from a full reset, but the host keeps its read
+  // latency, so sweep_wait, which leaves it at 700 cycles, comes last.
+  task automatic test_mends();
+    watchdog_start = cycle;
+    test_hit_refill();
+    watchdog_start = cycle;
+    test_backlog();
+    watchdog_start = cycle;
+    test_inval_confirm();
+    watchdog_start = cycle;
+    test_error_beat();
+    watchdog_start = cycle;
+    test_sweep_wait();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3917,7 +3934,10 @@ module mtt_tb;
       "slot_set": test_slot_set();
       "inval_miss": test_inval_miss();
       "random": test_random();
-      "protocol": test_protocol();
+      "protocol": begin
+        test_protocol();
+        test_mends();
+      end
       "inval_confirm": test_inval_confirm();
       "error_beat": test_error_beat();
       "sweep_wait": test_sweep_wait();
