@@ -185,3 +185,15 @@ taps and macros.
        sign-off routing, DRC and LVS pass
      - 24,868
      - ``14_repair_rounds_and_touchup.rst``
+   * - 15
+     - 50080d9 (first start), 8b5c41c
+     - first start to the tree stage, stopped in global routing; second
+       start from an empty folder, not finished
+     - the five mended RTL faults, balance of early clock leaves
+     - -84.4 after the tree (first start: -33.2)
+     - -331.0 after the tree (first start: -1,482.8)
+     - +4.4 (FF) after the tree (first start: +3.6)
+     - not routed
+     - not routed
+     -
+     - ``15_mended_rtl.rst``

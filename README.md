@@ -14,22 +14,29 @@ seen at the ports and registers, `doc/bus_plan.rst`, `doc/integration.rst`
 and `doc/design_review.rst`. `doc/protocol.rst` states the translation
 protocol as the Murphi models in `model/` check it (`make model`).
 
-![routed layout, run 14's final database](runs/14_routed.png)
+![routed layout of release 1.0, run 14's final database](runs/14_routed.png)
 
 ## Status
 
-Signed off. Run 14's `make signoff` gave **SIGNOFF PASS mtt: 27 passed**
-(not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), and
-every own check passed on its final database. Run 14 is run 12's stages up
-to the extraction (commit c857b35) and run 13's ECO stage (commit d3ab0e9),
-kept by their content stamps, then the route repair, touch-up, final stage
-and views of commit 0d4c960; its sign-off ran at commit 4cfd065, which
-removed the pending rows that the first sign-off of the same database (at
-0d4c960) had found nothing under. `signoff/pending` is empty. The run 14
-record gives the figures, what each stage did and what is open: above all,
-a `make signoff` from an empty folder takes about 7 hours on this machine,
-against the 5-hour target, and the figures that rest on the typical-only
-SRAM views (power, IR drop, paths through the macros) are estimates.
+Not signed off at this commit. Release 1.0 (tag `v1.0`, commit 12bdf64) was
+signed off on run 14, whose `make signoff` gave **SIGNOFF PASS mtt: 27
+passed**. Since then the RTL mends five faults found at the pins: a
+whole-region invalidation or a region resume that met an allocation's confirm
+left the old leaf in the slot cache, an error on a PTE group's first beat let
+the second beat fill and pair with an older held beat, the idle sweep
+reclaimed the leaf of a miss whose reads outlast it, a refilled hit could lose
+its bank twice and return in 11 cycles, and a port accepted a request with 9
+older responses inside. The bench holds a case for each, which fails on the
+RTL of release 1.0 and passes now (they run inside the `protocol` run).
+
+The mended RTL has not been routed or signed off. Run 15, its layout from an
+empty folder, had passed the tree stage when this was written (setup -84.4 ps
+and hold at FF +4.4 ps after the tree, before the repair at global routing);
+the run 15 record gives what was measured and what is open. The layout
+figures in the table below marked run 14 are those of release 1.0's RTL. A
+`make signoff` from an empty folder takes about 7 hours on this machine,
+against the 5-hour target, and the figures that rest on the typical-only SRAM
+views (power, IR drop, paths through the macros) are estimates.
 
 The outline is frozen: the die is 297.00 x 148.50 um and the core 288.36 x
 144.18 um, set as fixed figures by the floorplan. Later RTL changes need a
@@ -41,14 +48,14 @@ reason from a report, a review or a failing test.
 | ring clock | 200 MHz | met, routed and extracted | run 14, sign-off slack item |
 | hold at FF | >= 0 | +2.03 ps WNS in both modes (+3.83 ps in the touch-up stage's own view, whose port budgets take another reference register) | run 14, sign-off slack item |
 | throughput | 1,980 hits per 1,000 cycles | 2,000 | bench `workload`, commit 25ff411 |
-| hit latency rx / tx | at most 10 cycles | 5 / 5 in `workload`, worst 10 / 9 in `latency`, on the RTL; on run 14's final netlist the same: 5 / 5 in `workload` and worst 10 / 9 in `latency`, at each of the four starts (seeds 1 to 3 and all ones) | bench, commit 882f4a8; run 14, sign-off gatesim logs |
+| hit latency rx / tx | at most 10 cycles | on the mended RTL: 5 / 5 in `workload`, worst 10 / 9 in `latency`, worst 10 / 10 in the refill case `hit_refill`; on run 14's final netlist (release 1.0's RTL): 5 / 5 and worst 10 / 9 at each of the four starts | bench, commit 8ea7f12; run 14, sign-off gatesim logs |
 | races | no stale translation | the `race` run passes and reaches every race (fill in flight 22, allocation 5, purge after the fill stations 6, resume during a drain 11); a copy with a rule broken fails it; the `race` run passes on run 14's final netlist at each of the four starts (with seed 1: fills raced with invalidations in 4 groups, allocations raced 4 times; the race probe that counts each race is not in that build) | `make bench-races bench-race-cases`, commit 882f4a8; run 14, sign-off gatesim item |
-| size | about 50,000 cells | 68,376 synthesized, 61,871 logic cells, 76,654 placed | run 10, sign-off |
+| size | about 50,000 cells, at most 75,000 synthesized | 68,454 synthesized | run 15, synthesis report |
 | SLVT share | at most 35% | 9.9% | run 14, `make check-targets` |
 | outline | twice as wide as tall, 54% | core 288.36 x 144.18 um at 53.6%, die 297.00 x 148.50 um, 59.8% final | run 14, `make check-targets` |
 | scan | full scan, 9 chains | 13,642 scan flops, 8 chains of 1,688 to 1,689 and one of 132; every chain shifts on the final netlist | run 14, `make check-scan` |
-| insertion delay at SS / FF | at most 350 ps | 317.5 / 234.3 ps extracted | run 14, `make check-targets` |
-| skew at SS / FF | at most 80 ps | 69.9 / 53.3 ps extracted | run 14, `make check-targets` |
+| insertion delay, `core_clk` / `ring_clk`, SS and FF, with OCV | at most 350 ps | tree stage, wires estimated: 296.5 / 139.4 ps at SS, 203.2 / 90.5 ps at FF; not yet measured routed | run 15, `scripts/check_targets.tcl` on the tree stage's database |
+| skew, `core_clk` / `ring_clk`, SS and FF, with OCV | at most 80 ps | tree stage, wires estimated: 65.8 / 32.2 ps at SS, 48.1 / 25.1 ps at FF; not yet measured routed | run 15, `scripts/check_targets.tcl` on the tree stage's database |
 | global route overflow | none | 0 | run 10 |
 | detailed routing | clean | 7 markers after the ECO's route; the route repair stage's check in place finds none after its second round; the sign-off routing item passes | run 14 |
 | DRC, LVS | clean | DRC: no marker of a judged rule; LVS: no short | run 14, sign-off drc and lvs items |
