@@ -236,7 +236,9 @@ check-views``; run 14's ``make signoff`` gave SIGNOFF PASS.
      - 177.2 to 229.8 ps
      - run 14, ``make check-views``
 
-Both are within the specification's 350 ps of insertion and 80 ps of skew.
+These figures were read with the OCV derates off and on ``core_clk`` alone.
+The specification's targets (350 ps of insertion, 80 ps of skew) hold with
+OCV on both clocks, and release 1.0's database was not measured that way.
 The parent should take its balance figure from the released views.
 
 Resets
