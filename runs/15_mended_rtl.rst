@@ -122,8 +122,8 @@ below the 237.8 ps of that trial, and the cause has not been looked into.
 Second start (commit 8b5c41c)
 -----------------------------
 
-The second start runs the mended RTL from an empty folder. It had reached
-global routing when this record was written.
+The second start runs the mended RTL from an empty folder. It reached
+detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +144,9 @@ global routing when this record was written.
      - 15 min 31 s
      - setup -84.4 ps (TNS -331.0 ps), hold at FF +4.4 ps; 397 and then 41
        early leaves delayed
+   * - global routing and repair
+     - 49 min 8 s
+     - no overflow; setup -75.6 ps (TNS -1,409.7 ps), hold at FF +3.7 ps
 
 ``scripts/check_targets.tcl`` on its tree stage's database (estimated wires,
 derates on)::
@@ -174,6 +177,30 @@ The worst setup paths after the tree, from the stage's report:
        drives the tracker's compare of held leaves, and its output slew was
        191 ps
 
+Global routing and its two repair rounds (49 min 8 s) left no overflow and
+setup at -72.6 ps after round 1 and -75.6 ps (TNS -1,409.7 ps) after round
+2, hold at FF +3.7 ps. Run 12 stood at -7.5 ps there. The worst paths at
+global routing run through logic that the mends added or widened:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - path
+   * - -75.6
+     - ``inval.mark_range[12]`` to ``tracker.hit_page[13]`` (the mark compare)
+   * - -58.2
+     - ``tracker.bus_leaf`` to ``tracker.base_value[4]`` and ``tracker.data``
+   * - -55.8
+     - ``axi.beat_id[1]`` to ``tracker.fill[266]`` (the beat lookup, which now
+       also reads the word station's error and the held read's ID)
+
+The repair did not converge (round 2 ended worse than round 1), so detailed
+routing on this database was not judged worth its two hours: the run was
+ended by the stop, a few minutes into detailed routing. These paths need
+RTL work (the error and pairing terms from registers a cycle earlier, and
+the mark compare split) before the next layout.
+
 Run 12 stood at -21.9 ps after the tree. Whether the repair at global
 routing and the ECO close these is not known yet. If the ``pass_leaf`` load
 stays on the path, a registered copy of the leaf under check would take it
@@ -182,7 +209,8 @@ off at the cost of one cycle in the sweep's age read.
 Open
 ----
 
-- Routing, the ECO, repair and touch-up stages, the final database and the
+- Setup at global routing (-75.6 ps) on the mended logic's paths, then
+  routing, the ECO, repair and touch-up stages, the final database and the
   whole sign-off of the mended RTL.
 - The clock-tree targets on the routed and extracted database, both clocks,
   with the derates.

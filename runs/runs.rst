@@ -188,12 +188,14 @@ taps and macros.
    * - 15
      - 50080d9 (first start), 8b5c41c
      - first start to the tree stage, stopped in global routing; second
-       start from an empty folder, not finished
+       start from an empty folder to global routing, ended early in
+       detailed routing
      - the five mended RTL faults, balance of early clock leaves
-     - -84.4 after the tree (first start: -33.2)
-     - -331.0 after the tree (first start: -1,482.8)
-     - +4.4 (FF) after the tree (first start: +3.6)
-     - not routed
+     - -75.6 at global routing (-84.4 after the tree; first start -33.2
+       after the tree)
+     - -1,409.7 at global routing
+     - +3.7 (FF) at global routing
+     - 0
      - not routed
      -
      - ``15_mended_rtl.rst``

@@ -30,9 +30,10 @@ older responses inside. The bench holds a case for each, which fails on the
 RTL of release 1.0 and passes now (they run inside the `protocol` run).
 
 The mended RTL has not been routed or signed off. Run 15, its layout from an
-empty folder, had passed the tree stage when this was written (setup -84.4 ps
-and hold at FF +4.4 ps after the tree, before the repair at global routing);
-the run 15 record gives what was measured and what is open. The layout
+empty folder, reached global routing with no overflow but setup at -75.6 ps
+(hold at FF +3.7 ps), on paths through the mended tracker logic, so timing
+closure of the mended RTL is open; the run 15 record gives what was measured
+and what is open. The layout
 figures in the table below marked run 14 are those of release 1.0's RTL. A
 `make signoff` from an empty folder takes about 7 hours on this machine,
 against the 5-hour target, and the figures that rest on the typical-only SRAM
