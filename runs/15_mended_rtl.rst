@@ -196,8 +196,8 @@ global routing run through logic that the mends added or widened:
        also reads the word station's error and the held read's ID)
 
 The repair did not converge (round 2 ended worse than round 1), so detailed
-routing on this database was not judged worth its two hours: the run was
-ended by the stop, a few minutes into detailed routing. These paths need
+routing on this database was not worth its two hours, and the run was
+stopped a few minutes into it. These paths need
 RTL work (the error and pairing terms from registers a cycle earlier, and
 the mark compare split) before the next layout.
 
