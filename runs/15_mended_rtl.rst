@@ -215,3 +215,14 @@ Open
 - The clock-tree targets on the routed and extracted database, both clocks,
   with the derates.
 - The cause of the lower ring clock insertion.
+- An entry that takes a leaf in the few cycles between the sweep's last
+  check and the kill restarts from the slot lookup (rule L2). No directed
+  case covers the hold of a reserve in flight or the drop of a waiting
+  reclaim decision.
+- A confirm turned into a release while it waits for the slot cache was
+  reached only by a throwaway test outside the repository (15 times).
+- The protocol models (``make model``) were not run and do not model the
+  mends.
+- The mutants item passes with six survivors listed as its notes (6, 26, 90,
+  94, 99, 109); 99 (``~slot_direct`` stuck at 1 in the tracker's insert
+  term) sits beside the confirm logic. None has a better test yet.
