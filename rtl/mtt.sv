@@ -394,6 +394,7 @@ module mtt (
   // translation banks and their crossbar
   logic                beat_valid;
   logic [5:0]          beat_id;
+  logic [1:0][5:0]     beat_id_copy;
   logic [255:0]        beat_data;
   logic                beat_error;
   logic                beat_last;
@@ -664,10 +665,8 @@ module mtt (
   logic                  event_ready;
   logic [255:0]          event_body;
   logic                  mark_valid;
-  range_t                mark_range;
+  range_t                compare_range;
   logic                  resume_valid;
-  logic [8:0]            resume_key_index;
-  logic [35:0]           resume_page;
   logic                  resume_region;
   logic                  reclaim_valid;
   logic [8:0]            reclaim_leaf;
@@ -695,6 +694,7 @@ module mtt (
     .read_group         (read_group),
     .beat_valid         (beat_valid),
     .beat_id            (beat_id),
+    .beat_id_copy       (beat_id_copy),
     .beat_data          (beat_data),
     .beat_error         (beat_error),
     .beat_last          (beat_last),
@@ -736,12 +736,10 @@ module mtt (
     .leaf_read_base     (leaf_read_base),
     .inval_range        (inval_range),
     .mark_valid         (mark_valid),
-    .mark_range         (mark_range),
+    .compare_range      (compare_range),
     .leaf_kill_valid    (leaf_kill_valid),
     .leaf_kill          (leaf_kill),
     .resume_valid       (resume_valid),
-    .resume_key_index   (resume_key_index),
-    .resume_page        (resume_page),
     .resume_region      (resume_region),
     .reclaim_valid      (reclaim_valid),
     .reclaim_leaf       (reclaim_leaf),
@@ -787,6 +785,7 @@ module mtt (
     .read_group   (read_group),
     .beat_valid   (beat_valid),
     .beat_id      (beat_id),
+    .beat_id_copy (beat_id_copy),
     .beat_data    (beat_data),
     .beat_error   (beat_error),
     .beat_last    (beat_last),
@@ -822,12 +821,10 @@ module mtt (
     .inval_range        (inval_range),
     .range_next         (range_next),
     .mark_valid         (mark_valid),
-    .mark_range         (mark_range),
+    .compare_range      (compare_range),
     .leaf_kill_valid    (leaf_kill_valid),
     .leaf_kill          (leaf_kill),
     .resume_valid       (resume_valid),
-    .resume_key_index   (resume_key_index),
-    .resume_page        (resume_page),
     .resume_region      (resume_region),
     .reclaim_valid      (reclaim_valid),
     .reclaim_leaf       (reclaim_leaf),

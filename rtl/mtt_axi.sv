@@ -46,6 +46,7 @@ module mtt_axi
   input  logic                  read_group,
   output logic                  beat_valid,
   output logic [5:0]            beat_id,
+  output logic [1:0][5:0]       beat_id_copy,
   output logic [255:0]          beat_data,
   output logic                  beat_error,
   output logic                  beat_last,
@@ -191,6 +192,13 @@ module mtt_axi
     .test_mode (test_mode),
     .gclk      (beat_clk)
   );
+
+  // The tracker's beat lookup takes the ID from three registers, each for a part
+  // of the fields, so that each decode drives fewer loads.
+  // keep: synthesis would otherwise merge the equal copies into one register.
+  (* keep *)
+  always_ff @(posedge beat_clk)
+    beat_id_copy <= {2{axi_rid}};
 
   always_ff @(posedge beat_clk) begin
     beat_id    <= axi_rid;

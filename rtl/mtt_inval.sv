@@ -30,12 +30,10 @@ module mtt_inval
   output range_t [1:0]     inval_range,
   output range_t [1:0]     range_next,
   output logic             mark_valid,
-  output range_t           mark_range,
+  output range_t           compare_range,
   output logic             leaf_kill_valid,
   output logic [8:0]       leaf_kill,
   output logic             resume_valid,
-  output logic [8:0]       resume_key_index,
-  output logic [35:0]      resume_page,
   output logic             resume_region,
 
   // reclaim requests for full slot-cache sets
@@ -181,14 +179,23 @@ module mtt_inval
     .gclk      (command_new_clk)
   );
 
+  // The tracker compares its entries with a mark's range or a resume's page or
+  // region. One register holds either, so the tracker needs no mux behind it.
+  logic command_mark;
+
+  assign command_mark = command_opcode == OPCODE_INVALIDATE;
+
   always_ff @(posedge command_new_clk) begin
-    mark_range.valid     <= 1'b1;
-    mark_range.key_index <= command_key;
-    mark_range.first     <= command_first;
-    mark_range.last      <= command_last;
-    resume_key_index     <= command_key;
-    resume_page          <= command_first;
-    resume_region        <= command_region;
+    compare_range.valid     <= 1'b1;
+    compare_range.key_index <= command_key;
+    compare_range.first     <= (command_mark | ~command_region) ? command_first : {command_first[35:18], 18'd0};
+    if (command_mark)
+      compare_range.last <= command_last;
+    else if (command_region)
+      compare_range.last <= {command_first[35:18], 18'h3FFFF};
+    else
+      compare_range.last <= command_first;
+    resume_region           <= command_region;
   end
 
   // engine
@@ -751,7 +758,30 @@ module mtt_inval
   // under a miss in flight. The tracker answers a cycle after the check, in time
   // for the age read. While a victim waits for the engine its leaf is checked
   // instead, and the victim is dropped once an entry has taken it.
-  assign sweep_check = sweep_reclaim ? sweep_leaf : pass_leaf;
+  // The tracker's check takes the pass leaf from a copy, so that its compare with
+  // every entry stays off the used array's read.
+  // keep: synthesis would otherwise merge the copy with the pass leaf.
+  logic [8:0] pass_leaf_next;
+  logic [8:0] check_leaf;
+
+  always_comb begin
+    pass_leaf_next = pass_leaf;
+    if (~pass_active & pass_request & ~clear_active)
+      pass_leaf_next = '0;
+    if (pass_skip)
+      pass_leaf_next = {pass_leaf[8:5] + 4'd1, 5'd0};
+    if (age_done)
+      pass_leaf_next = pass_leaf + 9'd1;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst)
+      check_leaf <= '0;
+    else
+      check_leaf <= pass_leaf_next;
+
+  assign sweep_check = sweep_reclaim ? sweep_leaf : check_leaf;
   assign age_used    = age_hit | sweep_held;
 
   always_ff @(posedge clk)
@@ -761,21 +791,16 @@ module mtt_inval
       pass_leaf     <= '0;
       sweep_reclaim <= 1'b0;
     end else begin
-      if (~pass_active & pass_request & ~clear_active) begin
+      pass_leaf <= pass_leaf_next;
+      if (~pass_active & pass_request & ~clear_active)
         pass_active <= 1'b1;
-        pass_leaf   <= '0;
-      end
       if (age_valid & age_ready)
         pass_waiting <= 1'b1;
-      if (pass_skip) begin
-        pass_leaf <= {pass_leaf[8:5] + 4'd1, 5'd0};
-        if (pass_last)
-          pass_active <= 1'b0;
-      end
+      if (pass_skip & pass_last)
+        pass_active <= 1'b0;
       if (age_done) begin
         pass_waiting  <= 1'b0;
         sweep_reclaim <= age_expired;
-        pass_leaf     <= pass_leaf + 9'd1;
         if (pass_last)
           pass_active <= 1'b0;
       end else if (sweep_takes | sweep_held)

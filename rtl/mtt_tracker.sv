@@ -28,6 +28,7 @@ module mtt_tracker
   output logic                  read_group,
   input  logic                  beat_valid,
   input  logic [5:0]            beat_id,
+  input  logic [1:0][5:0]       beat_id_copy,
   input  logic [255:0]          beat_data,
   input  logic                  beat_error,
   input  logic                  beat_last,
@@ -79,12 +80,10 @@ module mtt_tracker
   // invalidation engine: ranges, marks, leaf kills, resumes, reclaim requests
   input  range_t [1:0]          inval_range,
   input  logic                  mark_valid,
-  input  range_t                mark_range,
+  input  range_t                compare_range,
   input  logic                  leaf_kill_valid,
   input  logic [8:0]            leaf_kill,
   input  logic                  resume_valid,
-  input  logic [8:0]            resume_key_index,
-  input  logic [35:0]           resume_page,
   input  logic                  resume_region,
   output logic                  reclaim_valid,
   output logic [8:0]            reclaim_leaf,
@@ -486,16 +485,9 @@ module mtt_tracker
   logic [35:0]           source_last;
   logic [1:0][3:0]       station_hits;
 
-  always_comb
-    if (mark_valid) begin
-      source_key   = mark_range.key_index;
-      source_first = mark_range.first;
-      source_last  = mark_range.last;
-    end else begin
-      source_key   = resume_key_index;
-      source_first = resume_region ? {resume_page[35:18], 18'd0} : resume_page;
-      source_last  = resume_region ? {resume_page[35:18], 18'h3FFFF} : resume_page;
-    end
+  assign source_key   = compare_range.key_index;
+  assign source_first = compare_range.first;
+  assign source_last  = compare_range.last;
 
   always_comb
     for (int p = 0; p < 2; p++)
@@ -1199,9 +1191,9 @@ module mtt_tracker
       beat_stale         = beat_stale | (beat_select[i] & stale[i]);
       beat_direct        = beat_direct | (beat_select[i] & direct[i]);
       beat_earlier_error = beat_earlier_error | (beat_select[i] & error_before[i]);
-      beat_page          = beat_page | ({36{beat_select[i]}} & page[i]);
-      beat_key           = beat_key | ({9{beat_select[i]}} & key_index[i]);
-      beat_leaf          = beat_leaf | ({9{beat_select[i]}} & leaf[i]);
+      beat_page          = beat_page | ({36{beat_id_copy[0] == 6'(i)}} & page[i]);
+      beat_key           = beat_key | ({9{beat_id_copy[1] == 6'(i)}} & key_index[i]);
+      beat_leaf          = beat_leaf | ({9{beat_id_copy[1] == 6'(i)}} & leaf[i]);
     end
     beat_fills = (state_t'(beat_state) == PTE_WAIT) & ~beat_stale & ~beat_direct & ~beat_error & ~beat_earlier_error;
   end
@@ -1345,17 +1337,28 @@ module mtt_tracker
   assign bus_base  = ~bus_beat & ~bus_slot & ~bus_leaf & ~bus_key & (|base_offer);
   assign load_slot = ~base_offer[0];
 
-  always_comb
-    if (bus_beat)
-      bus_data = word_field;
-    else if (bus_slot)
-      bus_data = slot_base;
-    else if (bus_leaf)
-      bus_data = leaf_base;
-    else if (bus_key)
-      bus_data = key_top;
-    else
-      bus_data = base_value[load_slot];
+  // The data mux has its own one-hot copy of the owner, so that the owner
+  // registers' fanout to every entry stays off the 40 data bits.
+  // keep: synthesis would otherwise merge the copy with the owner registers.
+  logic [4:0] data_source;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (local_reset)
+      data_source <= 5'b10000;
+    else begin
+      data_source[0] <= beat_claims;
+      data_source[1] <= ~beat_claims & slot_claims;
+      data_source[2] <= ~beat_claims & ~slot_claims & leaf_claims;
+      data_source[3] <= ~beat_claims & ~slot_claims & ~leaf_claims & key_claims;
+      data_source[4] <= ~beat_claims & ~slot_claims & ~leaf_claims & ~key_claims;
+    end
+
+  assign bus_data = ({40{data_source[0]}} & word_field)
+                    | ({40{data_source[1]}} & slot_base)
+                    | ({40{data_source[2]}} & leaf_base)
+                    | ({40{data_source[3]}} & key_top)
+                    | ({40{data_source[4]}} & base_value[load_slot]);
 
   // what the waiters of a finishing leader do
   // Each channel's finishing entry is known from its registered select, so the
@@ -2076,6 +2079,6 @@ module mtt_tracker
 
   logic unused_miss;
 
-  assign unused_miss = ^{miss[0].key[23:9], miss[1].key[23:9], key_read_context, mark_range.valid};
+  assign unused_miss = ^{miss[0].key[23:9], miss[1].key[23:9], key_read_context, compare_range.valid};
 
 endmodule

@@ -42,7 +42,7 @@ module mtt_race_probe;
     range_t mark;
     bit fill_hit;
     bit allocation_hit;
-    mark = mtt_tb.dut.inval.mark_range;
+    mark = mtt_tb.dut.inval.compare_range;
 
     if (mtt_tb.dut.inval.mark_valid) begin
       marks_seen++;
