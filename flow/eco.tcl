@@ -3,12 +3,19 @@
 source flow/setup.tcl
 source flow/route_procs.tcl
 set ::clock_tree_built 1
-load_stage $build/5_route.odb
+read_db $build/5_route.odb
+read_libraries
+set_dont_use_cells
+set_wire_parasitics
 
-# extracted parasitics at both corners, from the extraction stage
+# extracted parasitics at both corners, from the extraction stage, then the constraints
+# The port budgets take the register of mean clock arrival as their reference when the
+# constraints are read (at_mean_arrival), so they are read after the parasitics, as in the
+# touch-up stage and the sign-off run.
 foreach scene {ss ff} {
   read_spef -corner $scene $build/5_route.spef
 }
+read_constraints
 report_stage 5_2_eco.in
 
 # A cell's threshold-voltage twins share one layout, so a cell keeps its wires as long as its
