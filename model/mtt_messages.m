@@ -11,10 +11,19 @@ const
   -- model has 7.4 million states and takes about 200 s alone on 4 threads.
   CHANGE_COUNT: 1;
 
-  -- Deliberate fault (Design review row S2, before its fix): a read issued
-  -- again while its invalidation is active is marked stale again. Set it to
-  -- true to see the liveness check fail.
+  -- Deliberate faults, each false here. Setting one to true makes the run
+  -- fail.
+  -- A read issued again while its invalidation is active is marked stale
+  -- again (Design review row S2, before its fix).
   BUG_REFETCH_STALE: false;
+  -- The confirm of an entry that a mark turned direct is still a confirm,
+  -- and leaves the old leaf in a valid way behind the slot pass.
+  BUG_CONFIRM_OF_DIRECT: false;
+  -- The idle sweep ignores the leaves that tracker entries hold, at the pass
+  -- and again when the engine takes its victim.
+  BUG_SWEEP_IGNORES_HOLDS: false;
+  -- Only the waiting victim is not checked again.
+  BUG_SWEEP_VICTIM_UNCHECKED: false;
 
 type
   PortId: 0..1;
@@ -30,14 +39,18 @@ type
 
   Mapping: enum { NotPresent, MapA, MapB };
 
-  -- A fresh entry (rule I4) trusts no leaf: it reads the slot and then the
-  -- group from the slot's table, answers, and fills nothing (P5).
-  EntryState: enum { Free, WaitSlot, SlotRead, PteRead, Held };
+  -- A direct entry (rule I4) trusts no leaf: it reads the slot and then the
+  -- group from the slot's table, answers, and fills nothing (P5). An owner
+  -- holds the pending way and leaf that it reserved. In Confirm its slot
+  -- read is back and its confirm is offered to the slot cache, so it no
+  -- longer counts as allocating (I2).
+  EntryState: enum { Free, WaitSlot, SlotRead, Confirm, PteRead, Held };
   Entry: record
     state: EntryState;
     page: Page;
     leaf: LeafId;
-    fresh: boolean;
+    owner: boolean;
+    direct: boolean;
     stale: boolean;
     restart: boolean;
     region_fault: boolean;
@@ -100,6 +113,8 @@ var
   inval_purged: boolean;
   inval_first: Page;
   inval_last: Page;
+  victim_valid: boolean;
+  victim: LeafId;
 
   -- host memory and driver
   host_pte: array[Page] of Mapping;
@@ -110,6 +125,7 @@ var
   -- checker: the last change of each page, until an invalidation removes it
   phase: array[Page] of Phase;
   old: array[Page] of Mapping;
+  slot_phase: array[Region] of Phase;
   fault_cleared: array[Page] of boolean;
   slot_change: boolean;
   changes_left: 0..CHANGE_COUNT;
@@ -173,7 +189,8 @@ end;
 -- the next change.
 function AllClean(): boolean;
 begin
-  return forall p: Page do phase[p] = Clean end;
+  return (forall p: Page do phase[p] = Clean end) &
+         (forall r: Region do slot_phase[r] = Clean end);
 end;
 
 -- a page made present by the last change (of its PTE or of its slot)
@@ -205,7 +222,8 @@ begin
   entry[e].state := Free;
   undefine entry[e].page;
   undefine entry[e].leaf;
-  undefine entry[e].fresh;
+  undefine entry[e].owner;
+  undefine entry[e].direct;
   undefine entry[e].stale;
   undefine entry[e].restart;
   undefine entry[e].region_fault;
@@ -261,7 +279,8 @@ begin
   entry[e].state := Held;
   entry[e].region_fault := region_fault;
   undefine entry[e].leaf;
-  undefine entry[e].fresh;
+  undefine entry[e].owner;
+  undefine entry[e].direct;
   undefine entry[e].stale;
   undefine entry[e].restart;
   if region_fault then
@@ -275,14 +294,58 @@ procedure StartPteRead(e: EntryId; l: LeafId);
 begin
   entry[e].state := PteRead;
   entry[e].leaf := l;
-  entry[e].fresh := false;
+  entry[e].owner := false;
+  entry[e].direct := false;
   IssueRead(e, GroupFetch);
+end;
+
+-- the direct path: key context and slot, then the group from the slot
+procedure StartDirect(e: EntryId);
+begin
+  entry[e].state := SlotRead;
+  undefine entry[e].leaf;
+  entry[e].owner := false;
+  entry[e].direct := true;
+  IssueRead(e, SlotFetch);
+end;
+
+-- An owner gives its pending way and leaf back.
+procedure Release(e: EntryId);
+begin
+  for w: WayId do
+    if way[w].state = WayPending & way[w].leaf = entry[e].leaf then
+      way[w].state := WayInvalid;
+      undefine way[w].region;
+      undefine way[w].leaf;
+    end;
+  end;
+  leaf[entry[e].leaf].allocated := false;
+  undefine leaf[entry[e].leaf].region;
+  entry[e].owner := false;
+  undefine entry[e].leaf;
+end;
+
+-- An entry holds its leaf against the idle sweep from the reserve (owner)
+-- or from taking it until its group read is back.
+function HoldsLeaf(e: EntryId; l: LeafId): boolean;
+begin
+  return entry[e].state != Free & entry[e].state != Held &
+         !isundefined(entry[e].leaf) & entry[e].leaf = l &
+         (entry[e].owner | (entry[e].state = PteRead & !entry[e].direct));
+end;
+
+function LeafHeld(l: LeafId): boolean;
+begin
+  return exists e: EntryId do HoldsLeaf(e, l) end;
 end;
 
 -- Purge by leaf: slot cache (and the context caches, its copies), banks,
 -- tracker
-procedure Reclaim(l: LeafId);
+procedure Reclaim(l: LeafId; sweep: boolean);
 begin
+  if sweep then
+    assert !LeafHeld(l) "idle sweep reclaims a leaf that a tracker entry holds (S1)";
+  end;
   for w: WayId do
     if way[w].state = WayValid & way[w].leaf = l then
       way[w].state := WayInvalid;
@@ -298,7 +361,7 @@ begin
     end;
   end;
   for e: EntryId do
-    if entry[e].state = PteRead & !entry[e].fresh & entry[e].leaf = l then
+    if entry[e].state = PteRead & !entry[e].direct & entry[e].leaf = l then
       entry[e].stale := true;
       entry[e].restart := true;
     end;
@@ -317,7 +380,7 @@ begin
   for w: WayId do
     if !done & way[w].state = WayValid then
       done := true;
-      Reclaim(way[w].leaf);
+      Reclaim(way[w].leaf, false);
     end;
   end;
 end;
@@ -332,12 +395,11 @@ var
 begin
   r := RegionOf(entry[e].page);
   if FreshRegion(r) then
-    entry[e].state := SlotRead;
-    entry[e].fresh := true;
-    IssueRead(e, SlotFetch);
+    StartDirect(e);
     return true;
   end;
-  entry[e].fresh := false;
+  entry[e].owner := false;
+  entry[e].direct := false;
   for w: WayId do
     if way[w].state = WayValid & way[w].region = r then
       StartPteRead(e, way[w].leaf);
@@ -347,6 +409,7 @@ begin
   for w: WayId do
     if way[w].state = WayPending & way[w].region = r then
       entry[e].state := WaitSlot;
+      undefine entry[e].leaf;
       return true;
     end;
   end;
@@ -371,12 +434,27 @@ begin
       way[w].leaf := l;
       entry[e].state := SlotRead;
       entry[e].leaf := l;
+      entry[e].owner := true;
       IssueRead(e, SlotFetch);
       return true;
     end;
   end;
   SetFull();
   return false;
+end;
+
+-- The waiters of a leader that gave its way back start again from the
+-- reserve.
+procedure RestartWaiters(r: Region);
+begin
+  for f: EntryId do
+    if entry[f].state = WaitSlot & RegionOf(entry[f].page) = r then
+      if !StartLookup(f) then
+        AnswerEntry(f, true, NotPresent);
+        ClearEntry(f);
+      end;
+    end;
+  end;
 end;
 
 -- Request acceptance, lookup and miss
@@ -541,37 +619,26 @@ ruleset e: EntryId do
     present := axi_read[e].slot_present;
     EndRead(e);
 
-    if entry[e].stale then
+    if entry[e].stale & entry[e].owner & entry[e].direct then
+      -- a mark or region resume redirected the owner (I2, P1)
+      Release(e);
+      RestartWaiters(r);
+      StartDirect(e);
+      entry[e].stale := BUG_REFETCH_STALE & inval_active & RegionOverlaps(r);
+    elsif entry[e].stale then
       IssueRead(e, SlotFetch);
       entry[e].stale := BUG_REFETCH_STALE & inval_active & RegionOverlaps(r);
-    elsif present & entry[e].fresh then
+    elsif present & entry[e].direct then
       entry[e].state := PteRead;
       IssueRead(e, GroupFetch);
     elsif present then
-      -- the leaf context is written and the way turns valid
-      for w: WayId do
-        if way[w].state = WayPending & way[w].region = r then
-          way[w].state := WayValid;
-        end;
-      end;
-      StartPteRead(e, entry[e].leaf);
-      for f: EntryId do
-        if entry[f].state = WaitSlot & RegionOf(entry[f].page) = r then
-          StartPteRead(f, entry[e].leaf);
-        end;
-      end;
+      -- the leaf context is written and the confirm offered, which ends the
+      -- allocation
+      entry[e].state := Confirm;
     else
       -- region fault: the reserved leaf and way are given back
-      if !entry[e].fresh then
-        for w: WayId do
-          if way[w].state = WayPending & way[w].region = r then
-            way[w].state := WayInvalid;
-            undefine way[w].region;
-            undefine way[w].leaf;
-          end;
-        end;
-        leaf[entry[e].leaf].allocated := false;
-        undefine leaf[entry[e].leaf].region;
+      if entry[e].owner then
+        Release(e);
       end;
       AnswerEntry(e, false, NotPresent);
       for f: EntryId do
@@ -581,7 +648,7 @@ ruleset e: EntryId do
         end;
       end;
 
-      -- A fresh read and an older one of the same region can both find the
+      -- A direct read and an older one of the same region can both find the
       -- slot absent. The second merges into the first one's hold (P2).
       if RegionHeld(r) then
         ClearEntry(e);
@@ -591,12 +658,46 @@ ruleset e: EntryId do
     end;
   end;
 
+  -- A confirm whose entry a mark has turned direct goes out as a release,
+  -- because the slot pass may already have read the set with the way
+  -- pending (I2).
+  rule "slot cache takes the confirm"
+    entry[e].state = Confirm
+  ==>
+  var
+    r: Region;
+    l: LeafId;
+  begin
+    r := RegionOf(entry[e].page);
+    l := entry[e].leaf;
+    if entry[e].direct & !BUG_CONFIRM_OF_DIRECT then
+      Release(e);
+      RestartWaiters(r);
+      StartDirect(e);
+    else
+      for w: WayId do
+        if way[w].state = WayPending & way[w].leaf = l then
+          way[w].state := WayValid;
+        end;
+      end;
+      if entry[e].direct then
+        StartDirect(e);
+      else
+        StartPteRead(e, l);
+      end;
+      for f: EntryId do
+        if entry[f].state = WaitSlot & RegionOf(entry[f].page) = r then
+          StartPteRead(f, l);
+        end;
+      end;
+    end;
+  end;
+
   rule "group beat"
     axi_read[e].kind = GroupFetch
   ==>
   var
     r: Region;
-    q: Page;
     value: Mapping;
     b: Offset;
   begin
@@ -605,7 +706,6 @@ ruleset e: EntryId do
     end;
     r := RegionOf(entry[e].page);
     b := axi_read[e].beats;
-    q := PageOf(r, b);
 
     -- the host reads the whole group before the first beat
     if b = 0 then
@@ -615,30 +715,40 @@ ruleset e: EntryId do
         end;
       end;
     end;
-    value := axi_read[e].data[b];
-
-    -- fill (rule F1)
-    if !entry[e].fresh & !entry[e].stale & !(inval_active & RegionOverlaps(r)) then
-      if value = NotPresent then
-        bank[q].valid := false;
-        undefine bank[q].leaf;
-        undefine bank[q].value;
-      else
-        bank[q].valid := true;
-        bank[q].leaf := entry[e].leaf;
-        bank[q].value := value;
-      end;
-    end;
 
     if b != LastOffset(r) then
       axi_read[e].beats := b + 1;
       return;
     end;
 
+    -- The group is written from both beats of this read, after the last one
+    -- (rule F1). Stale marks last until the read ends, so a read that is not
+    -- stale now presented its first beat too.
+    if !entry[e].direct & !entry[e].stale & !(inval_active & RegionOverlaps(r)) then
+      for q: Page do
+        if RegionOf(q) = r then
+          value := axi_read[e].data[OffsetOf(q)];
+          if value = NotPresent then
+            bank[q].valid := false;
+            undefine bank[q].leaf;
+            undefine bank[q].value;
+          else
+            bank[q].valid := true;
+            bank[q].leaf := entry[e].leaf;
+            bank[q].value := value;
+          end;
+        end;
+      end;
+    end;
+
     -- last beat
     value := axi_read[e].data[OffsetOf(entry[e].page)];
     EndRead(e);
-    if entry[e].stale & entry[e].restart then
+    if entry[e].stale & entry[e].direct then
+      -- a stale read in a region wholly in the range reads the slot again (P3)
+      StartDirect(e);
+      entry[e].stale := BUG_REFETCH_STALE;
+    elsif entry[e].stale & entry[e].restart then
       -- the leaf was freed under the read: look up again as a new miss (P4)
       entry[e].state := WaitSlot;
       undefine entry[e].leaf;
@@ -649,13 +759,6 @@ ruleset e: EntryId do
         AnswerEntry(e, true, NotPresent);
         ClearEntry(e);
       end;
-    elsif entry[e].stale & (entry[e].fresh | FreshRegion(r)) then
-      -- a stale read in a region wholly in the range reads the slot again (P3)
-      undefine entry[e].leaf;
-      entry[e].state := SlotRead;
-      entry[e].fresh := true;
-      IssueRead(e, SlotFetch);
-      entry[e].stale := BUG_REFETCH_STALE;
     elsif entry[e].stale then
       IssueRead(e, GroupFetch);
       entry[e].stale := BUG_REFETCH_STALE & inval_active & RegionOverlaps(r);
@@ -671,15 +774,36 @@ ruleset e: EntryId do
   end;
 end;
 
--- Idle sweep and set-full reclaim. The sweep may pick any leaf named by a
--- valid way, which covers every interval and age.
+-- Idle sweep. At a pass any leaf named by a valid way may have aged out,
+-- which covers every interval and age, but not one that a tracker entry
+-- holds. The engine takes the victim when it is free and drops it if an
+-- entry has taken the leaf by then (S1).
 
 ruleset l: LeafId do
-  rule "reclaim leaf"
-    !inval_active & exists w: WayId do way[w].state = WayValid & way[w].leaf = l end
+  rule "sweep picks a victim"
+    !inval_active & !victim_valid &
+    (exists w: WayId do way[w].state = WayValid & way[w].leaf = l end) &
+    (BUG_SWEEP_IGNORES_HOLDS | !LeafHeld(l))
   ==>
   begin
-    Reclaim(l);
+    victim_valid := true;
+    victim := l;
+  end;
+end;
+
+rule "engine takes the sweep's victim"
+  victim_valid & !inval_active
+==>
+var
+  l: LeafId;
+  named: boolean;
+begin
+  l := victim;
+  victim_valid := false;
+  undefine victim;
+  named := exists w: WayId do way[w].state = WayValid & way[w].leaf = l end;
+  if named & (BUG_SWEEP_IGNORES_HOLDS | BUG_SWEEP_VICTIM_UNCHECKED | !LeafHeld(l)) then
+    Reclaim(l, true);
   end;
 end;
 
@@ -701,12 +825,36 @@ begin
       end;
     end;
   end;
+  for r: Region do
+    if slot_phase[r] = Changed & RegionCovered(r) then
+      slot_phase[r] := Removing;
+    end;
+  end;
 
+  -- An owner is still allocating and turns direct on any overlap. Once its
+  -- confirm is offered it is found as a non-owner, which only a mark over
+  -- the whole region turns direct.
   for e: EntryId do
     switch entry[e].state
-    case SlotRead, PteRead:
+    case SlotRead:
       if RegionOverlaps(RegionOf(entry[e].page)) then
         entry[e].stale := true;
+        entry[e].direct := true;
+      end;
+    case Confirm:
+      if RegionCovered(RegionOf(entry[e].page)) then
+        entry[e].direct := true;
+      end;
+    case WaitSlot:
+      if RegionCovered(RegionOf(entry[e].page)) then
+        StartDirect(e);
+      end;
+    case PteRead:
+      if RegionOverlaps(RegionOf(entry[e].page)) then
+        entry[e].stale := true;
+      end;
+      if RegionCovered(RegionOf(entry[e].page)) then
+        entry[e].direct := true;
       end;
     case Held:
       if entry[e].region_fault then
@@ -732,7 +880,7 @@ begin
   for w: WayId do
     if way[w].state = WayValid then
       if RegionCovered(way[w].region) then
-        Reclaim(way[w].leaf);
+        Reclaim(way[w].leaf, false);
       end;
     end;
   end;
@@ -779,6 +927,11 @@ begin
       fault_cleared[p] := false;
     end;
   end;
+  for r: Region do
+    if slot_phase[r] = Removing then
+      slot_phase[r] := Clean;
+    end;
+  end;
   if AllClean() then
     slot_change := false;
   end;
@@ -790,25 +943,26 @@ end;
 
 -- A resume is decoded while an invalidation drains. A read in flight may
 -- have sampled the table before the driver fixed it, so it is marked stale
--- like an invalidation's (P1).
+-- like an invalidation's (P1). Here a group is a region. A region resume
+-- also turns an allocating owner direct, but leaves an entry whose confirm
+-- is offered to finish.
 procedure Resume(region_resume: boolean; p: Page);
 var
   r: Region;
 begin
   r := RegionOf(p);
   for e: EntryId do
-    if region_resume then
-      if RegionHold(e) & RegionOf(entry[e].page) = r then
-        ClearEntry(e);
-      elsif entry[e].state = SlotRead & RegionOf(entry[e].page) = r then
-        entry[e].stale := true;
+    if RegionHold(e) & region_resume & RegionOf(entry[e].page) = r then
+      ClearEntry(e);
+    elsif PageHold(e) & !region_resume & entry[e].page = p then
+      ClearEntry(e);
+    elsif entry[e].state = SlotRead & RegionOf(entry[e].page) = r then
+      entry[e].stale := true;
+      if region_resume & entry[e].owner then
+        entry[e].direct := true;
       end;
-    else
-      if PageHold(e) & entry[e].page = p then
-        ClearEntry(e);
-      elsif entry[e].state = PteRead & entry[e].page = p then
-        entry[e].stale := true;
-      end;
+    elsif entry[e].state = PteRead & RegionOf(entry[e].page) = r then
+      entry[e].stale := true;
     end;
   end;
   for q: Page do
@@ -867,6 +1021,7 @@ ruleset r: Region do
     changes_left := changes_left - 1;
     host_slot[r] := !host_slot[r];
     slot_change := true;
+    slot_phase[r] := Changed;
     for q: Page do
       if Effective(q) != before[q] then
         old[q] := before[q];
@@ -917,7 +1072,8 @@ ruleset first: Page; last: Page do
   rule "driver invalidates a range"
     !inval_active & first <= last &
     (RegionOf(first) = RegionOf(last) | first = 0 & last = PAGE_LAST) &
-    exists p: Page do first <= p & p <= last & phase[p] = Changed end
+    ((exists p: Page do first <= p & p <= last & phase[p] = Changed end) |
+     (exists p: Page do first <= p & p <= last & slot_phase[RegionOf(p)] = Changed end))
   ==>
   begin
     AcceptInvalidation(first, last);
@@ -934,7 +1090,8 @@ begin
     entry[e].state := Free;
     undefine entry[e].page;
     undefine entry[e].leaf;
-    undefine entry[e].fresh;
+    undefine entry[e].owner;
+    undefine entry[e].direct;
     undefine entry[e].stale;
     undefine entry[e].restart;
     undefine entry[e].region_fault;
@@ -963,6 +1120,7 @@ begin
   for r: Region do
     host_slot[r] := true;
     region_event[r] := false;
+    slot_phase[r] := Clean;
   end;
   slot_change := false;
   changes_left := CHANGE_COUNT;
@@ -970,6 +1128,8 @@ begin
   undefine inval_purged;
   undefine inval_first;
   undefine inval_last;
+  victim_valid := false;
+  undefine victim;
 
   -- Page 0 and region 1 start unmapped, so that one change can map them.
   -- Page 1 is mapped: its beat is the second, which can lag the read.
@@ -1000,6 +1160,32 @@ invariant "a leaf is named by exactly one valid or pending way, or is free"
         way[w].region = leaf[l].region end) &
     (!leaf[l].allocated ->
       forall w: WayId do way[w].state != WayInvalid -> way[w].leaf != l end)
+  end;
+
+invariant "a pending way is the reservation of exactly one owner"
+  (forall w: WayId do
+    way[w].state = WayPending ->
+      exists e: EntryId do
+        (entry[e].state = SlotRead | entry[e].state = Confirm) &
+        entry[e].owner & entry[e].leaf = way[w].leaf
+      end
+  end) &
+  (forall e: EntryId do
+    ((entry[e].state = SlotRead | entry[e].state = Confirm) & entry[e].owner) ->
+      (exists w: WayId do
+        way[w].state = WayPending & way[w].leaf = entry[e].leaf &
+        way[w].region = RegionOf(entry[e].page)
+      end) &
+      forall f: EntryId do
+        (f != e & (entry[f].state = SlotRead | entry[f].state = Confirm)) ->
+          !(entry[f].owner & entry[f].leaf = entry[e].leaf)
+      end
+  end);
+
+invariant "no valid way names a slot that an invalidation has removed"
+  forall w: WayId do
+    way[w].state = WayValid ->
+      (host_slot[way[w].region] | slot_phase[way[w].region] != Clean)
   end;
 
 invariant "banks hold the host mapping of every unchanged page"
@@ -1054,8 +1240,23 @@ cover "invalidation marks a reading entry stale"
 cover "leaf reclaimed under a read"
   exists e: EntryId do entry[e].state = PteRead & entry[e].restart end;
 
-cover "fresh read in a region wholly in the range"
-  exists e: EntryId do entry[e].state = PteRead & entry[e].fresh end;
+cover "direct read in a region wholly in the range"
+  exists e: EntryId do entry[e].state = PteRead & entry[e].direct end;
+
+cover "mark redirects an allocating owner"
+  exists e: EntryId do entry[e].state = SlotRead & entry[e].owner & entry[e].direct end;
+
+cover "mark finds an offered confirm, which goes out as a release"
+  exists e: EntryId do entry[e].state = Confirm & entry[e].direct end;
+
+cover "offered confirm finishes under a mark over part of its region"
+  inval_active & exists e: EntryId do
+    entry[e].state = Confirm & !entry[e].direct &
+    RegionOverlaps(RegionOf(entry[e].page)) & !RegionCovered(RegionOf(entry[e].page))
+  end;
+
+cover "sweep victim waits while an entry takes its leaf"
+  victim_valid & LeafHeld(victim);
 
 cover "completion waits for a miss accepted before the purge"
   inval_active & inval_purged & exists x: PortId do
