@@ -11,6 +11,9 @@ const
   -- model has 7.4 million states and takes about 200 s alone on 4 threads.
   CHANGE_COUNT: 1;
 
+  -- group beats with an error (SLVERR) per run
+  ERROR_COUNT: 1;
+
   -- Deliberate faults, each false here. Setting one to true makes the run
   -- fail.
   -- A read issued again while its invalidation is active is marked stale
@@ -24,6 +27,10 @@ const
   BUG_SWEEP_IGNORES_HOLDS: false;
   -- Only the waiting victim is not checked again.
   BUG_SWEEP_VICTIM_UNCHECKED: false;
+  -- The tracker sees a first beat's error a cycle late, so the next beat may
+  -- be presented, and the crossbar pairs its held first beat with any
+  -- presented second beat of the group and keeps it until one comes.
+  BUG_FILL_ACROSS_READS: false;
 
 type
   PortId: 0..1;
@@ -37,7 +44,8 @@ type
   RobCount: 0..ROB_DEPTH;
   BeatCount: 0..2;
 
-  Mapping: enum { NotPresent, MapA, MapB };
+  -- BusError is only ever a response
+  Mapping: enum { NotPresent, MapA, MapB, BusError };
 
   -- A direct entry (rule I4) trusts no leaf: it reads the slot and then the
   -- group from the slot's table, answers, and fills nothing (P5). An owner
@@ -63,6 +71,8 @@ type
     slot_present: boolean;
     data: array[Offset] of Mapping;
     beats: BeatCount;
+    errored: boolean;
+    first_presented: boolean;
   end;
 
   WayState: enum { WayInvalid, WayPending, WayValid };
@@ -115,6 +125,14 @@ var
   inval_last: Page;
   victim_valid: boolean;
   victim: LeafId;
+  errors_left: 0..ERROR_COUNT;
+
+  -- crossbar: the held first beat of a group (region 0), and the entry
+  -- whose read presented it. The value is kept apart only when the held
+  -- beat can outlive its read.
+  held_valid: boolean;
+  held_entry: EntryId;
+  held_value: Mapping;
 
   -- host memory and driver
   host_pte: array[Page] of Mapping;
@@ -237,6 +255,8 @@ begin
     axi_read[e].sampled := false;
   end;
   axi_read[e].beats := 0;
+  axi_read[e].errored := false;
+  axi_read[e].first_presented := false;
   entry[e].stale := false;
   entry[e].restart := false;
 end;
@@ -245,6 +265,19 @@ procedure EndRead(e: EntryId);
 begin
   undefine axi_read[e];
   axi_read[e].kind := NoRead;
+end;
+
+procedure WriteBank(q: Page; l: LeafId; value: Mapping);
+begin
+  if value = NotPresent then
+    bank[q].valid := false;
+    undefine bank[q].leaf;
+    undefine bank[q].value;
+  else
+    bank[q].valid := true;
+    bank[q].leaf := l;
+    bank[q].value := value;
+  end;
 end;
 
 procedure SetReady(x: PortId; i: RobIndex; retry: boolean; value: Mapping);
@@ -576,7 +609,7 @@ ruleset x: PortId do
       assert isundefined(port[x].rob[0].forbid) |
              port[x].rob[0].forbid != port[x].rob[0].result
         "response carries a translation removed before it was accepted or answered";
-      if phase[p] = Clean then
+      if phase[p] = Clean & port[x].rob[0].result != BusError then
         assert port[x].rob[0].result = Effective(p)
           "response differs from an unchanged host table";
       end;
@@ -692,20 +725,36 @@ ruleset e: EntryId do
       end;
     end;
   end;
+end;
 
+-- Group beats, one of which per run may carry an error. Only an error of a
+-- read that can fill matters, so it is offered only there. A beat is presented
+-- to the crossbar only from a read that is not stale or direct and has had
+-- no error, this beat included. The crossbar holds a presented first beat,
+-- and the tracker marks the last beat of the read whose first beat is held
+-- (paired), which drops the held beat whether it is presented or not.
+
+ruleset e: EntryId; bad: boolean do
   rule "group beat"
-    axi_read[e].kind = GroupFetch
+    axi_read[e].kind = GroupFetch &
+    (!bad | errors_left > 0 & LastOffset(RegionOf(entry[e].page)) = 1 &
+            !entry[e].stale & !entry[e].direct)
   ==>
   var
     r: Region;
     value: Mapping;
     b: Offset;
+    presented: boolean;
+    paired: boolean;
   begin
     if entry[e].state != PteRead then
       error "group beat for an entry that is not reading a group";
     end;
     r := RegionOf(entry[e].page);
     b := axi_read[e].beats;
+    if bad then
+      errors_left := errors_left - 1;
+    end;
 
     -- the host reads the whole group before the first beat
     if b = 0 then
@@ -716,33 +765,55 @@ ruleset e: EntryId do
       end;
     end;
 
+    presented := !entry[e].direct & !entry[e].stale & !bad &
+                 (!axi_read[e].errored | BUG_FILL_ACROSS_READS);
+    if bad & !entry[e].stale then
+      axi_read[e].errored := true;
+    end;
+
     if b != LastOffset(r) then
+      if presented then
+        held_valid := true;
+        held_entry := e;
+        if BUG_FILL_ACROSS_READS then
+          held_value := axi_read[e].data[b];
+        end;
+        axi_read[e].first_presented := true;
+      end;
       axi_read[e].beats := b + 1;
       return;
     end;
 
-    -- The group is written from both beats of this read, after the last one
-    -- (rule F1). Stale marks last until the read ends, so a read that is not
-    -- stale now presented its first beat too.
-    if !entry[e].direct & !entry[e].stale & !(inval_active & RegionOverlaps(r)) then
-      for q: Page do
-        if RegionOf(q) = r then
-          value := axi_read[e].data[OffsetOf(q)];
-          if value = NotPresent then
-            bank[q].valid := false;
-            undefine bank[q].leaf;
-            undefine bank[q].value;
-          else
-            bank[q].valid := true;
-            bank[q].leaf := entry[e].leaf;
-            bank[q].value := value;
-          end;
+    -- Last beat. The group is written from both beats of one read without an
+    -- error, checked against the ranges as it reaches the crossbar (F1).
+    paired := false;
+    if b != 0 & held_valid then
+      paired := BUG_FILL_ACROSS_READS | held_entry = e;
+    end;
+    if presented & !(inval_active & RegionOverlaps(r)) then
+      assert !axi_read[e].errored "fill written from a read with an error beat (F1)";
+      value := axi_read[e].data[b];
+      WriteBank(PageOf(r, b), entry[e].leaf, value);
+      if paired then
+        assert held_entry = e & axi_read[e].first_presented
+          "fill written from beats of two reads (F1)";
+        if BUG_FILL_ACROSS_READS then
+          WriteBank(PageOf(r, 0), entry[e].leaf, held_value);
+        else
+          WriteBank(PageOf(r, 0), entry[e].leaf, axi_read[e].data[0]);
         end;
       end;
     end;
+    if paired & (presented | !BUG_FILL_ACROSS_READS) then
+      held_valid := false;
+      undefine held_entry;
+      undefine held_value;
+    end;
 
-    -- last beat
     value := axi_read[e].data[OffsetOf(entry[e].page)];
+    if axi_read[e].errored then
+      value := BusError;
+    end;
     EndRead(e);
     if entry[e].stale & entry[e].direct then
       -- a stale read in a region wholly in the range reads the slot again (P3)
@@ -983,7 +1054,7 @@ end;
 ruleset p: Page; v: Mapping do
   rule "driver changes a PTE"
     changes_left > 0 & host_slot[RegionOf(p)] & AllClean() &
-    host_pte[p] != v & v != MapA
+    host_pte[p] != v & v != MapA & v != BusError
   ==>
   begin
     changes_left := changes_left - 1;
@@ -1130,6 +1201,10 @@ begin
   undefine inval_last;
   victim_valid := false;
   undefine victim;
+  errors_left := ERROR_COUNT;
+  held_valid := false;
+  undefine held_entry;
+  undefine held_value;
 
   -- Page 0 and region 1 start unmapped, so that one change can map them.
   -- Page 1 is mapped: its beat is the second, which can lag the read.
