@@ -7,8 +7,7 @@ const
   LEAF_COUNT: 2;
   WAY_COUNT: 1;
 
-  -- One table change per run keeps make model within five minutes. With 2 the
-  -- model has 7.4 million states and takes about 200 s alone on 4 threads.
+  -- One table change per run keeps make model within five minutes.
   CHANGE_COUNT: 1;
 
   -- group beats with an error (SLVERR) per run
