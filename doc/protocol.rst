@@ -51,6 +51,21 @@ run must reach) is never reached.
        region (L2).
      - yes
      -
+   * - ownership
+     - A pending way is the reservation of exactly one owner, which gives it
+       back before it turns direct (I2).
+     - yes
+     -
+   * - ownership
+     - No valid way names a slot that a whole-region invalidation has
+       removed, so a confirm never makes a way valid behind the slot pass
+       (I2).
+     - yes
+     -
+   * - ownership
+     - The idle sweep never reclaims a leaf that a tracker entry holds (S1).
+     - yes
+     -
    * - data
      - A response to a request accepted at or after the acceptance edge A of
        an invalidation never carries a translation that it removed (I1).
@@ -71,6 +86,11 @@ run must reach) is never reached.
      - No fill writes a removed translation after the bank pass (F1, I3).
      -
      - yes
+   * - data
+     - A fill is written only from both beats of one read, neither of which
+       returned an error (F1).
+     - yes
+     -
    * - data
      - A request accepted after a resume of a page (or region) that the
        driver made present gets no FAULT, unless the driver changed it again.
@@ -100,11 +120,12 @@ Rules added by the models
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 P1
-   A resume command marks stale every tracker entry of its page (with bit 108,
-   of its region) whose AXI read is outstanding, as an invalidation does (I2).
-   The stale read answers nothing and is issued once more. Without this a
-   read that the host served before the driver's table write answers FAULT
-   to a request accepted after the resume.
+   A resume command marks stale every tracker entry whose AXI read is
+   outstanding and overlaps its page (with bit 108, its region), as an
+   invalidation does (I2). The stale read answers nothing and is issued once
+   more. Without this a read that the host served before the driver's table
+   write answers FAULT to a request accepted after the resume. A region
+   resume also turns an entry that is still allocating the region direct.
 P2
    A slot read that finds the slot not present, while another entry already
    holds a region fault for that region, answers its requests FAULT and frees
@@ -116,9 +137,10 @@ P3
    followed by a second read of the PTE group through the leaf context,
    because the driver may have changed the slot.
 P4
-   An entry whose leaf is freed under its read (reclaim, set-full reclaim, or
-   the slot pass of a whole-region invalidation) answers nothing from that
-   read. After the read's last beat it looks up its page again as a new miss:
+   An entry whose leaf is freed under its read (set-full reclaim, the slot
+   pass of a whole-region invalidation, or a sweep that took the leaf in the
+   few cycles after its last check) answers nothing from that read. After
+   the read's last beat it looks up its page again as a new miss:
    it merges into a held region fault, takes the I4 path, or allocates.
 P5
    An I4 entry never writes its fill, even when the invalidation completes
@@ -132,31 +154,54 @@ request is looked up against the slot cache and the banks and, on a miss,
 merges into an entry, is answered FAULT by a held entry, takes a new entry or
 is answered RETRY, all in the step that accepts it. Both ports can offer one
 page in the same step, which must give one entry. An entry reserves a leaf
-and a way at its slot-cache miss, reads the slot, turns the way valid and
-reads the PTE group, or waits for a pending way of its region. The host
-reads a slot some time before its beat returns, and a group when it sends
-the first beat, so that the second beat can arrive after the driver has
-changed the table. Beats of one ID keep their order, and beats of different
-IDs interleave freely. A beat fills its page under F1, and the last beat
-answers the waiting requests (F2) or issues the read again when it is stale.
-A page that is not present makes the entry hold and post its event in the
-same step.
+and a way at its slot-cache miss and reads the slot, or waits for a pending
+way of its region. A present slot writes the leaf context and offers the
+confirm, which ends the allocation. The slot cache takes the confirm in a
+later step, turns the way valid, and the entry and its waiters read the PTE
+group. The host reads a slot some time before its beat returns, and a group
+when it sends the first beat, so that the second beat can arrive after the
+driver has changed the table. Beats of one ID keep their order, and beats
+of different IDs interleave freely.
+
+A beat is presented to the crossbar when its read is not stale or direct
+and no beat of it has returned an error. One group beat per run may return
+an error, and that read answers BUS_ERROR. The crossbar holds a presented
+first beat, and the last beat of the read whose first beat it holds drops
+it, presented or not. A presented last beat writes the group from both
+beats under F1, or only its own half when another read's first beat has
+taken the crossbar's place in between. The last beat answers the waiting
+requests (F2) or issues the read again when it is stale. A page that is not
+present makes the entry hold and post its event in the same step.
 
 The driver changes one PTE (to another frame or to not present) or one slot
 at a time, and starts a new change only after an invalidation has removed
 the last one. It invalidates any range within one region, or both regions,
 that covers a changed page. It resumes a page or region after its event, or
-right after making it present, before any event has arrived. The idle sweep
-may reclaim any leaf named by a valid way at any step while no invalidation
-is active, which covers every interval and age. A set-full miss reclaims the
-victim's leaf in the same step when the engine is free.
+right after making it present, before any event has arrived.
 
-An invalidation is accepted and marks the tracker in one step (I2). The
-purge is one step: the slot pass frees the leaf of every region wholly in the
-range (P4 for its entries), the bank pass clears the range, and every request
-accepted and not yet answered is marked. The completion follows when all
-marked requests have left (step 6 of the Specification chapter, section
-Invalidation).
+The idle sweep may pick as its victim any leaf named by a valid way that no
+tracker entry holds, at any step while no invalidation is active, which
+covers every interval and age. An owner holds its leaf, and an entry that
+took a leaf holds it until its group read is back. The engine takes the
+victim in a later step when no invalidation is active, and drops it if an
+entry has taken the leaf by then. The model makes that last check and the
+kill one step. An entry that takes the leaf in the few cycles between them
+in the design restarts as under a set-full reclaim, which the model does
+check: a set-full miss reclaims the victim's leaf in its own step when the
+engine is free, whether an entry holds it or not.
+
+An invalidation is accepted and marks the tracker in one step (I2). An
+owner whose slot read overlaps the range turns direct and gives its way and
+leaf back when its stale beat arrives, and its waiters start again from the
+reserve. An entry whose confirm is offered is no longer an owner, so only a
+range over its whole region turns it direct, and the confirm then goes out
+as a release. Waiting entries of a wholly covered region turn direct at
+once. A region resume redirects an owner in the same way, while a page
+resume only marks reads in flight. The purge is one step: the slot pass
+frees the leaf of every region wholly in the range (P4 for its entries),
+the bank pass clears the range, and every request accepted and not yet
+answered is marked. The completion follows when all marked requests have
+left (step 6 of the Specification chapter, section Invalidation).
 
 .. list-table:: Sizes of the message model
    :header-rows: 1
@@ -188,6 +233,9 @@ Invalidation).
    * - host table changes
      - any
      - 1 per run
+   * - group beats with an error
+     - any
+     - 1 per run, on a read that can fill
 
 Page 0 and region 1 start unmapped, so that a resume scenario needs only one
 change. Page 1 starts mapped, and its PTE travels in the second beat. A
@@ -196,10 +244,10 @@ miss.
 
 The message model leaves out the context caches as separate state (they are
 copies of the slot cache and change with it in one step here), keys, rights,
-bounds and access errors, BUS_ERROR, a full event queue, the order of event
-writes against responses, a second invalidation waiting in the command
-register, the generation number (with one group per leaf it makes the same
-fills stale as the stale mark), leaf exhaustion (not reachable with two
+bounds and access errors, errors on slot reads, a full event queue, the order
+of event writes against responses, a second invalidation waiting in the
+command register, the generation number (with one group per leaf it makes the
+same fills stale as the stale mark), leaf exhaustion (not reachable with two
 leaves and one way), the used array and reset.
 
 Pipeline model
@@ -241,8 +289,11 @@ the Specification chapter.
 A miss reaches the tracker one station later, and its completion reaches the
 reorder buffer one station after the tracker answers. Beats land in the AXI
 input register and then in F1, which collects the group. A complete group
-answers its requests (F2) and moves to F2, where it waits for a freed cycle
-at both banks. F1 is checked at that write: the entry is not stale, the
+answers its requests (F2) and moves to F2, where it waits for a freed cycle at
+both banks. F1 is emptied at the last beat of every read, stale or not, so a
+group is only ever written from both beats of one read. Beat errors and the
+reads of other entries, which can come between the two beats, are checked in
+the message model. F1 is checked at that write: the entry is not stale, the
 generation read at issue equals the leaf's, and the ports' range registers
 hold no active invalidation. A group that fails is dropped at once. A fill or
 probe that finds a port reading a bank waits and lowers ``req_ready`` on both
@@ -286,8 +337,8 @@ Runs
 with ``cc -O2 -mcx16 -pthread`` into ``build/model/``, runs it under a limit
 of 300 s (``TIMEOUT``) and fails if a model reports an error, runs out of
 time or crashes. The figures below are from one run of that command on 4
-threads with the present model files, which took 1 min 56 s in all, C
-generation and compilation included.
+threads at commit 1e18bdf, which took 5 min 4 s in all, C generation and
+compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -298,37 +349,40 @@ generation and compilation included.
      - time
      - result
    * - ``mtt_messages``
-     - 466,843
-     - 1,720,308
-     - 10 s
-     - no error, all 8 covers reached
+     - 3,503,503
+     - 12,976,967
+     - 147 s
+     - no error, all 12 covers reached
    * - ``mtt_pipeline``
      - 716,965
      - 1,395,968
-     - 90 s
+     - 127 s
      - no error, all 6 covers reached
 
 The message model was cut down to fit five minutes: one outstanding request
-per port (two on rx gave 10.4 million states and 317 s), one table change
-per run, changes only to ``MapB`` or not present, and no range that covers
-one region partly and the other wholly.
+per port, one table change and one error beat per run, changes only to
+``MapB`` or not present, and no range that covers one region partly and the
+other wholly. Two outstanding requests on rx, or two changes per run
+(``CHANGE_COUNT`` 2), already took a smaller model without the confirm
+step, the sweep's holds and error beats past that limit or close to it.
+Neither setting has been run on the present model.
 
-With two changes per run (``CHANGE_COUNT`` 2) the message model reaches
-7,355,311 states and 29,733,110 rules in 202 s, again with no error and all
-8 covers, but ``make model`` then took 5 min 8 s on this machine. With one
-change, the model leaves out every sequence in which the driver changes the
-tables a second time while something of the first change is still live: a
-read issued again after the first invalidation, a fill or a held fault of the
-first change, or a page that a resume made present and the driver then
+With one change, the model leaves out every sequence in which the driver
+changes the tables a second time while something of the first change is still
+live: a read issued again after the first invalidation, a fill or a held fault
+of the first change, or a page that a resume made present and the driver then
 remaps. The rules for these are the same as for the first change, but their
-interleavings are no longer searched. To check them, set ``CHANGE_COUNT`` to
-2 and run ``make model``.
+interleavings are no longer searched. To check them, set ``CHANGE_COUNT`` to 2
+and run ``make model`` with a larger ``TIMEOUT``.
 
 What the models catch
 ^^^^^^^^^^^^^^^^^^^^^
 
-Each model has one deliberate fault behind a constant that is false in the
-committed file. Setting it to true makes ``make model`` fail.
+Each deliberate fault sits behind a constant that is false in the
+committed file. Setting one to true makes ``make model`` fail. The results
+below are from the present model files, each run alone on 4 threads. With
+4 threads the count at which a model stops differs a little from run to
+run.
 
 .. list-table::
    :header-rows: 1
@@ -341,19 +395,47 @@ committed file. Setting it to true makes ``make model`` fail.
      - A read issued again while its invalidation is active is stale again.
        A miss accepted before the purge then never gets its answer, and the
        completion waits for it (row S2 of the Design review chapter).
-     - liveness property violated after 392,724 states and 15 s (with two
-       changes, after 5,440,858 states and 382 s)
+     - liveness property violated after 1,403,353 states and 144 s with
+       ``ERROR_COUNT`` 0. With one error beat the liveness check is still
+       running at the 300 s limit (and was stopped after 6 minutes), so
+       ``make model`` fails on the limit instead
+   * - ``BUG_CONFIRM_OF_DIRECT`` in ``mtt_messages.m``
+     - The confirm of an entry that a mark over its whole region turned
+       direct still goes out as a confirm (the tracker before the mend of
+       rule I2). The slot pass has already read the set with the way
+       pending, so the old leaf stays valid after the completion.
+     - ``no valid way names a slot that an invalidation has removed`` after
+       67,917 states and 1 s
+   * - ``BUG_SWEEP_IGNORES_HOLDS`` in ``mtt_messages.m``
+     - The sweep ignores the leaves that entries hold (the design before the
+       mend of rule S1).
+     - ``idle sweep reclaims a leaf that a tracker entry holds (S1)`` after
+       1,910 states
+   * - ``BUG_SWEEP_VICTIM_UNCHECKED`` in ``mtt_messages.m``
+     - The pass checks the holds, but a waiting victim is not checked again
+       when the engine takes it.
+     - the same assertion after 7,498 states
+   * - ``BUG_FILL_ACROSS_READS`` in ``mtt_messages.m``
+     - The tracker sees a first beat's error a cycle late and presents the
+       next beat, and the crossbar pairs its held first beat with any
+       presented second beat of the group and keeps it until one comes (the
+       design before the mend of rule F1).
+     - ``fill written from a read with an error beat (F1)`` after
+       1,870 states. With that assertion taken out, ``fill written from beats of
+       two reads (F1)`` after 8,381 states
    * - ``BUG_CHECK_AT_F1_ONLY`` in ``mtt_pipeline.m``
      - F1 is checked when the group leaves F1, not at the bank write, and
        the purge does not wait for empty fill stations (the design before
        row R2's fix).
-     - ``stale translation written after the purge`` after 164,181 states
-       and 3 s
+     - ``stale translation written after the purge`` after 119,609 states
+       and 2 s
 
 We also ran the models with single rules removed, to see that each rule is
 needed. The files were changed by hand for these runs and are not kept. The
-message model had two changes per run then, and these runs have not been
-repeated with one.
+message model's rows were run with two changes per run, before it had the
+confirm step, the sweep's holds and error beats, and have not been repeated
+since. The pipeline model has not changed since its rows were run. The last
+three rows are from the present message model.
 
 .. list-table::
    :header-rows: 1
@@ -393,11 +475,29 @@ repeated with one.
    * - wait for empty fill stations, no F1 at the bank write
      - pipeline
      - no error (779,451 states)
+   * - an owner that a mark turned direct goes on without releasing its
+       pending way
+     - messages
+     - ``a pending way is the reservation of exactly one owner`` after 922
+       states
+   * - a mark over part of the region, or a region resume, still turns an
+       entry with an offered confirm direct (the allocation ending when the
+       slot cache takes the confirm, as before the mend of rule I2)
+     - messages
+     - no error (3,552,433 states). The confirm then goes out as a release,
+       which is safe. The design's fault needs a confirm that the slot cache
+       has taken before its result reaches the entry, two steps that the
+       model makes one.
+   * - ``BUG_FILL_ACROSS_READS`` with both F1 assertions taken out
+     - messages
+     - no error within 300 s. The old first beat that the crossbar can
+       still pair is always page 0's, which is not present before the one
+       change, so the bank checks cannot tell it from the right one.
 
-The last two rows show that I3 and F1 at the bank write each close row R2's
-race alone. We keep both: the generation in F1 also covers a leaf that is
-reclaimed and allocated again while a group for it is in F2, which the
-pipeline model leaves out.
+The two pipeline rows that end in no error show that I3 and F1 at the bank
+write each close row R2's race alone. We keep both: the generation in F1 also
+covers a leaf that is reclaimed and allocated again while a group for it is in
+F2, which the pipeline model leaves out.
 
 Findings and decisions
 ----------------------
@@ -410,12 +510,22 @@ also confirmed two choices that have no slack: the port compares the range
 in the cycle to t0 + 4, one edge after the range arrives at A + 3, and the
 driver must invalidate a whole region after changing its slot.
 
+Three parts of the message model are there for rules I2, S1 and F1. The
+confirm is a step of its own, because a mark can fall between the confirm
+and the slot cache taking it. The sweep is checked by an assertion, because
+the progress property only asks that some continuation answers a request,
+so it cannot tell a sweep that starves a slow read from a correct one. And
+group beats can return an error. Each of the faults that the mends of these
+rules removed from the design is one of the deliberate faults above, and
+the models find no error in the rules as they stand.
+
 We decided the following where the earlier chapters leave a choice.
 
 * An entry whose leaf is freed under its read restarts as a new miss (P4),
   and an I4 entry never fills (P5).
-* The sweep and the set-full reclaim are checked as if they could reclaim any
-  valid leaf at any time, so no ageing setting can make a reclaim unsafe.
+* The set-full reclaim is checked as if it could reclaim any valid leaf at
+  any time, and the sweep any valid leaf that no entry holds, so no ageing
+  setting can make a reclaim unsafe.
 * A held entry posts its event at once. Whether an event of a hold that an
   invalidation freed is still written does not matter to the protocol: a
   resume that finds no held entry does nothing.
