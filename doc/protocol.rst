@@ -180,28 +180,29 @@ that covers a changed page. It resumes a page or region after its event, or
 right after making it present, before any event has arrived.
 
 The idle sweep may pick as its victim any leaf named by a valid way that no
-tracker entry holds, at any step while no invalidation is active, which
-covers every interval and age. An owner holds its leaf, and an entry that
-took a leaf holds it until its group read is back. The engine takes the
-victim in a later step when no invalidation is active, and drops it if an
-entry has taken the leaf by then. The model makes that last check and the
-kill one step. An entry that takes the leaf in the few cycles between them
-in the design restarts as under a set-full reclaim, which the model does
-check: a set-full miss reclaims the victim's leaf in its own step when the
-engine is free, whether an entry holds it or not.
+tracker entry holds, at any step while no invalidation is active, which covers
+every interval and age. An entry holds its leaf from the reserve until the
+slot cache takes its confirm, and an entry that took a leaf holds it until its
+group read is back. The engine takes the victim in a later step when no
+invalidation is active, and drops it if an entry has taken the leaf by then.
+The model makes that last check and the kill one step. An entry that takes the
+leaf in the few cycles between them in the design restarts as under a set-full
+reclaim, which the model does check: a set-full miss reclaims the victim's
+leaf in its own step when the engine is free, whether an entry holds it or
+not.
 
-An invalidation is accepted and marks the tracker in one step (I2). An
-owner whose slot read overlaps the range turns direct and gives its way and
-leaf back when its stale beat arrives, and its waiters start again from the
-reserve. An entry whose confirm is offered is no longer an owner, so only a
-range over its whole region turns it direct, and the confirm then goes out
-as a release. Waiting entries of a wholly covered region turn direct at
-once. A region resume redirects an owner in the same way, while a page
-resume only marks reads in flight. The purge is one step: the slot pass
-frees the leaf of every region wholly in the range (P4 for its entries),
-the bank pass clears the range, and every request accepted and not yet
-answered is marked. The completion follows when all marked requests have
-left (step 6 of the Specification chapter, section Invalidation).
+An invalidation is accepted and marks the tracker in one step (I2). An owner
+whose slot read overlaps the range turns direct and gives its way and leaf
+back when its stale beat arrives, and its waiters start again from the
+reserve. An entry whose confirm is offered no longer counts as allocating, so
+a mark finds it as a non-owner. Only a range over its whole region then turns
+it direct, and the confirm goes out as a release. Waiting entries of a wholly
+covered region turn direct at once. A region resume redirects an owner in the
+same way, while a page resume only marks reads in flight. The purge is one
+step: the slot pass frees the leaf of every region wholly in the range (P4 for
+its entries), the bank pass clears the range, and every request accepted and
+not yet answered is marked. The completion follows when all marked requests
+have left (step 6 of the Specification chapter, section Invalidation).
 
 .. list-table:: Sizes of the message model
    :header-rows: 1
@@ -515,9 +516,11 @@ confirm is a step of its own, because a mark can fall between the confirm
 and the slot cache taking it. The sweep is checked by an assertion, because
 the progress property only asks that some continuation answers a request,
 so it cannot tell a sweep that starves a slow read from a correct one. And
-group beats can return an error. Each of the faults that the mends of these
-rules removed from the design is one of the deliberate faults above, and
-the models find no error in the rules as they stand.
+group beats can return an error. The faults that the mends of these rules
+removed from the design are deliberate faults above, except an allocation
+that ended only when the slot cache took its confirm, which the model cannot
+tell from the mended rule (table of single rules). The models find no error
+in the rules as they stand.
 
 We decided the following where the earlier chapters leave a choice.
 
