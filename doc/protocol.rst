@@ -366,7 +366,11 @@ per port, one table change and one error beat per run, changes only to
 other wholly. Two outstanding requests on rx, or two changes per run
 (``CHANGE_COUNT`` 2), already took a smaller model without the confirm
 step, the sweep's holds and error beats past that limit or close to it.
-Neither setting has been run on the present model.
+With two changes the present model searched about 54.2 million states in
+943 s on 4 threads, with no failed invariant or assertion and all 12 covers
+reached. Its liveness check had then proved about 3 million of them after 8
+more minutes and was stopped. Two outstanding requests on rx have not been
+run on it.
 
 With one change, the model leaves out every sequence in which the driver
 changes the tables a second time while something of the first change is still
@@ -374,7 +378,8 @@ live: a read issued again after the first invalidation, a fill or a held fault
 of the first change, or a page that a resume made present and the driver then
 remaps. The rules for these are the same as for the first change, but their
 interleavings are no longer searched. To check them, set ``CHANGE_COUNT`` to 2
-and run ``make model`` with a larger ``TIMEOUT``.
+and run the model alone with a larger ``TIMEOUT``, which must allow for a
+liveness check far longer than the search.
 
 What the models catch
 ^^^^^^^^^^^^^^^^^^^^^
