@@ -122,7 +122,7 @@ Other targets: `make check-ir` reads the static drop of the placed design
 with the specification's macro estimates; `make bench-races` runs the race
 test with a probe that counts the races it reaches, and `make
 bench-race-cases` shows it failing on a copy with a race rule broken; `make
-model` runs the protocol models (under two minutes).
+model` runs the protocol models (about five minutes at 4 threads).
 
 Run times in run 10: 17 minutes from synthesis through the tree stage at 8
 threads, 37 minutes of global routing, 46 minutes of detailed routing at 14
