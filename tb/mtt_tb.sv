@@ -3711,6 +3711,69 @@ module mtt_tb;
     slow_miss(18'd2, 140, 4);
   endtask
 
+  // a miss that holds its leaf through many sweep passes, behind a leaf that nothing holds
+  localparam int HOLD_KEY = 49;
+  localparam logic [14:0] HOLD_TAG = 15'h0319;
+  localparam int HOLD_TABLE = 300;
+  localparam int HOLD_LATENCY = 700;
+  localparam int HOLD_PERIOD = 100;
+  localparam int HOLD_LIMIT = 4;
+
+  function automatic logic [23:0] hold_key();
+    return key_of(HOLD_KEY, HOLD_TAG);
+  endfunction
+
+  // Region 1 takes leaf 0 and region 2 leaf 1, so that each pass reaches the held leaf right after it
+  // is done with leaf 0. A leaf that was held at a pass starts again from age zero, so once the miss is
+  // answered the leaf must outlast HOLD_LIMIT - 1 passes without a hit.
+  task automatic test_sweep_hold();
+    logic [17:0] page = 18'd9;
+    logic [63:0] slot = slot_beat(HOLD_KEY, 18'd2);
+    int unsigned latency_min = host.read_latency_min;
+    int unsigned latency_max = host.read_latency_max;
+    longint start;
+    longint answered;
+    int unsigned number;
+    request_t result;
+
+    watchdog_cycles = 20000;
+    start_block();
+    setup_key(HOLD_KEY, HOLD_TAG, 12'h319);
+    for (int region = 1; region < 3; region++) begin
+      map_region(HOLD_KEY, 18'(region), HOLD_TABLE + region);
+      set_pte(HOLD_TABLE + region, page, pfn_for(HOLD_TABLE + region, page, 1), 1'b1, 1'b1);
+    end
+    wait_cycles(2);
+    model.epoch = cycle;
+    translate(0, hold_key(), va_of(18'd1, page), 16'd8, 3'd0, allow(STATUS_OK), result);
+    ring_write(REG_IDLE_LIMIT, 32'(HOLD_LIMIT));
+    ring_write(REG_SWEEP_PERIOD, 32'(HOLD_PERIOD));
+
+    host.read_latency_min = HOLD_LATENCY;
+    host.read_latency_max = HOLD_LATENCY;
+    start = cycle;
+    number = send(0, hold_key(), va_of(18'd2, page), 16'd8, 3'd0);
+    wait_result(0, number, result, 4 * HOLD_LATENCY);
+    if (result.status != STATUS_OK || result.pa != {pfn_for(HOLD_TABLE + 2, page, 1), 12'd0})
+      fail($sformatf("sweep hold: held miss got %s %h", status_name(result.status), result.pa));
+    answered = cycle;
+    host.read_latency_min = latency_min;
+    host.read_latency_max = latency_max;
+
+    // Within two periods of the answer the leaf sees at most three passes without a hold, one fewer than
+    // the reclaim takes, so the page still hits.
+    wait_cycles(2 * HOLD_PERIOD - 20);
+    translate(0, hold_key(), va_of(18'd2, page), 16'd8, 3'd0, allow(STATUS_OK), result);
+    if (host.reads_of(slot, answered, cycle) != 0)
+      fail($sformatf("sweep hold: the leaf held through %0d cycles of reads was reclaimed %0d cycles after the answer",
+                     2 * HOLD_LATENCY, cycle - answered));
+    if (result.status != STATUS_OK || result.pa != {pfn_for(HOLD_TABLE + 2, page, 1), 12'd0})
+      fail($sformatf("sweep hold: page %0d after the answer got %s %h", page, status_name(result.status), result.pa));
+    $display("sweep hold: held miss answered after %0d cycles, %0d slot reads after the answer",
+             answered - start, host.reads_of(slot, answered, cycle));
+    ring_write(REG_SWEEP_PERIOD, 32'd0);
+  endtask
+
   // refilled hits on one bank while the fills of the other port's misses claim every bank
   localparam int REFILL_KEY = 47;
   localparam logic [14:0] REFILL_TAG = 15'h02f7;
@@ -3896,9 +3959,9 @@ module mtt_tb;
     $display("FIGURE backlog_miss_tx %0d", accepted[1]);
   endtask
 
-  // The sign-off takes at most 12 runs, so the cases of the five mended RTL faults follow the
-  // protocol cases in that run. Each starts from a full reset, but the host keeps its read
-  // latency, so sweep_wait, which leaves it at 700 cycles, comes last.
+  // The sign-off takes at most 12 runs, so the cases of the five mended RTL faults and the held
+  // leaf's sweep case follow the protocol cases in that run. Each starts from a full reset, but the
+  // host keeps its read latency, so sweep_wait, which leaves it at 700 cycles, comes last.
   task automatic test_mends();
     watchdog_start = cycle;
     test_hit_refill();
@@ -3908,6 +3971,8 @@ module mtt_tb;
     test_inval_confirm();
     watchdog_start = cycle;
     test_error_beat();
+    watchdog_start = cycle;
+    test_sweep_hold();
     watchdog_start = cycle;
     test_sweep_wait();
   endtask
