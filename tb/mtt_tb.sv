@@ -3387,6 +3387,82 @@ module mtt_tb;
              result.pa);
   endtask
 
+  // C15: a page resume and a region resume while reads of other groups of the region are on the bus
+  // A page resume leaves the read of another group alone. A region resume refetches every group read
+  // of the region, below the resumed page as well as above it.
+  task automatic case_resume_span();
+    string name = "C15";
+    logic [17:0] region = 18'd214;
+    int leaf = 140;
+    logic [17:0] resumed = 18'd40;
+    logic [17:0] beside = 18'd16;
+    logic [17:0] pages [2] = '{18'd24, 18'd72};
+    logic [63:0] address;
+    logic [63:0] addresses [2];
+    logic [7:0] tag;
+    longint start;
+    int unsigned number;
+    int unsigned numbers [2];
+    int unsigned after [2];
+    int beside_reads;
+    request_t result;
+
+    map_region(PROTOCOL_KEY, region, leaf);
+    for (int page = 8; page < 80; page++)
+      set_pte(leaf, 18'(page), pfn_for(leaf, 18'(page), 1), 1'b1, 1'b1);
+    foreach (pages[i])
+      set_pte(leaf, pages[i], pfn_for(leaf, pages[i], 1), 1'b1, 1'b0);
+    wait_cycles(2);
+    warm(region, 18'd8);
+
+    // page resume
+    address = group_address(leaf, beside);
+    start = cycle;
+    host.beat_gate[address] = 0;
+    number = send(0, protocol_key(), va_of(region, beside), 16'd8, 3'd0);
+    wait_read(name, address, start);
+    tag = resume(protocol_key(), page_number(region, resumed), 1'b0);
+    wait_command(tag, 2000);
+    host.beat_gate.delete(address);
+    wait_result(0, number, result, 3000);
+    expect_pfn(name, $sformatf("page %0d beside a page resume", beside), result, pfn_for(leaf, beside, 1));
+    beside_reads = host.reads_of(address, start, cycle);
+    if (beside_reads != 1)
+      case_fail(name, $sformatf("%0d reads of the group of page %0d around a resume of page %0d", beside_reads, beside,
+                                resumed));
+
+    // region resume, with the pages made present while their groups are on the bus
+    start = cycle;
+    foreach (pages[i]) begin
+      addresses[i] = group_address(leaf, pages[i]);
+      host.beat_gate[addresses[i]] = 0;
+      numbers[i] = send(i[0], protocol_key(), va_of(region, pages[i]), 16'd8, 3'd0);
+    end
+    foreach (pages[i])
+      wait_read(name, addresses[i], start);
+    foreach (pages[i])
+      set_pte(leaf, pages[i], pfn_for(leaf, pages[i], 2), 1'b1, 1'b1);
+    wait_cycles(2);
+    tag = resume(protocol_key(), page_number(region, resumed), 1'b1);
+    wait_command(tag, 2000);
+    foreach (pages[i])
+      after[i] = send(!i[0], protocol_key(), va_of(region, pages[i], 12'h040), 16'd8, 3'd0);
+    wait_cycles(30);
+    foreach (pages[i])
+      host.beat_gate.delete(addresses[i]);
+    foreach (pages[i]) begin
+      wait_result(i[0], numbers[i], result, 3000);
+      if (result.status != STATUS_FAULT)
+        expect_pfn(name, $sformatf("page %0d before a resume of its region", pages[i]), result, pfn_for(leaf, pages[i], 2));
+      wait_result(!i[0], after[i], result, 3000);
+      expect_pfn(name, $sformatf("page %0d after a resume of its region", pages[i]), result, pfn_for(leaf, pages[i], 2));
+      expect_read_again(name, addresses[i], start);
+    end
+    $display("%s: %0d read of page %0d beside the page resume, %0d and %0d reads of pages %0d and %0d around the region resume",
+             name, beside_reads, beside, host.reads_of(addresses[0], start, cycle), host.reads_of(addresses[1], start, cycle),
+             pages[0], pages[1]);
+  endtask
+
   task automatic test_protocol();
     logic [23:0] key = protocol_key();
 
@@ -3466,6 +3542,7 @@ module mtt_tb;
     wait_cycles(20);
     case_regions_in_flight();
     case_range_edges();
+    case_resume_span();
 
     wait_idle();
     serve_events();
