@@ -3387,6 +3387,82 @@ module mtt_tb;
              result.pa);
   endtask
 
+  // C15: a page resume and a region resume while reads of other groups of the region are on the bus
+  // A page resume leaves the read of another group alone. A region resume refetches every group read
+  // of the region, below the resumed page as well as above it.
+  task automatic case_resume_span();
+    string name = "C15";
+    logic [17:0] region = 18'd214;
+    int leaf = 140;
+    logic [17:0] resumed = 18'd40;
+    logic [17:0] beside = 18'd16;
+    logic [17:0] pages [2] = '{18'd24, 18'd72};
+    logic [63:0] address;
+    logic [63:0] addresses [2];
+    logic [7:0] tag;
+    longint start;
+    int unsigned number;
+    int unsigned numbers [2];
+    int unsigned after [2];
+    int beside_reads;
+    request_t result;
+
+    map_region(PROTOCOL_KEY, region, leaf);
+    for (int page = 8; page < 80; page++)
+      set_pte(leaf, 18'(page), pfn_for(leaf, 18'(page), 1), 1'b1, 1'b1);
+    foreach (pages[i])
+      set_pte(leaf, pages[i], pfn_for(leaf, pages[i], 1), 1'b1, 1'b0);
+    wait_cycles(2);
+    warm(region, 18'd8);
+
+    // page resume
+    address = group_address(leaf, beside);
+    start = cycle;
+    host.beat_gate[address] = 0;
+    number = send(0, protocol_key(), va_of(region, beside), 16'd8, 3'd0);
+    wait_read(name, address, start);
+    tag = resume(protocol_key(), page_number(region, resumed), 1'b0);
+    wait_command(tag, 2000);
+    host.beat_gate.delete(address);
+    wait_result(0, number, result, 3000);
+    expect_pfn(name, $sformatf("page %0d beside a page resume", beside), result, pfn_for(leaf, beside, 1));
+    beside_reads = host.reads_of(address, start, cycle);
+    if (beside_reads != 1)
+      case_fail(name, $sformatf("%0d reads of the group of page %0d around a resume of page %0d", beside_reads, beside,
+                                resumed));
+
+    // region resume, with the pages made present while their groups are on the bus
+    start = cycle;
+    foreach (pages[i]) begin
+      addresses[i] = group_address(leaf, pages[i]);
+      host.beat_gate[addresses[i]] = 0;
+      numbers[i] = send(i[0], protocol_key(), va_of(region, pages[i]), 16'd8, 3'd0);
+    end
+    foreach (pages[i])
+      wait_read(name, addresses[i], start);
+    foreach (pages[i])
+      set_pte(leaf, pages[i], pfn_for(leaf, pages[i], 2), 1'b1, 1'b1);
+    wait_cycles(2);
+    tag = resume(protocol_key(), page_number(region, resumed), 1'b1);
+    wait_command(tag, 2000);
+    foreach (pages[i])
+      after[i] = send(!i[0], protocol_key(), va_of(region, pages[i], 12'h040), 16'd8, 3'd0);
+    wait_cycles(30);
+    foreach (pages[i])
+      host.beat_gate.delete(addresses[i]);
+    foreach (pages[i]) begin
+      wait_result(i[0], numbers[i], result, 3000);
+      if (result.status != STATUS_FAULT)
+        expect_pfn(name, $sformatf("page %0d before a resume of its region", pages[i]), result, pfn_for(leaf, pages[i], 2));
+      wait_result(!i[0], after[i], result, 3000);
+      expect_pfn(name, $sformatf("page %0d after a resume of its region", pages[i]), result, pfn_for(leaf, pages[i], 2));
+      expect_read_again(name, addresses[i], start);
+    end
+    $display("%s: %0d read of page %0d beside the page resume, %0d and %0d reads of pages %0d and %0d around the region resume",
+             name, beside_reads, beside, host.reads_of(addresses[0], start, cycle), host.reads_of(addresses[1], start, cycle),
+             pages[0], pages[1]);
+  endtask
+
   task automatic test_protocol();
     logic [23:0] key = protocol_key();
 
@@ -3466,6 +3542,7 @@ module mtt_tb;
     wait_cycles(20);
     case_regions_in_flight();
     case_range_edges();
+    case_resume_span();
 
     wait_idle();
     serve_events();
@@ -3711,6 +3788,69 @@ module mtt_tb;
     slow_miss(18'd2, 140, 4);
   endtask
 
+  // a miss that holds its leaf through many sweep passes, behind a leaf that nothing holds
+  localparam int HOLD_KEY = 49;
+  localparam logic [14:0] HOLD_TAG = 15'h0319;
+  localparam int HOLD_TABLE = 300;
+  localparam int HOLD_LATENCY = 700;
+  localparam int HOLD_PERIOD = 100;
+  localparam int HOLD_LIMIT = 4;
+
+  function automatic logic [23:0] hold_key();
+    return key_of(HOLD_KEY, HOLD_TAG);
+  endfunction
+
+  // Region 1 takes leaf 0 and region 2 leaf 1, so that each pass reaches the held leaf right after it
+  // is done with leaf 0. A leaf that was held at a pass starts again from age zero, so once the miss is
+  // answered the leaf must outlast HOLD_LIMIT - 1 passes without a hit.
+  task automatic test_sweep_hold();
+    logic [17:0] page = 18'd9;
+    logic [63:0] slot = slot_beat(HOLD_KEY, 18'd2);
+    int unsigned latency_min = host.read_latency_min;
+    int unsigned latency_max = host.read_latency_max;
+    longint start;
+    longint answered;
+    int unsigned number;
+    request_t result;
+
+    watchdog_cycles = 20000;
+    start_block();
+    setup_key(HOLD_KEY, HOLD_TAG, 12'h319);
+    for (int region = 1; region < 3; region++) begin
+      map_region(HOLD_KEY, 18'(region), HOLD_TABLE + region);
+      set_pte(HOLD_TABLE + region, page, pfn_for(HOLD_TABLE + region, page, 1), 1'b1, 1'b1);
+    end
+    wait_cycles(2);
+    model.epoch = cycle;
+    translate(0, hold_key(), va_of(18'd1, page), 16'd8, 3'd0, allow(STATUS_OK), result);
+    ring_write(REG_IDLE_LIMIT, 32'(HOLD_LIMIT));
+    ring_write(REG_SWEEP_PERIOD, 32'(HOLD_PERIOD));
+
+    host.read_latency_min = HOLD_LATENCY;
+    host.read_latency_max = HOLD_LATENCY;
+    start = cycle;
+    number = send(0, hold_key(), va_of(18'd2, page), 16'd8, 3'd0);
+    wait_result(0, number, result, 4 * HOLD_LATENCY);
+    if (result.status != STATUS_OK || result.pa != {pfn_for(HOLD_TABLE + 2, page, 1), 12'd0})
+      fail($sformatf("sweep hold: held miss got %s %h", status_name(result.status), result.pa));
+    answered = cycle;
+    host.read_latency_min = latency_min;
+    host.read_latency_max = latency_max;
+
+    // Within two periods of the answer the leaf sees at most three passes without a hold, one fewer than
+    // the reclaim takes, so the page still hits.
+    wait_cycles(2 * HOLD_PERIOD - 20);
+    translate(0, hold_key(), va_of(18'd2, page), 16'd8, 3'd0, allow(STATUS_OK), result);
+    if (host.reads_of(slot, answered, cycle) != 0)
+      fail($sformatf("sweep hold: the leaf held through %0d cycles of reads was reclaimed %0d cycles after the answer",
+                     2 * HOLD_LATENCY, cycle - answered));
+    if (result.status != STATUS_OK || result.pa != {pfn_for(HOLD_TABLE + 2, page, 1), 12'd0})
+      fail($sformatf("sweep hold: page %0d after the answer got %s %h", page, status_name(result.status), result.pa));
+    $display("sweep hold: held miss answered after %0d cycles, %0d slot reads after the answer",
+             answered - start, host.reads_of(slot, answered, cycle));
+    ring_write(REG_SWEEP_PERIOD, 32'd0);
+  endtask
+
   // refilled hits on one bank while the fills of the other port's misses claim every bank
   localparam int REFILL_KEY = 47;
   localparam logic [14:0] REFILL_TAG = 15'h02f7;
@@ -3896,9 +4036,9 @@ module mtt_tb;
     $display("FIGURE backlog_miss_tx %0d", accepted[1]);
   endtask
 
-  // The sign-off takes at most 12 runs, so the cases of the five mended RTL faults follow the
-  // protocol cases in that run. Each starts from a full reset, but the host keeps its read
-  // latency, so sweep_wait, which leaves it at 700 cycles, comes last.
+  // The sign-off takes at most 12 runs, so the cases of the five mended RTL faults and the held
+  // leaf's sweep case follow the protocol cases in that run. Each starts from a full reset, but the
+  // host keeps its read latency, so sweep_wait, which leaves it at 700 cycles, comes last.
   task automatic test_mends();
     watchdog_start = cycle;
     test_hit_refill();
@@ -3908,6 +4048,8 @@ module mtt_tb;
     test_inval_confirm();
     watchdog_start = cycle;
     test_error_beat();
+    watchdog_start = cycle;
+    test_sweep_hold();
     watchdog_start = cycle;
     test_sweep_wait();
   endtask
