@@ -146,7 +146,8 @@ detailed routing.
        early leaves delayed
    * - global routing and repair
      - 49 min 8 s
-     - no overflow; setup -75.6 ps (TNS -1,409.7 ps), hold at FF +3.7 ps
+     - no overflow in the first route, 62 gcells over capacity after round
+       2; setup -75.6 ps (TNS -1,409.7 ps), hold at FF +3.7 ps
 
 ``scripts/check_targets.tcl`` on its tree stage's database (estimated wires,
 derates on)::
@@ -177,8 +178,9 @@ The worst setup paths after the tree, from the stage's report:
        drives the tracker's compare of held leaves, and its output slew was
        191 ps
 
-Global routing and its two repair rounds (49 min 8 s) left no overflow and
-setup at -72.6 ps after round 1 and -75.6 ps (TNS -1,409.7 ps) after round
+Global routing and its two repair rounds (49 min 8 s) had no overflow in the
+first route, and round 2's whole route left 62 gcells over capacity by one to
+three tracks (all horizontal). Setup stood at -72.6 ps after round 1 and -75.6 ps (TNS -1,409.7 ps) after round
 2, hold at FF +3.7 ps. Run 12 stood at -7.5 ps there. The worst paths at
 global routing run through logic that the mends added or widened:
 

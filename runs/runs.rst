@@ -190,12 +190,21 @@ taps and macros.
      - first start to the tree stage, stopped in global routing; second
        start from an empty folder to global routing, ended early in
        detailed routing
-     - the five mended RTL faults, balance of early clock leaves
      - -75.6 at global routing (-84.4 after the tree; first start -33.2
        after the tree)
      - -1,409.7 at global routing
      - +3.7 (FF) at global routing
-     - 0
+     - 0 in the first route, 62 gcells after round 2
      - not routed
      -
      - ``15_mended_rtl.rst``
+   * - 16
+     - 673c60a
+     - from an empty folder, in detailed routing when this row was written
+     - -71.3 at global routing (-37.3 after the tree)
+     - -189.5 at global routing
+     - -0.8 (FF) at global routing
+     - 0 in the first route, 120 gcells after round 2
+     - not yet routed
+     - 24,902 at global routing
+     - ``16_tracker_timing.rst``

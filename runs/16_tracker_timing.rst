@@ -1,0 +1,145 @@
+Run 16: layout of the mended RTL with the tracker's timing changes (not finished)
+=================================================================================
+
+Run 16 lays out the mended RTL after four changes for timing, each of which
+keeps the design cycle for cycle the same at the pins (commit 673c60a):
+
+- The invalidation engine registers the range that the tracker compares with
+  its entries (``compare_range``: a mark's range, or a resume's page or its
+  whole region) in one register. The tracker lost its mux between the mark
+  and resume registers, and the register is placed by the compare's loads.
+- The tracker's data bus takes a one-hot copy of its owner registers
+  (``data_source``), so ``bus_leaf``'s fanout to every entry no longer sits
+  ahead of the 40 data bits.
+- The AXI master registers two more copies of the beat's ID
+  (``beat_id_copy``). The beat lookup decodes one for its page mux and one for
+  its key and leaf muxes.
+- The idle sweep's check of held leaves takes a copy of the pass leaf
+  (``check_leaf``), off the used array's read.
+
+Every run of the sign-off's bench list passed at seed 1 in a plain Verilator
+build and in a build with line coverage (commit 673c60a). Broken variants of
+each change were built from throwaway copies of the RTL; six of 13 passed the
+bench at first. Two of them cannot be seen at the pins (the data-bus select's
+reset value, which no cycle reads, and a copy of the ID swapped with another
+copy that always holds the same value). For the other four the ``protocol``
+run gained cases C15 (a page resume must not refetch another group's read of
+its region, a region resume must refetch the reads of every group in it) and
+``sweep_hold`` (a miss to another region holds leaf 1 through 14 sweep
+passes), which fail on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - broken variant
+     - runs that fail
+   * - ``compare_range``
+     - region resume with first or last, or both, left at the page; page
+       resume widened to its region
+     - ``protocol`` (C15), none before it
+   * - ``compare_range``
+     - a mark's last taken from its first
+     - ``inval_miss``, ``protocol``, ``race``, ``random``, ``retry_full``
+   * - ``data_source``
+     - leaf, slot or key term dropped
+     - 6, 12 and 12 runs
+   * - ``beat_id_copy``
+     - copy 0 or copy 1 loaded from the previous ID
+     - 11 and 4 runs
+   * - ``check_leaf``
+     - loaded from ``pass_leaf`` (a cycle late)
+     - ``protocol`` (``sweep_hold``), none before it
+
+The ECO stage now reads its extracted parasitics before its constraints
+(commit b8f6a9e), as the touch-up stage and the sign-off run do, so that the
+port budgets take their reference register on extracted wires.
+
+The run was made from an empty folder at commit 673c60a with ``make`` stage
+by stage (``OPENROAD="/usr/bin/time -v openroad"``) on the 15-core AMD EPYC
+machine, at 8 threads and 14 for detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall
+     - figures
+   * - synthesis
+     - 3 min 46 s
+     - 68,294 cells (run 15: 68,454)
+   * - floorplan, global placement
+     - 3 min 2 s, 5 min 49 s
+     -
+   * - placement and repair
+     - 15 min 14 s
+     - setup -100.2 ps (TNS -9,227.4 ps), hold at FF -12.3 ps (run 15:
+       -136.9 ps)
+   * - tree stage
+     - 14 min 34 s
+     - setup -37.3 ps (TNS -196.4 ps), hold at FF +3.7 ps (run 15: -84.4 ps,
+       TNS -331.0 ps); 200 gates, 907 copies; 502 and then 69 early leaves
+       delayed
+   * - global routing and repair
+     - 1 h 9 min 5 s
+     - setup -71.8 ps after round 1, -71.3 ps (TNS -189.5 ps) after round
+       2, hold at FF -0.8 ps at one endpoint (run 15: -75.6 ps, TNS
+       -1,409.7 ps); 76,669 cells, 59.9%, SLVT 10.0%
+
+``scripts/check_targets.tcl`` on the tree stage's database (estimated wires,
+derates on)::
+
+   PASS clock_insertion_core_clk_ss 297.5ps <=350ps
+   PASS clock_skew_core_clk_ss 67.1ps <=80ps
+   PASS clock_insertion_core_clk_ff 204.2ps <=350ps
+   PASS clock_skew_core_clk_ff 49.2ps <=80ps
+   PASS clock_insertion_ring_clk_ss 207.3ps <=350ps
+   PASS clock_skew_ring_clk_ss 48.2ps <=80ps
+   PASS clock_insertion_ring_clk_ff 146.0ps <=350ps
+   PASS clock_skew_ring_clk_ff 38.3ps <=80ps
+
+The ring clock's insertion is 68 ps above run 15's at the same stage
+(139.4 ps) with the same tree script; its cause has not been looked into.
+
+The worst setup paths after the tree were a port budget path and tracker
+control, none through the changed logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - path
+   * - -37.3
+     - ``tx_req_key[3]`` to ``tx_port.req_ready``
+   * - -27.6
+     - ``tracker.state[64]`` to ``tracker.free_single``
+   * - -15.1
+     - ``axi_awready`` to ``axi.write_count[1]``
+
+At global routing the beat lookup and the data bus no longer appear among
+the failing paths, and the total negative slack fell from -1,409.7 ps to
+-189.5 ps. What fails is the range compare into the registered hits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - path
+   * - -71.3
+     - ``inval.compare_range[6]`` to ``tracker.hit_page[0]``, through a
+       station's compare, whose ``AO21x1`` drives 36 fF to every entry at a
+       slew of 400 ps
+   * - -67.6
+     - ``tracker.page[561]`` to ``tracker.hit_group[15]``, an entry's own
+       compare (RVT inverter and ``OA211``, an ``AND4x2`` driving 38 fF)
+   * - -33.4
+     - ``inval.compare_range[6]`` to ``tracker.hit_group[0]``
+   * - -17.2
+     - ``inval.compare_range[26]`` to ``tracker.hit_whole[4]``
+
+The first global route had no overflow. Each repair round ends with a whole
+route that may leave congestion, and round 2's left 120 gcells over capacity
+(89 by one track, 30 by two and one by four), all in horizontal capacity.
+Detailed routing was started on this database. The ECO stage's slew repair
+and threshold-voltage swaps act on such paths, and in run 12 it took setup
+from -79.4 ps extracted to +3.8 ps.

@@ -29,15 +29,19 @@ its bank twice and return in 11 cycles, and a port accepted a request with 9
 older responses inside. The bench holds a case for each, which fails on the
 RTL of release 1.0 and passes now (they run inside the `protocol` run).
 
-The mended RTL has not been routed or signed off. Run 15, its layout from an
-empty folder, reached global routing with no overflow but setup at -75.6 ps
-(hold at FF +3.7 ps), on paths through the mended tracker logic, so timing
-closure of the mended RTL is open; the run 15 record gives what was measured
-and what is open. The layout
-figures in the table below marked run 14 are those of release 1.0's RTL. A
-`make signoff` from an empty folder takes about 7 hours on this machine,
-against the 5-hour target, and the figures that rest on the typical-only SRAM
-views (power, IR drop, paths through the macros) are estimates.
+The mended RTL has not been signed off. Run 15, its first layout, missed
+setup by 75.6 ps at global routing on paths through the mended tracker logic.
+The tracker's compare range, data bus select, beat lookup and sweep check
+were then restructured without a change at the pins, and run 16, the layout
+of that RTL from an empty folder, reached global routing with setup at
+-71.3 ps but a total of only -189.5 ps, all of it in the invalidation range
+compare (hold at FF -0.8 ps at one endpoint). Detailed routing of run 16 has
+started; the run 16 record gives what was measured and what is open. The
+layout figures in the table below marked run 14 are those of release 1.0's
+RTL. A `make signoff` from an empty folder takes about 7 hours on this
+machine, against the 5-hour target, and the figures that rest on the
+typical-only SRAM views (power, IR drop, paths through the macros) are
+estimates.
 
 The outline is frozen: the die is 297.00 x 148.50 um and the core 288.36 x
 144.18 um, set as fixed figures by the floorplan. Later RTL changes need a
@@ -49,14 +53,14 @@ reason from a report, a review or a failing test.
 | ring clock | 200 MHz | met, routed and extracted | run 14, sign-off slack item |
 | hold at FF | >= 0 | +2.03 ps WNS in both modes (+3.83 ps in the touch-up stage's own view, whose port budgets take another reference register) | run 14, sign-off slack item |
 | throughput | 1,980 hits per 1,000 cycles | 2,000 | bench `workload`, commit 25ff411 |
-| hit latency rx / tx | at most 10 cycles | on the mended RTL: 5 / 5 in `workload`, worst 10 / 9 in `latency`, worst 10 / 10 in the refill case `hit_refill`; on run 14's final netlist (release 1.0's RTL): 5 / 5 and worst 10 / 9 at each of the four starts | bench, commit 8ea7f12; run 14, sign-off gatesim logs |
+| hit latency rx / tx | at most 10 cycles | on the mended RTL: 5 / 5 in `workload`, worst 10 / 9 in `latency`, worst 10 / 10 in the refill case `hit_refill`; on run 14's final netlist (release 1.0's RTL): 5 / 5 and worst 10 / 9 at each of the four starts | bench, commit 673c60a; run 14, sign-off gatesim logs |
 | races | no stale translation | the `race` run passes and reaches every race (fill in flight 22, allocation 5, purge after the fill stations 6, resume during a drain 11); a copy with a rule broken fails it; the `race` run passes on run 14's final netlist at each of the four starts (with seed 1: fills raced with invalidations in 4 groups, allocations raced 4 times; the race probe that counts each race is not in that build) | `make bench-races bench-race-cases`, commit 882f4a8; run 14, sign-off gatesim item |
-| size | about 50,000 cells, at most 75,000 synthesized | 68,454 synthesized | run 15, synthesis report |
+| size | about 50,000 cells, at most 75,000 synthesized | 68,294 synthesized | run 16, synthesis report |
 | SLVT share | at most 35% | 9.9% | run 14, `make check-targets` |
 | outline | twice as wide as tall, 54% | core 288.36 x 144.18 um at 53.6%, die 297.00 x 148.50 um, 59.8% final | run 14, `make check-targets` |
 | scan | full scan, 9 chains | 13,642 scan flops, 8 chains of 1,688 to 1,689 and one of 132; every chain shifts on the final netlist | run 14, `make check-scan` |
-| insertion delay, `core_clk` / `ring_clk`, SS and FF, with OCV | at most 350 ps | tree stage, wires estimated: 296.5 / 139.4 ps at SS, 203.2 / 90.5 ps at FF; not yet measured routed | run 15, `scripts/check_targets.tcl` on the tree stage's database |
-| skew, `core_clk` / `ring_clk`, SS and FF, with OCV | at most 80 ps | tree stage, wires estimated: 65.8 / 32.2 ps at SS, 48.1 / 25.1 ps at FF; not yet measured routed | run 15, `scripts/check_targets.tcl` on the tree stage's database |
+| insertion delay, `core_clk` / `ring_clk`, SS and FF, with OCV | at most 350 ps | tree stage, wires estimated: 297.5 / 207.3 ps at SS, 204.2 / 146.0 ps at FF; not yet measured routed | run 16, `scripts/check_targets.tcl` on the tree stage's database |
+| skew, `core_clk` / `ring_clk`, SS and FF, with OCV | at most 80 ps | tree stage, wires estimated: 67.1 / 48.2 ps at SS, 49.2 / 38.3 ps at FF; not yet measured routed | run 16, `scripts/check_targets.tcl` on the tree stage's database |
 | global route overflow | none | 0 | run 10 |
 | detailed routing | clean | 7 markers after the ECO's route; the route repair stage's check in place finds none after its second round; the sign-off routing item passes | run 14 |
 | DRC, LVS | clean | DRC: no marker of a judged rule; LVS: no short | run 14, sign-off drc and lvs items |
