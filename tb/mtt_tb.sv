@@ -717,6 +717,9 @@ module mtt_tb;
     return mask;
   endfunction
 
+  int events_served = 0;
+  logic [31:0] tail_written = '0;
+
   // block start: both resets, registers, event queue
   task automatic start_block(int event_log2 = 8, int sweep_period = 0, int idle_limit = 4);
     logic [31:0] value;
@@ -734,6 +737,11 @@ module mtt_tb;
       fail("ports not ready 2000 cycles after reset");
     $display("ports ready %0d cycles after the resets were released", cycle - start);
 
+    // a full reset clears event_head
+    model.expected_head = '0;
+    tail_written = '0;
+    events_served = model.events.size();
+
     ring_expect(REG_ID, BLOCK_ID, "id");
     ring_write(REG_EVENT_BASE_LO, EVENT_QUEUE_BASE[31:0]);
     ring_write(REG_EVENT_BASE_HI, {12'd0, EVENT_QUEUE_BASE[51:32]});
@@ -748,7 +756,6 @@ module mtt_tb;
   endtask
 
   // The driver's side of a fault: make the page or region present, then resume it.
-  int events_served = 0;
   int standby_leaf [longint unsigned];
   int fresh_leaf = 400;
 
@@ -783,8 +790,6 @@ module mtt_tb;
       end
     end
   endtask
-
-  logic [31:0] tail_written = '0;
 
   task automatic advance_tail();
     tail_written = model.expected_head;
@@ -4036,9 +4041,82 @@ module mtt_tb;
     $display("FIGURE backlog_miss_tx %0d", accepted[1]);
   endtask
 
-  // The sign-off takes at most 12 runs, so the cases of the five mended RTL faults and the held
-  // leaf's sweep case follow the protocol cases in that run. Each starts from a full reset, but the
-  // host keeps its read latency, so sweep_wait, which leaves it at 700 cycles, comes last.
+  // a page fault held after a one-page invalidation of that page
+  localparam int HELD_KEY = 50;
+  localparam logic [14:0] HELD_TAG = 15'h0322;
+  localparam int HELD_TABLE = 310;
+
+  function automatic logic [23:0] held_key();
+    return key_of(HELD_KEY, HELD_TAG);
+  endfunction
+
+  function automatic int page_events(int key_index, logic [35:0] page, int from);
+    int count = 0;
+    for (int i = from; i < model.events.size(); i++)
+      if (model.events[i].kind == 8'd1 && model.events[i].key[8:0] == 9'(key_index) && model.events[i].va[47:12] == page)
+        count++;
+    return count;
+  endfunction
+
+  // The tracker keeps comparing its entries with the last command's range after the command has gone,
+  // and only the cycle of a mark or a resume may free a hold. The driver unmaps a cached page and
+  // invalidates it alone, and the fault that follows must then stay held.
+  task automatic test_held_page();
+    logic [17:0] region = 18'd5;
+    logic [17:0] page = 18'd20;
+    logic [35:0] number = page_number(region, page);
+    logic [63:0] group = group_address(HELD_TABLE, page);
+    logic [7:0] tag;
+    longint answered;
+    int events_before;
+    int reads;
+    int events;
+    request_t result;
+
+    watchdog_cycles = 20000;
+    start_block();
+    setup_key(HELD_KEY, HELD_TAG, 12'h322);
+    map_region(HELD_KEY, region, HELD_TABLE);
+    for (int other = 16; other < 32; other++)
+      set_pte(HELD_TABLE, 18'(other), pfn_for(HELD_TABLE, 18'(other), 1), 1'b1, 1'b1);
+    wait_cycles(2);
+    model.epoch = cycle;
+    translate(0, held_key(), va_of(region, page), 16'd8, 3'd0, allow(STATUS_OK), result);
+
+    set_pte(HELD_TABLE, page, pfn_for(HELD_TABLE, page, 1), 1'b1, 1'b0);
+    wait_cycles(2);
+    tag = invalidate(held_key(), number, number);
+    wait_command(tag, 3000);
+    wait_cycles(20);
+
+    events_before = model.events.size();
+    translate(0, held_key(), va_of(region, page), 16'd8, 3'd0, allow(STATUS_FAULT), result);
+    wait_events(events_before + 1);
+    answered = cycle;
+    wait_cycles(20);
+    translate(1, held_key(), va_of(region, page, 12'h080), 16'd8, 3'd0, allow(STATUS_FAULT), result);
+    wait_cycles(100);
+    reads = host.reads_of(group, answered, cycle);
+    events = page_events(HELD_KEY, number, events_before);
+    $display("held page: %0d reads of the group and %0d events after the first fault", reads, events);
+    if (reads != 0 || events != 1)
+      fail($sformatf("held page: a fault after a one-page invalidation was not held, %0d reads of group %h and %0d events",
+                     reads, group, events));
+
+    // the driver maps the page again and resumes it
+    set_pte(HELD_TABLE, page, pfn_for(HELD_TABLE, page, 2), 1'b1, 1'b1);
+    wait_cycles(2);
+    tag = resume(held_key(), number, 1'b0);
+    wait_command(tag, 3000);
+    translate(0, held_key(), va_of(region, page), 16'd8, 3'd0, allow(STATUS_OK), result);
+    if (result.pa != {pfn_for(HELD_TABLE, page, 2), 12'd0})
+      fail($sformatf("held page: after the resume got %h, expected PFN %h", result.pa, pfn_for(HELD_TABLE, page, 2)));
+  endtask
+
+  // The sign-off takes at most 12 runs, so the cases of the five mended RTL faults, the held leaf's
+  // sweep case and the later directed cases follow the protocol cases in that run. Each starts from a
+  // full reset, but the host keeps its read latency, so sweep_wait, which leaves it at 700 cycles,
+  // comes last.
   task automatic test_mends();
     watchdog_start = cycle;
     test_hit_refill();
@@ -4048,6 +4126,8 @@ module mtt_tb;
     test_inval_confirm();
     watchdog_start = cycle;
     test_error_beat();
+    watchdog_start = cycle;
+    test_held_page();
     watchdog_start = cycle;
     test_sweep_hold();
     watchdog_start = cycle;
