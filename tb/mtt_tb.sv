@@ -4113,6 +4113,63 @@ module mtt_tb;
       fail($sformatf("held page: after the resume got %h, expected PFN %h", result.pa, pfn_for(HELD_TABLE, page, 2)));
   endtask
 
+  // short invalidations that cross a boundary of 64 page groups
+  localparam int SPAN_KEY = 51;
+  localparam logic [14:0] SPAN_TAG = 15'h0333;
+  localparam int SPAN_TABLE = 311;
+
+  function automatic logic [23:0] span_key();
+    return key_of(SPAN_KEY, SPAN_TAG);
+  endfunction
+
+  // A span of at most 64 groups is purged by one probe per group, which clears only the pages in the
+  // range. Pages of the same leaf outside it must still hit afterwards.
+  task automatic test_short_span();
+    logic [17:0] region = 18'd7;
+    logic [17:0] first [3] = '{18'd500, 18'd1020, 18'd2046};
+    logic [17:0] last [3] = '{18'd523, 18'd1030, 18'd2050};
+    logic [17:0] outside [3] = '{18'd600, 18'd960, 18'd2100};
+    logic [7:0] tag;
+    longint start;
+    int reads;
+    request_t result;
+
+    watchdog_cycles = 20000;
+    start_block();
+    setup_key(SPAN_KEY, SPAN_TAG, 12'h333);
+    map_region(SPAN_KEY, region, SPAN_TABLE);
+    for (int page = 400; page < 2112; page++)
+      set_pte(SPAN_TABLE, 18'(page), pfn_for(SPAN_TABLE, 18'(page), 1), 1'b1, 1'b1);
+    wait_cycles(2);
+    model.epoch = cycle;
+
+    foreach (first[i]) begin
+      translate(0, span_key(), va_of(region, outside[i]), 16'd8, 3'd0, allow(STATUS_OK), result);
+      translate(1, span_key(), va_of(region, first[i]), 16'd8, 3'd0, allow(STATUS_OK), result);
+      translate(0, span_key(), va_of(region, last[i]), 16'd8, 3'd0, allow(STATUS_OK), result);
+      for (int page = first[i]; page <= last[i]; page++)
+        set_pte(SPAN_TABLE, 18'(page), pfn_for(SPAN_TABLE, 18'(page), 2), 1'b1, 1'b1);
+      wait_cycles(2);
+      tag = invalidate(span_key(), page_number(region, first[i]), page_number(region, last[i]));
+      wait_command(tag, 3000);
+
+      start = cycle;
+      translate(1, span_key(), va_of(region, outside[i]), 16'd8, 3'd0, allow(STATUS_OK), result);
+      reads = host.reads_of(group_address(SPAN_TABLE, outside[i]), start, cycle);
+      if (reads != 0 || result.pa != {pfn_for(SPAN_TABLE, outside[i], 1), 12'd0})
+        fail($sformatf("short span: page %0d outside pages %0d to %0d got %h after %0d reads, expected a hit with PFN %h",
+                       outside[i], first[i], last[i], result.pa, reads, pfn_for(SPAN_TABLE, outside[i], 1)));
+      for (int j = 0; j < 2; j++) begin
+        logic [17:0] page = j == 0 ? first[i] : last[i];
+        translate(0, span_key(), va_of(region, page), 16'd8, 3'd0, allow(STATUS_OK), result);
+        if (result.pa != {pfn_for(SPAN_TABLE, page, 2), 12'd0})
+          fail($sformatf("short span: page %0d in the range got %h, expected PFN %h", page, result.pa,
+                         pfn_for(SPAN_TABLE, page, 2)));
+      end
+      $display("short span: pages %0d to %0d invalidated, page %0d read %0d times", first[i], last[i], outside[i], reads);
+    end
+  endtask
+
   // The sign-off takes at most 12 runs, so the cases of the five mended RTL faults, the held leaf's
   // sweep case and the later directed cases follow the protocol cases in that run. Each starts from a
   // full reset, but the host keeps its read latency, so sweep_wait, which leaves it at 700 cycles,
@@ -4128,6 +4185,8 @@ module mtt_tb;
     test_error_beat();
     watchdog_start = cycle;
     test_held_page();
+    watchdog_start = cycle;
+    test_short_span();
     watchdog_start = cycle;
     test_sweep_hold();
     watchdog_start = cycle;
