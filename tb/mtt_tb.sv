@@ -4170,6 +4170,52 @@ module mtt_tb;
     end
   endtask
 
+  // every PFN bit and the writable bit at both values in every bank
+  localparam int BITS_KEY = 52;
+  localparam logic [14:0] BITS_TAG = 15'h0344;
+  localparam int BITS_TABLE = 312;
+  localparam logic [39:0] BITS_PATTERN = 40'hAA_AAAA_AAAA;
+
+  function automatic logic [23:0] bits_key();
+    return key_of(BITS_KEY, BITS_TAG);
+  endfunction
+
+  // Group 2 holds the pattern with writable pages and group 3 its complement without. The second
+  // request to each page hits, so its PFN comes out of the bank that holds the page.
+  task automatic test_bank_bits();
+    logic [17:0] region = 18'd9;
+    int reads_before;
+    request_t result;
+
+    watchdog_cycles = 20000;
+    start_block();
+    setup_key(BITS_KEY, BITS_TAG, 12'h344);
+    map_region(BITS_KEY, region, BITS_TABLE);
+    for (int group = 2; group < 4; group++)
+      for (int slot = 0; slot < 8; slot++)
+        set_pte(BITS_TABLE, 18'(group * 8 + slot), group == 2 ? BITS_PATTERN : ~BITS_PATTERN, group == 2, 1'b1);
+    wait_cycles(2);
+    model.epoch = cycle;
+    for (int group = 2; group < 4; group++)
+      translate(0, bits_key(), va_of(region, 18'(group * 8)), 16'd8, 3'd0, allow(STATUS_OK), result);
+
+    reads_before = host.reads_accepted;
+    for (int group = 2; group < 4; group++)
+      for (int slot = 0; slot < 8; slot++) begin
+        logic [17:0] page = 18'(group * 8 + slot);
+        logic [39:0] pfn = group == 2 ? BITS_PATTERN : ~BITS_PATTERN;
+        translate(slot % 2, bits_key(), va_of(region, page, 12'h123), 16'd8, 3'd0, allow(STATUS_OK), result);
+        if (result.pa != {pfn, 12'h123})
+          fail($sformatf("bank bits: page %0d got %h, expected PFN %h", page, result.pa, pfn));
+        translate(slot % 2, bits_key(), va_of(region, page), 16'd8, 3'd1, ALLOW_ANY, result);
+        if (result.status != (group == 2 ? STATUS_OK : STATUS_ACCESS))
+          fail($sformatf("bank bits: write to page %0d got %s with the page %s", page, status_name(result.status),
+                         group == 2 ? "writable" : "read-only"));
+      end
+    if (host.reads_accepted != reads_before)
+      fail($sformatf("bank bits: %0d table reads for pages whose groups were filled", host.reads_accepted - reads_before));
+  endtask
+
   // The sign-off takes at most 12 runs, so the cases of the five mended RTL faults, the held leaf's
   // sweep case and the later directed cases follow the protocol cases in that run. Each starts from a
   // full reset, but the host keeps its read latency, so sweep_wait, which leaves it at 700 cycles,
@@ -4187,6 +4233,8 @@ module mtt_tb;
     test_held_page();
     watchdog_start = cycle;
     test_short_span();
+    watchdog_start = cycle;
+    test_bank_bits();
     watchdog_start = cycle;
     test_sweep_hold();
     watchdog_start = cycle;
