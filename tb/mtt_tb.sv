@@ -4216,6 +4216,114 @@ module mtt_tb;
       fail($sformatf("bank bits: %0d table reads for pages whose groups were filled", host.reads_accepted - reads_before));
   endtask
 
+  // a leader's confirm result held behind a burst of slot beats while the leaf of another region is killed
+  localparam int BESIDE_KEY = 53;
+  localparam logic [14:0] BESIDE_TAG = 15'h0355;
+  localparam int BESIDE_TABLE = 330;
+  localparam int BESIDE_LATENCY = 20;
+  localparam int BESIDE_BURST = 10;
+  localparam int BESIDE_BOUND = 40;
+  localparam logic [17:0] BESIDE_PAGE = 18'd8;
+  localparam logic [17:0] BESIDE_OTHER = 18'd16;
+
+  function automatic logic [23:0] beside_key();
+    return key_of(BESIDE_KEY, BESIDE_TAG);
+  endfunction
+
+  // Region 0 of a trial is the leader's, 1 to BESIDE_BURST the burst's and the next one the killed leaf's.
+  // Four slots share a beat, so the regions are four apart.
+  function automatic logic [17:0] beside_region(int trial, int number);
+    return 18'(4 * ((BESIDE_BURST + 2) * trial + number) + 4);
+  endfunction
+
+  // The slot cache takes the invalidation's purge only after the leader's confirm, so the kill comes about
+  // eight cycles after the confirm's result. The burst's slot beats claim the tracker's bus over those
+  // cycles, and the result is still waiting when the kill of the other leaf arrives. The leader must not
+  // restart for it. A restart costs a slot lookup and a leaf-table read, which puts the group read more
+  // than 50 cycles after the slot beat rather than about 30.
+  task automatic beside_trial(int trial, int burst_offset, int command_offset);
+    logic [17:0] leader = beside_region(trial, 0);
+    logic [17:0] victim = beside_region(trial, BESIDE_BURST + 1);
+    logic [63:0] slot = slot_beat(BESIDE_KEY, leader);
+    logic [63:0] group = group_address(BESIDE_TABLE, BESIDE_PAGE);
+    longint start;
+    longint beat;
+    int record;
+    int group_read;
+    int delay;
+    int unsigned number;
+    logic [7:0] tag;
+    bit released;
+    bit queued;
+    request_t result;
+
+    translate(1, beside_key(), va_of(victim, BESIDE_OTHER), 16'd8, 3'd0, allow(STATUS_OK), result);
+    start = cycle;
+    for (int b = 1; b <= BESIDE_BURST; b++) begin
+      host.beat_gate[slot_beat(BESIDE_KEY, beside_region(trial, b))] = 0;
+      void'(send(b % 2, beside_key(), va_of(beside_region(trial, b), BESIDE_OTHER), 16'd8, 3'd0, 0, allow(STATUS_OK)));
+    end
+    for (int b = 1; b <= BESIDE_BURST; b++)
+      wait_read("kill beside", slot_beat(BESIDE_KEY, beside_region(trial, b)), start);
+
+    // the leader's slot beat, then the burst and the invalidation of the other region
+    number = send(0, beside_key(), va_of(leader, BESIDE_PAGE), 16'd8, 3'd0, 0, allow(STATUS_OK));
+    wait_read("kill beside", slot, start);
+    record = nth_read(slot, start, 0);
+    beat = host.read_log[record].accepted + 1 + BESIDE_LATENCY;
+    released = 1'b0;
+    queued = 1'b0;
+    while (!released || !queued) begin
+      if (!released && cycle >= beat + burst_offset) begin
+        for (int b = 1; b <= BESIDE_BURST; b++)
+          host.beat_gate.delete(slot_beat(BESIDE_KEY, beside_region(trial, b)));
+        released = 1'b1;
+      end
+      if (!queued && cycle >= beat + command_offset - COMMAND_DELAY) begin
+        tag = invalidate(beside_key(), page_number(victim, 18'd0), page_number(victim, 18'h3ffff));
+        queued = 1'b1;
+      end
+      @(posedge core_clk);
+    end
+    wait_result(0, number, result, 3000);
+    wait_command(tag, 5000);
+    wait_idle();
+
+    group_read = nth_read(group, start, 0);
+    delay = group_read < 0 ? -1 : int'(host.read_log[group_read].accepted - host.read_log[record].finished);
+    $display("kill beside: burst %0d and command %0d cycles after the slot beat, group read after %0d cycles",
+             burst_offset, command_offset, delay);
+    if (delay < 0 || delay > BESIDE_BOUND)
+      fail($sformatf("kill beside: the leader's group read came %0d cycles after its slot beat, above %0d, with the burst %0d and the kill's command %0d cycles after the beat",
+                     delay, BESIDE_BOUND, burst_offset, command_offset));
+  endtask
+
+  task automatic test_kill_beside();
+    int unsigned latency_min = host.read_latency_min;
+    int unsigned latency_max = host.read_latency_max;
+    int trial = 0;
+
+    watchdog_cycles = 40000;
+    start_block();
+    setup_key(BESIDE_KEY, BESIDE_TAG, 12'h355);
+    for (int t = 0; t < 16; t++)
+      for (int number = 0; number <= BESIDE_BURST + 1; number++)
+        map_region(BESIDE_KEY, beside_region(t, number), BESIDE_TABLE);
+    for (int page = 8; page < 24; page++)
+      set_pte(BESIDE_TABLE, 18'(page), pfn_for(BESIDE_TABLE, 18'(page), 1), 1'b1, 1'b1);
+    host.read_latency_min = BESIDE_LATENCY;
+    host.read_latency_max = BESIDE_LATENCY;
+    wait_cycles(2);
+    model.epoch = cycle;
+    for (int command_offset = 6; command_offset < 14; command_offset += 2)
+      for (int burst_offset = 11; burst_offset < 15; burst_offset++) begin
+        beside_trial(trial, burst_offset, command_offset);
+        trial++;
+      end
+    host.read_latency_min = latency_min;
+    host.read_latency_max = latency_max;
+  endtask
+
   // The sign-off takes at most 12 runs, so the cases of the five mended RTL faults, the held leaf's
   // sweep case and the later directed cases follow the protocol cases in that run. Each starts from a
   // full reset, but the host keeps its read latency, so sweep_wait, which leaves it at 700 cycles,
@@ -4235,6 +4343,8 @@ module mtt_tb;
     test_short_span();
     watchdog_start = cycle;
     test_bank_bits();
+    watchdog_start = cycle;
+    test_kill_beside();
     watchdog_start = cycle;
     test_sweep_hold();
     watchdog_start = cycle;
