@@ -4180,8 +4180,8 @@ module mtt_tb;
     return key_of(BITS_KEY, BITS_TAG);
   endfunction
 
-  // Group 2 holds the pattern with writable pages and group 3 its complement without. The second
-  // request to each page hits, so its PFN comes out of the bank that holds the page.
+  // Group 2 holds the pattern with writable pages and group 3 its complement without. After one miss
+  // per group every request hits, so its PFN comes out of the bank that holds the page.
   task automatic test_bank_bits();
     logic [17:0] region = 18'd9;
     int reads_before;
