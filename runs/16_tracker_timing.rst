@@ -51,6 +51,41 @@ passes), which fail on them.
      - loaded from ``pass_leaf`` (a cycle late)
      - ``protocol`` (``sweep_hold``), none before it
 
+The sign-off's mutants item had left six survivors at commit 0bcc195. Four
+now fail the ``protocol`` run on its new cases (commits ad442ae to 3bd0141),
+checked on copies of the RTL built by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - case
+     - the mutant's failure
+   * - 25, ``resume_valid`` inverted in ``range_narrow``
+     - held page: a fault after a one-page invalidation stays held
+     - the fault is read again and posted twice
+   * - 109, the top-of-run term of ``inval.high_next`` inverted
+     - short span: three short ranges across a 64-group boundary
+     - a page of the same leaf outside the range no longer hits
+   * - 6, bank 6's ``result_pfn[28]`` stuck at 0
+     - bank bits: every PFN bit at both values in every bank
+     - a wrong PFN
+   * - 94, ``kill_leaf == result_named`` inverted in ``killed_now``
+     - kill beside: a whole-region kill of another leaf while a leader's
+       confirm waits off the bus, at 16 offsets
+     - the leader restarts, and its group read comes 55 to 67 cycles after
+       its slot beat against at most 40 (6 of the 16 offsets)
+
+Two survivors have no case. Survivor 99 (``~slot_direct`` stuck at 1 in the
+tracker's insert term) caches a base only when a whole-region mark arrives
+after the slot cache has taken a confirm; the base is that leaf's own, and
+the mark's slot pass kills the leaf about 8 cycles later, so the mutant
+changes only which cached base is evicted and the cycle count of a later
+miss. Survivor 90 (the reset value of ``axi.low_full``) either changes nothing
+or keeps ``event_head``'s upper half from counting, which shows only after
+65,536 events, far beyond a bench run's time. The other half of survivor 94
+(a kill of the leaf that the waiting result names, missed) has no case yet.
+
 The ECO stage now reads its extracted parasitics before its constraints
 (commit b8f6a9e), as the touch-up stage and the sign-off run do, so that the
 port budgets take their reference register on extracted wires.
