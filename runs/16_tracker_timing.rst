@@ -120,6 +120,19 @@ machine, at 8 threads and 14 for detailed routing.
      - setup -71.8 ps after round 1, -71.3 ps (TNS -189.5 ps) after round
        2, hold at FF -0.8 ps at one endpoint (run 15: -75.6 ps, TNS
        -1,409.7 ps); 76,669 cells, 59.9%, SLVT 10.0%
+   * - detailed routing, 14 threads
+     - 2 h 1 min 51 s (23 h 48 min CPU, 34.7 GB)
+     - passes 34,987 / 7,844 / 7,492 / 233 / 7 / 1 / 1 / **0**
+   * - extraction
+     - 2 min 25 s
+     - setup -163.6 ps (TNS -1,400.5 ps), hold at FF -8.7 ps (TNS
+       -109.1 ps), read at the start of the ECO stage
+   * - ECO stage, 14 threads, before its route
+     - about 10 min
+     - 235 cells to SLVT (setup -126.0 ps), 45 to a slower twin for hold;
+       slew repair 40 buffers and 14 resized cells on 44 nets; sizing of 8
+       cells, setup +2.5 ps; 186 hold buffers, hold at FF +5.0 ps; 246
+       cells new, resized or moved, 511 nets to route
 
 ``scripts/check_targets.tcl`` on the tree stage's database (estimated wires,
 derates on)::
@@ -175,6 +188,29 @@ the failing paths, and the total negative slack fell from -1,409.7 ps to
 The first global route had no overflow. Each repair round ends with a whole
 route that may leave congestion, and round 2's left 120 gcells over capacity
 (89 by one track, 30 by two and one by four), all in horizontal capacity.
-Detailed routing was started on this database. The ECO stage's slew repair
-and threshold-voltage swaps act on such paths, and in run 12 it took setup
-from -79.4 ps extracted to +3.8 ps.
+Detailed routing was started on this database. It ended with no router
+violation after eight passes. On the extracted parasitics the range compare
+read 92 ps worse than at global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - path
+   * - -163.6
+     - ``tracker.page[561]`` to ``tracker.hit_group[15]``
+   * - -138.7
+     - ``tracker.page[20]`` to ``tracker.hit_page[0]``
+   * - -95.3
+     - ``tracker.page[20]`` to ``tracker.hit_group[0]``
+   * - -83.4
+     - ``tracker.page[561]`` to ``tracker.hit_whole[15]``
+   * - -66.8
+     - ``inval.compare_range[26]`` to ``tracker.hit_whole[4]``
+
+The ECO stage's threshold-voltage swaps stopped at -126.0 ps with every cell
+of the failing paths SLVT. Its slew repair mended 44 nets, and the sizing
+that followed read +2.5 ps on the new cells' wire-load estimates before their
+route.
+
+
