@@ -1,5 +1,5 @@
-Run 16: layout of the mended RTL with the tracker's timing changes (not finished)
-=================================================================================
+Run 16: layout of the mended RTL with the tracker's timing changes (to the ECO stage)
+=====================================================================================
 
 Run 16 lays out the mended RTL after four changes for timing, each of which
 keeps the design cycle for cycle the same at the pins (commit 673c60a):
@@ -133,6 +133,11 @@ machine, at 8 threads and 14 for detailed routing.
        slew repair 40 buffers and 14 resized cells on 44 nets; sizing of 8
        cells, setup +2.5 ps; 186 hold buffers, hold at FF +5.0 ps; 246
        cells new, resized or moved, 511 nets to route
+   * - ECO stage, whole
+     - 49 min 55 s (7 h 31 min CPU, 37.0 GB)
+     - route of 511 nets, passes 2,681 / 114 / 54 / 19 / 19 / 9 ... 9 (11
+       passes), 9 router markers left; 103 clock nets written back with
+       their wires
 
 ``scripts/check_targets.tcl`` on the tree stage's database (estimated wires,
 derates on)::
@@ -213,4 +218,21 @@ of the failing paths SLVT. Its slew repair mended 44 nets, and the sizing
 that followed read +2.5 ps on the new cells' wire-load estimates before their
 route.
 
+The run was stopped after the ECO stage, whose database is kept with the
+stages before it. Setup and hold after the ECO's route have not been read:
+the stage reports them only before its route, on wire-load estimates for the
+new cells' nets.
 
+Open
+----
+
+- The route repair stage for the ECO route's 9 markers, the touch-up stage
+  on the repaired database's extraction, the final database, GDS, views and
+  the whole sign-off run of this RTL.
+- The clock-tree targets on the routed and extracted database, both clocks,
+  with the derates; the cause of the ring clock's higher insertion than in
+  run 15.
+- Survivors 99 and 90 of the mutants item, and the second half of survivor
+  94, have no case.
+- The ``latency`` run's alternation check still fails at some seeds other
+  than 1 (run 15 record).

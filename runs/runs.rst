@@ -200,11 +200,13 @@ taps and macros.
      - ``15_mended_rtl.rst``
    * - 16
      - 673c60a
-     - from an empty folder, in detailed routing when this row was written
-     - -71.3 at global routing (-37.3 after the tree)
-     - -189.5 at global routing
-     - -0.8 (FF) at global routing
+     - from an empty folder to the ECO stage, stopped before route repair
+     - -37.3 after the tree, -71.3 after global routing and repair, -163.6
+       extracted, +2.5 after the ECO's swaps and sizing (before its route)
+     - -189.5 at global routing, -1,400.5 extracted
+     - -0.8 (FF, after global routing), -8.7 (FF, extracted), +5.0 (FF,
+       after the ECO's repair)
      - 0 in the first route, 120 gcells after round 2
-     - not yet routed
+     - 0 after eight router passes; 9 after the ECO's route
      - 24,902 at global routing
      - ``16_tracker_timing.rst``

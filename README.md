@@ -35,8 +35,12 @@ The tracker's compare range, data bus select, beat lookup and sweep check
 were then restructured without a change at the pins, and run 16, the layout
 of that RTL from an empty folder, reached global routing with setup at
 -71.3 ps but a total of only -189.5 ps, all of it in the invalidation range
-compare (hold at FF -0.8 ps at one endpoint). Detailed routing of run 16 has
-started; the run 16 record gives what was measured and what is open. The
+compare (hold at FF -0.8 ps at one endpoint). It routed with no router
+violation, read -163.6 ps on the extracted parasitics in the same compare,
+and its ECO stage reached +2.5 ps of setup and +5.0 ps of hold at FF before
+routing its 511 changed nets, which left 9 router markers. The route repair,
+touch-up, final stage and sign-off run of run 16 are still to come; the run
+16 record gives what was measured and what is open. The
 layout figures in the table below marked run 14 are those of release 1.0's
 RTL. A `make signoff` from an empty folder takes about 7 hours on this
 machine, against the 5-hour target, and the figures that rest on the
