@@ -254,10 +254,10 @@ if {$touched} {
   # The router can stop on a pin without an access point (DRT-1231), on a net that the repair
   # did not touch: on run 11's database it stopped at the same pin in its first stubborn-tiles
   # pass, both with the 155 nets of the repair and with 1,458 nets around them rerouted too.
-  # The route runs pass by pass (route_rounds), so that such a stop keeps the passes before it,
-  # and the nets at those pins are routed again with guides of their own; until commit
-  # 9100a0a they lost their wires with no guides to route them by. Each pass writes its
-  # markers (5_2_eco.drc.rpt-N.rpt).
+  # The route runs pass by pass in rounds (route_rounds): after such a stop, the next round
+  # routes the nets at those pins with guides of their own (until commit 9100a0a they lost
+  # their wires with no guides to route them by), and every other net of the route again from
+  # its own guides. Each pass writes its markers (5_2_eco.drc.rpt-N.rpt).
   set violations [route_rounds $iterations $reports/5_2_eco.drc.rpt M7]
   puts "eco: $violations router violations"
 }

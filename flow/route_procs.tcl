@@ -348,11 +348,40 @@ proc route_passes {passes report} {
   return [lsort -unique $pins]
 }
 
+# A guide as a record {LAYER VIA_LAYER XMIN YMIN XMAX YMAX CONGESTED JUMPER TERM}, and back.
+proc guide_record {guide} {
+  set box [$guide getBox]
+  return [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+    [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+}
+
+proc guide_create {net record} {
+  lassign $record layer via x1 y1 x2 y2 congested jumper term
+  set box [odb::Rect]
+  $box init $x1 $y1 $x2 $y2
+  set guide [odb::dbGuide_create $net $layer $via $box $congested]
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $term
+}
+
 # Routes in rounds: a round that stops on DRT-1231 gives the nets at those pins new wires and
 # guides, and the next round routes them, up to three rounds. Returns the markers left.
+# A stopped pass can leave the nets that it was routing half wired: in run 18 the ECO route
+# stopped in its first pass, and the next round, which routed only the stopped pin's net, ended
+# on DRT-0206 with 153 nets broken. So the next round routes every net of the route again, each
+# from its wires' removal and its own guides as the route began.
 proc route_rounds {iterations report top_layer} {
   set block [ord::get_db_block]
   set held [hold_clock_wires]
+  set routed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set guides [lmap guide [$net getGuides] {guide_record $guide}]
+    if {[llength $guides]} {
+      dict set routed $net $guides
+    }
+  }
+  puts "route: [dict size $routed] nets to route"
   for {set round 1} {1} {incr round} {
     file delete $report
     set pins [route_passes $iterations $report]
@@ -374,7 +403,22 @@ proc route_rounds {iterations report top_layer} {
     foreach net [$block getNets] {
       $net clearGuides
     }
+    set restored 0
+    dict for {net guides} $routed {
+      if {[dict exists $stopped $net]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      foreach guide $guides {
+        guide_create $net $guide
+      }
+      incr restored
+    }
+    puts "route: $restored nets of the route lose their wires and get their guides back"
     reroute_nets [dict keys $stopped] $top_layer
+    foreach net [dict keys $stopped] {
+      dict set routed $net [lmap guide [$net getGuides] {guide_record $guide}]
+    }
   }
   release_clock_wires $held
   if {![file exists $report]} {
