@@ -1,4 +1,4 @@
-# Illkirch-MTT ECO on the routed database: repair on extracted parasitics, then routing again
+# Illkirch-MTT ECO on the routed database: repair on extracted parasitics, up to the route
 
 source flow/setup.tcl
 source flow/route_procs.tcl
@@ -239,32 +239,5 @@ puts "eco: $rerouted nets to route"
 # spacing of the clock rules on the lower layers, for the route (see clock_rules_low_spacing)
 clock_rules_low_spacing
 
-# routing and fill
-# With no cell new or moved, every wire still stands, and the router does not run.
-if {$touched} {
-  # The database before the route, kept so that the route alone can be tried again by hand: in
-  # run 11 the route stopped on DRT-1231 in its sixth pass and had to start again from the first.
-  write_db $build/5_2_eco.preroute.odb
-  step "detailed route"
-  # MTT_ROUTE_ITERATIONS, when set, bounds these passes as it does the detailed route stage's.
-  set iterations 16
-  if {[info exists ::env(MTT_ROUTE_ITERATIONS)] && $::env(MTT_ROUTE_ITERATIONS) ne ""} {
-    set iterations $::env(MTT_ROUTE_ITERATIONS)
-  }
-  # The router can stop on a pin without an access point (DRT-1231), on a net that the repair
-  # did not touch: on run 11's database it stopped at the same pin in its first stubborn-tiles
-  # pass, both with the 155 nets of the repair and with 1,458 nets around them rerouted too.
-  # The route runs pass by pass in rounds (route_rounds): after such a stop, the next round
-  # routes the nets at those pins with guides of their own (until commit 9100a0a they lost
-  # their wires with no guides to route them by), and every other net of the route again from
-  # its own guides. Each pass writes its markers (5_2_eco.drc.rpt-N.rpt).
-  set violations [route_rounds $iterations $reports/5_2_eco.drc.rpt M7]
-  puts "eco: $violations router violations"
-}
-write_db $build/5_2_eco.unfilled.odb
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-save_db $build/5_2_eco.odb
+# The route and the fill run in sessions of their own (flow/eco_route.tcl), from this database.
+save_db $build/5_2_eco.preroute.odb

@@ -66,7 +66,7 @@ $(eval $(call stamp,cts,$(MTT_BUILD)/3_place.odb $(FLOW_TCL) flow/cts.tcl flow/c
 $(eval $(call stamp,global_route,$(MTT_BUILD)/4_cts.odb $(FLOW_TCL) flow/global_route.tcl $(SDC)))
 $(eval $(call stamp,route,$(MTT_BUILD)/5_1_global_route.odb $(FLOW_TCL) flow/detail_route.tcl $(SDC),$(MTT_ROUTE_ITERATIONS)))
 $(eval $(call stamp,extract,$(MTT_BUILD)/5_route.odb $(FLOW_TCL) flow/extract.tcl $(SDC)))
-$(eval $(call stamp,eco,$(MTT_BUILD)/5_route.odb $(MTT_BUILD)/5_route.spef $(FLOW_TCL) flow/eco.tcl flow/route_procs.tcl $(SDC) $(MTT_ECO),$(MTT_ECO) $(MTT_ROUTE_ITERATIONS)))
+$(eval $(call stamp,eco,$(MTT_BUILD)/5_route.odb $(MTT_BUILD)/5_route.spef $(FLOW_TCL) flow/eco.tcl flow/eco_route.tcl flow/route_procs.tcl $(SDC) $(MTT_ECO),$(MTT_ECO) $(MTT_ROUTE_ITERATIONS)))
 $(eval $(call stamp,repair,$(MTT_BUILD)/5_2_eco.odb $(FLOW_TCL) flow/route_repair.tcl flow/route_procs.tcl $(SDC),$(MTT_ROUTE_ITERATIONS)))
 $(eval $(call stamp,touchup,$(MTT_BUILD)/5_3_repair.odb $(FLOW_TCL) flow/touchup.tcl $(SDC)))
 $(eval $(call stamp,final,$(MTT_BUILD)/5_3_repair.odb $(MTT_BUILD)/5_4_touchup.swaps $(FLOW_TCL) flow/final.tcl flow/gds.py $(SDC)))
@@ -111,8 +111,17 @@ $(MTT_BUILD)/5_route.odb: $(STAMPS)/route.sum | $(LIB_FILES)
 $(MTT_BUILD)/5_route.spef: $(STAMPS)/extract.sum | $(LIB_FILES)
 	$(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/5_route_extract.log 2>&1 || { tail -20 $(LOGS)/5_route_extract.log; exit 1; }
 
+# The ECO's repair, then its route and fill in up to three tries: a try that stops on a pin
+# without an access point ends with code 3, and the next one routes those pins' nets afresh
+# (flow/eco_route.tcl).
 $(MTT_BUILD)/5_2_eco.odb: $(STAMPS)/eco.sum | $(LIB_FILES)
+	rm -f $(MTT_BUILD)/5_2_eco.stops $(LOGS)/5_2_eco_route_*.log
 	$(OPENROAD_ROUTE) flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || { tail -20 $(LOGS)/5_2_eco.log; exit 1; }
+	for try in 1 2 3; do \
+	  $(OPENROAD_ROUTE) flow/eco_route.tcl > $(LOGS)/5_2_eco_route_$$try.log 2>&1; status=$$?; \
+	  test $$status -eq 3 || break; \
+	done; \
+	test $$status -eq 0 || { tail -20 $(LOGS)/5_2_eco_route_$$try.log; exit 1; }
 
 # the router's last markers, routed again
 $(MTT_BUILD)/5_3_repair.odb: $(STAMPS)/repair.sum | $(LIB_FILES)

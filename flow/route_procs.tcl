@@ -369,8 +369,12 @@ proc guide_create {net record} {
 # A stopped pass can leave the nets that it was routing half wired: in run 18 the ECO route
 # stopped in its first pass, and the next round, which routed only the stopped pin's net, ended
 # on DRT-0206 with 153 nets broken. So the next round routes every net of the route again, each
-# from its wires' removal and its own guides as the route began.
-proc route_rounds {iterations report top_layer} {
+# from its wires' removal and its own guides as the route began. Even so, that next round left
+# 858 markers that 15 passes did not clear, shorts of the rerouted nets against wires that
+# stood. So with a file STOPS, a stop instead adds the names of the nets at those pins to it
+# and ends the session with exit code 3, and the stage runs again in a new session from the
+# database before the route, with those nets rerouted from the start (see flow/eco_route.tcl).
+proc route_rounds {iterations report top_layer {stops ""}} {
   set block [ord::get_db_block]
   set held [hold_clock_wires]
   set routed {}
@@ -399,6 +403,16 @@ proc route_rounds {iterations report top_layer} {
         error "route: pin $pin without access point is on special net [[$iterm getNet] getName]"
       }
       dict set stopped [$iterm getNet] 1
+    }
+    if {$stops ne ""} {
+      set file [open $stops a]
+      foreach net [dict keys $stopped] {
+        puts $file [$net getName]
+      }
+      close $file
+      puts "route: the nets at those pins are added to $stops, and the route starts again in a\
+        new session"
+      exit 3
     }
     foreach net [$block getNets] {
       $net clearGuides

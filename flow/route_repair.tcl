@@ -25,6 +25,9 @@ if {[file exists $eco_report]} {
 }
 set nets {}
 foreach name $names {
+  # The clock nets under rules keep their wires; a marker against them names their holder (see
+  # hold_clock_wires), and its other net is routed again.
+  if {$name eq "mtt_held_clock_wires"} continue
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "route: no net $name"
@@ -172,6 +175,7 @@ for {set round 1} {1} {incr round} {
   set nets {}
   foreach marker $standing {
     foreach name [lindex $marker 1] {
+      if {$name eq "mtt_held_clock_wires"} continue
       # The reports escape the brackets in a net's name.
       set net [$block findNet $name]
       if {$net eq "NULL"} {

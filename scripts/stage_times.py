@@ -6,7 +6,8 @@ import re
 import sys
 
 STAGES = ["1_synth", "2_floorplan", "3_1_global", "3_place", "4_cts", "5_1_global_route",
-          "5_route", "5_route_extract", "5_2_eco", "5_3_repair", "5_4_touchup", "6_final", "6_gds",
+          "5_route", "5_route_extract", "5_2_eco", "5_2_eco_route_1",
+          "5_2_eco_route_2", "5_2_eco_route_3", "5_3_repair", "5_4_touchup", "6_final", "6_gds",
           "6_views_ss", "6_views_ff", "6_views_func", "6_views_shift", "6_views_manifest"]
 
 
