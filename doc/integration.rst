@@ -89,12 +89,12 @@ of ``rx_req_valid`` cut.
 
 Both models carry VDD and VSS as plain input pins, not as supply pins, and
 the netlist has no supply ports, which the top's tools may not expect. Run
-16's views pass the check on its final database: 1,301 signal pins on their
+18's views pass the check on its final database: 1,301 signal pins on their
 edges and layers (north 708 on M5, east 364 on M4, south 90 on M5, west 139
 on M4), 957 budgeted ports with their arcs in both models, and all 808 FF
-clock-to-output tables below the SS ones. Run 16 is not signed off (see the
-README's status), so these views are not a release; the released views are
-release 1.0's.
+clock-to-output tables below the SS ones. Run 18 is signed off (see the
+README's status), but no release has been made from it, so the released
+views are still release 1.0's.
 
 Views are written only from the routed and extracted database. Clock latency
 read before routing is too low: run 06 measured 390.7 ps at SS after
@@ -210,7 +210,7 @@ Because the port budgets count from the mean arrival at the block's
 registers, the chip's clock must reach the ``core_clk`` pin earlier than the
 neighbours' registers by the block's insertion delay. The Liberty models carry
 it as the minimum and maximum clock-tree path of each clock, and the top must
-be balanced to the released models. The figures below are run 16's, measured
+be balanced to the released models. The figures below are run 18's, measured
 on its final database with the routed and extracted wires by ``make
 check-targets`` (the constraints' derates on: insertion is the latest late
 arrival, skew the latest late arrival less the earliest early one) and by
@@ -225,41 +225,40 @@ arrival, skew the latest late arrival less the earliest early one) and by
      - FF
      - run
    * - ``core_clk`` insertion delay, latest register
-     - 359.5 ps (miss)
-     - 268.9 ps
-     - run 16, ``make check-targets``
+     - 353.1 ps (miss)
+     - 262.2 ps
+     - run 18, ``make check-targets``
    * - ``core_clk`` skew
-     - 91.4 ps (miss)
-     - 75.4 ps
-     - run 16, ``make check-targets``
+     - 99.2 ps (miss)
+     - 79.0 ps
+     - run 18, ``make check-targets``
    * - ``ring_clk`` insertion delay, latest register
-     - 190.5 ps
-     - 130.5 ps
-     - run 16, ``make check-targets``
+     - 143.3 ps
+     - 98.5 ps
+     - run 18, ``make check-targets``
    * - ``ring_clk`` skew
-     - 48.3 ps
-     - 32.5 ps
-     - run 16, ``make check-targets``
+     - 31.8 ps
+     - 28.6 ps
+     - run 18, ``make check-targets``
    * - ``core_clk`` clock tree in the Liberty model, shortest to longest
-     - 274.3 to 332.8 ps
-     - 199.8 to 251.6 ps
-     - run 16, ``make check-views``
+     - 259.3 to 326.7 ps
+     - 189.0 to 245.2 ps
+     - run 18, ``make check-views``
    * - ``ring_clk`` clock tree in the Liberty model, shortest to longest
-     - 130.1 to 161.3 ps
-     - 96.1 to 117.0 ps
-     - run 16, ``make check-views``
+     - 88.3 to 105.1 ps
+     - 63.5 to 83.3 ps
+     - run 18, ``make check-views``
 
 The specification's targets are 350 ps of insertion and 80 ps of skew, with
-OCV. ``core_clk`` misses both at SS on run 16's database, and the misses are
-listed in ``signoff/pending``. The latest registers hang on the tree of the
-ungated registers: the latest one's clock path has eight buffers after the
-trunk, the earliest one's six and a clock gate. The routed clock wires read
-about 60 ps more than the tree stage's estimate (297.5 ps), mostly because
-the trunk and the tree's upper nets run on M4 at the default width, where the
-estimate takes wide M5 wire. The late
-arrivals alone lie between 313.3 and 359.5 ps at SS, a spread of 46 ps; the
-rest of the skew figure is the gap between the earliest register's own early
-and late arrivals (268.1 against 313.3 ps).
+OCV. ``core_clk`` misses both at SS on run 18's database, and the misses are
+listed in ``signoff/pending``. The latest sink at SS is the register
+``tracker.leaf_write_base[17]`` (353.1 ps late) and the earliest the clock pin
+of translation bank 7's SRAM (253.9 ps early); the same pair sets the skew
+at FF. Run 18 uses run 16's tree script and clock layers. On run 16's
+database the routed clock wires read about 60 ps more than the tree stage's
+estimate, mostly because the trunk and the tree's upper nets run on M4 at
+the default width where the estimate takes wide M5 wire; that breakdown was
+not traced again on run 18's database.
 The parent should take its balance figure from the released views.
 
 Resets
@@ -385,12 +384,13 @@ The memories' power is an estimate at full rate.
 
 The block's power comes from the activity of the testbench's workload run on
 the final netlist with extracted parasitics, in the ``func`` mode at the
-typical corner. Run 16's sign-off run gave 108.7 mW: 86.2 mW in the
-macros as the sign-off tool counts them, 12.6 mW in the clock tree and
+typical corner. Run 18's sign-off run gave 108.4 mW: 86.2 mW in the
+macros as the sign-off tool counts them, 12.3 mW in the clock tree and
 2.5 mW of leakage. The memory estimates make the figure an estimate. The
 same run's static IR drop, with ideal supplies at the 14 M9 pin shapes of
-each rail, is 1.67% on VSS (11.7 mV, at ``rx_port.rob.memory``) and 1.41% on
-VDD (9.84 mV, at a leaf buffer of the ungated register tree), against 2%; it
+each rail, is 1.70% on VDD (11.9 mV, at the clock-tree leaf buffer
+``clkbuf_leaf_109_core_clk``) and 1.67% on VSS (11.7 mV, at ``rx_port.rob.memory``),
+against 2%; it
 rests on the same memory power estimates.
 
 Test

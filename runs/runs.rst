@@ -224,3 +224,17 @@ taps and macros.
      - not routed
      - 24,867 at global routing
      - ``17_kept_originals.rst``
+   * - 18
+     - 3ad221c; ECO route of 51738e8, sign-off at f214f8d
+     - from an empty folder through the whole ``make signoff`` (SIGNOFF PASS)
+     - -57.4 after the tree, -20.5 after global routing and repair, -78.0
+       extracted, +2.5 after the ECO's repair (before its route), +3.4 after
+       the touch-up and at sign-off
+     - -20.5 at global routing, -461.8 extracted, 0 at sign-off
+     - -1.6 (FF, after global routing), -9.8 (FF, extracted), +5.0 (FF,
+       after the ECO's repair), +4.2 (FF, sign-off)
+     - 0 in the first route, 88 gcells after round 2
+     - 0 after six router passes; 11 after the ECO's route; none standing
+       after the route repair stage; sign-off routing, DRC and LVS pass
+     - 24,887 final
+     - ``18_signed_off_mended_rtl.rst``
