@@ -181,3 +181,11 @@ Open
 - The ring clock's tree-stage insertion (156.4 ps at run 17's tree stage,
   which run 18 repeats, 207.3 ps in run 16 with the same script) varies from
   run to run for a cause not looked into.
+- The mutants item passes and lists survivors 90 (``axi.low_full``'s value
+  after a full reset stuck at 0) and 99 (``~slot_direct`` stuck at 1 in the
+  tracker's confirm insert), which no bench case kills.
+- ``router_violations`` in ``flow/setup.tcl`` returns 0 when its report is
+  missing, where it should fail.
+- The route repair stage's router counted 6 markers in its last pass that
+  its check in place did not meet; the sign-off routing and drc items found
+  no violation on the final database.
